@@ -1,0 +1,171 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Findings R1 to R13 come from the first review. S1 to
+S5 come from a second review of the plan with those fixes in place. Each row
+gives the failing case, the fix now in the specification and the run that
+covers it. Testbench runs are named by their ``test`` setting and directed
+cases by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Packet 100 is sent, then 101 to 116. Packet 116 overwrites send-time
+       entry 4, and an ACK of 100 gives 116's send time as a sample.
+     - serious
+     - Every sent notice keeps ``base + 255`` at the largest packet sent. A
+       sample is taken only when the largest acknowledged is at least
+       ``base + 240``, and is otherwise dropped and counted.
+     - ``test=directed``: ``r1_sample_dropped``, ``r1_base_240`` (at
+       ``base + 240`` and ``base + 239``)
+   * - R2
+     - A legal frame with 8-byte varints completes its first range only in the
+       second beat, so its first event comes after edge 14.
+     - serious
+     - The first update leaves from the first beat alone, with the largest
+       acknowledged, the delay, every range complete in that beat and at least
+       [largest, largest].
+     - ``test=latency``, with such frames and an idle cycle between their
+       beats, for every bank
+   * - R3
+     - Below the top pair about 1,470 wires (700 update, 774 event) must run
+       north against about 1,093 M5 and M7 tracks in a 30 um spine.
+     - serious
+     - Events are ORed along a chain through the pairs, so 258 event wires
+       cross any point. The spine is 44 um wide. Top via stacks were kept out
+       of the inner 16 um of each column for overflow, which S5 revised.
+     - ``top placement`` and ``top global route`` with no overflow (not built
+       yet)
+   * - R4
+     - A core reset also reset the divider, so ``clk_axi`` stopped and the
+       configuration registers on it came up unknown.
+     - serious
+     - Configuration and counters are in ``clk``. The divider is cleared only
+       in the first cycle of a core reset and runs on.
+     - ``test=core_reset`` (core reset alone in mid-traffic, AXI reads during
+       and after it)
+   * - R5
+     - With both decoders issuing an update every cycle, a report never finds
+       a free event slot and ``ntc_ready`` stays low for good.
+     - serious
+     - A report that has waited 16 cycles takes its slots and stalls the
+       decoder that owns the output. The throughput figure is measured without
+       reports.
+     - ``test=reports``
+   * - R6
+     - With base 0xFFFF_FF00, packet 2^32 arrives as 0, an unsigned compare
+       never slides the window, and loss detection stops.
+     - serious
+     - Every packet-number comparison is modulo 2^32, with operands within
+       2^31 of each other.
+     - ``test=directed``: ``r6_wrap``
+   * - R7
+     - Frame F0 (ranges 100 down to 80) splits into two updates. A one-update
+       frame for the same connection from the other decoder is granted between
+       them and declares 80 lost although F0 acknowledges it.
+     - moderate
+     - The crossbar holds a bank for one source from a frame's first update to
+       its last.
+     - ``test=directed``: ``r7_frame_hold``
+   * - R8
+     - The loss threshold was neither a bank port nor an update field, so it
+       never reached B9.
+     - moderate
+     - An 8-bit threshold is written into every update at grant.
+     - ``test=directed``: ``r8_threshold``
+   * - R9
+     - Updates carried only the 6-bit row, so identical banks gave identical
+       events that did not name the connection.
+     - moderate
+     - The 9-bit connection travels in the update and the event.
+     - ``test=latency`` checks the connection of every event from every bank
+   * - R10
+     - The event fields came to about 162 bits, and a lowest, highest and
+       count of lost packets could not say which ones in between were
+       acknowledged.
+     - moderate
+     - One 128-bit event per update, offsets from one 32-bit base, and losses
+       as a mask anchored at the lowest lost packet.
+     - ``test=directed``: ``r10_scattered_losses``, ``r10_mask_overflow``
+   * - R11
+     - A 16-range frame gives four updates to one bank, which accepts one
+       every second cycle, so a decoder cannot issue one a cycle.
+     - moderate
+     - None in the design. The throughput is specified for consecutive updates
+       to different banks.
+     - ``test=workload`` prints the throughput. A long-frame case checking one
+       update every second cycle is not built yet.
+   * - R12
+     - Base 1,000, packets sent up to 1,099, and an ACK claiming 5,000. Every
+       later ACK declares every packet lost, and the 8-bit loss offset wraps.
+     - moderate
+     - Such a frame acknowledges unsent packets. It is counted and not
+       applied, and the loss offset is clamped.
+     - ``test=directed``: ``r12_unsent``
+   * - R13
+     - The utilisation sum left out about 70 um2 of taps, so the 156 x 97 um
+       outline came to 53.5%.
+     - minor
+     - Taps are included, giving about 156.4 x 97.7 um.
+     - ``floorplan check`` (not built yet)
+   * - S1
+     - A frame found malformed after its first update never sends an update
+       flagged last, so the crossbar holds its bank for good.
+     - serious
+     - The decoder ends the frame with an ABORT update flagged last. It
+       releases the bank, changes nothing and gives an ABORT event.
+     - ``test=directed``: ``s1_abort_releases_bank``
+   * - S2
+     - The lowest lost packet was found in B11, after the bitmap write in
+       B10, so every loss in the zone was cleared while only 22 could be
+       reported. With 30 losses in one ACK, eight were never declared.
+     - serious
+     - B10 finds the lowest lost packet by a prefix OR in the same cycle as
+       the write and clears only the 22 positions from it. The others stay
+       outstanding and the pending flag is set.
+     - ``test=directed``: ``s2_many_losses``
+   * - S3
+     - At the planned 1 us tick the 16-bit time stamps wrap after 65.5 ms, so
+       a longer RTT gives a wrong sample.
+     - moderate
+     - The default tick is 16 us (``TICK_CYCLES`` 16,960), the ACK delay is
+       converted with ``TICK_SHIFT``, and the largest measurable RTT (65,535
+       ticks, about 1.05 s) is stated in the interface specification.
+     - ``test=directed``: ``s3_long_rtt``
+   * - S4
+     - A reopened connection, or one moving from Handshake to Application
+       Data, kept the old bitmap, send times and received ranges. Its first
+       ACK declared stale packets lost.
+     - serious
+     - OPEN rewrites the bitmap, send-time and received-range rows and the
+       opened space's window entry, in the normal read and write slots.
+     - ``test=directed``: ``s4_reopen``
+   * - S5
+     - With top via stacks kept out of the inner 16 um of each column, the
+       bank M5 straps there had no feed from the top grid, and the bank's
+       pin-edge logic drew its current through the rails from straps farther
+       out.
+     - moderate
+     - Top via stacks land on every bank M5 strap, including the inner 16 um.
+       M7 between the stacks still takes overflow, and its remaining tracks
+       are counted when the top grid is built.
+     - ``top global route`` and the sign-off static IR-drop check (neither
+       built yet)
+
+The review also worked through the memory read and write schedule, the count
+of 14 edges, the macro area and bank outline, the bank pins against M4 tracks,
+the south, north and west pin counts, the port budgets and the bank's share of
+IR drop, and found no fault in them. The bitmap read-modify-write was
+recomputed at the slow corner and leaves about 625 ps after the access. The
+clock insertion cap was found tight but not shown to fail. The top trunk takes
+about 265 ps and leaves about 300 ps for a bank tree, which is measured at the
+first bank clock-tree run.

@@ -1,0 +1,685 @@
+====================================
+Bornholm-ACK interface specification
+====================================
+
+The tracker takes ACK frames on two receive ports and notices on one notice
+port, and gives events on two event outputs. Its configuration and counters
+are read and written over an AXI4-Lite slave. Every port is synchronous to the
+core clock ``clk`` except the AXI4-Lite port, which is timed on ``clk_axi``, a
+divide-by-two of ``clk`` made inside the block with rising edges aligned to
+``clk``. A transfer on a valid and ready pair takes place at a rising edge of
+its clock at which both are high.
+
+Connection ``c`` (9 bits) is tracked in bank ``c[2:0]``. What an update does to
+the tracking state, and so what its event reports, is given in the Bornholm-ACK
+specification, section Bank operation.
+
+Ports
+=====
+
+Input and output delays are the budgets given to the logic outside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 10 11 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - Core clock, 943 ps. Enters at the south centre.
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - 472 ps
+     - Core reset, active low. It may be asserted asynchronously, because
+       both edges are synchronised inside.
+   * - ``rx0_valid``
+     - in
+     - 1
+     - ``clk``
+     - 377 ps
+     - A beat is offered on decoder port 0.
+   * - ``rx0_ready``
+     - out
+     - 1
+     - ``clk``
+     - 377 ps
+     - Decoder 0 takes the beat. Driven from a register.
+   * - ``rx0_data``
+     - in
+     - 256
+     - ``clk``
+     - 377 ps
+     - Beat bytes. Byte ``i`` of the beat is on ``[8i+7:8i]``.
+   * - ``rx0_first``
+     - in
+     - 1
+     - ``clk``
+     - 377 ps
+     - First beat of a frame.
+   * - ``rx0_last``
+     - in
+     - 1
+     - ``clk``
+     - 377 ps
+     - Last beat of a frame.
+   * - ``rx0_bytes``
+     - in
+     - 5
+     - ``clk``
+     - 377 ps
+     - Valid bytes on the last beat, 0 meaning 32. Ignored on other beats.
+   * - ``rx0_conn``
+     - in
+     - 9
+     - ``clk``
+     - 377 ps
+     - Connection, read on the first beat only.
+   * - ``rx0_space``
+     - in
+     - 1
+     - ``clk``
+     - 377 ps
+     - Packet-number space (0 Handshake, 1 Application Data), read on the
+       first beat only.
+   * - ``rx1_*``
+     -
+     -
+     - ``clk``
+     - 377 ps
+     - Decoder port 1, with the same ports as decoder port 0.
+   * - ``ntc_valid``
+     - in
+     - 1
+     - ``clk``
+     - 472 ps
+     - A notice is offered.
+   * - ``ntc_ready``
+     - out
+     - 1
+     - ``clk``
+     - 472 ps
+     - The notice is taken. Driven from a register.
+   * - ``ntc_data``
+     - in
+     - 96
+     - ``clk``
+     - 472 ps
+     - Notice, laid out as in Notices below.
+   * - ``evt0_valid``
+     - out
+     - 1
+     - ``clk``
+     - 424 ps
+     - An event is on ``evt0_data`` in this cycle. Driven from a register.
+   * - ``evt0_data``
+     - out
+     - 128
+     - ``clk``
+     - 424 ps
+     - Event record of decoder 0's updates and of reports on output 0.
+   * - ``evt1_valid``
+     - out
+     - 1
+     - ``clk``
+     - 424 ps
+     - An event is on ``evt1_data`` in this cycle.
+   * - ``evt1_data``
+     - out
+     - 128
+     - ``clk``
+     - 424 ps
+     - Event record of decoder 1's updates and of reports on output 1.
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - ``clk_axi``
+     - 943 ps
+     - AXI4-Lite reset, active low, synchronised inside.
+   * - ``s_axi_awvalid``
+     - in
+     - 1
+     - ``clk_axi``
+     - 943 ps
+     - Write address valid.
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - ``clk_axi``
+     - 943 ps
+     - Write address ready.
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - ``clk_axi``
+     - 943 ps
+     - Write byte address.
+   * - ``s_axi_wvalid``
+     - in
+     - 1
+     - ``clk_axi``
+     - 943 ps
+     - Write data valid.
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - ``clk_axi``
+     - 943 ps
+     - Write data ready.
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - ``clk_axi``
+     - 943 ps
+     - Write data.
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - ``clk_axi``
+     - 943 ps
+     - Byte strobes. Only strobed bytes are written.
+   * - ``s_axi_bvalid``
+     - out
+     - 1
+     - ``clk_axi``
+     - 943 ps
+     - Write response valid.
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - ``clk_axi``
+     - 943 ps
+     - Write response ready.
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - ``clk_axi``
+     - 943 ps
+     - OKAY (00) or SLVERR (10).
+   * - ``s_axi_arvalid``
+     - in
+     - 1
+     - ``clk_axi``
+     - 943 ps
+     - Read address valid.
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - ``clk_axi``
+     - 943 ps
+     - Read address ready.
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - ``clk_axi``
+     - 943 ps
+     - Read byte address.
+   * - ``s_axi_rvalid``
+     - out
+     - 1
+     - ``clk_axi``
+     - 943 ps
+     - Read data valid.
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - ``clk_axi``
+     - 943 ps
+     - Read data ready.
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``clk_axi``
+     - 943 ps
+     - Read data.
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - ``clk_axi``
+     - 943 ps
+     - OKAY (00) or SLVERR (10).
+   * - ``axi_phase``
+     - out
+     - 1
+     - ``clk``
+     - 472 ps
+     - High in the core cycle that ends at a rising edge of ``clk_axi``.
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - 2.5 ns
+     - Scan enable. Held at 0 in functional operation.
+   * - ``test_mode``
+     - in
+     - 1
+     - ``clk``
+     - 2.5 ns
+     - Test mode. Bypasses the divider so that ``clk_axi`` follows ``clk``.
+       Held at 0 in functional operation.
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - 2.5 ns
+     - Scan chain inputs.
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - 2.5 ns
+     - Scan chain outputs.
+
+The scan budgets apply in shift mode, where ``clk`` runs at 10 ns. In
+functional mode ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+
+The AXI4-Lite signals are launched and captured only at rising edges of
+``clk_axi``, with 943 ps of the 1,886 ps period given to the outside. A bus
+master on ``clk`` uses ``axi_phase`` to find those edges.
+
+Clocks and resets
+=================
+
+``clk_axi`` keeps running through every reset. The divider is cleared in the
+first cycle of a core reset. After a core reset the phase of ``clk_axi`` and
+of ``axi_phase`` is the same every time.
+
+``rst_n`` and ``s_axi_aresetn`` each pass through a two-flop synchroniser, so
+the reset inside follows the pin by two rising edges of its clock at each end.
+A low level on ``rst_n`` must be present at a rising edge of ``clk`` to be
+seen, and a low level on ``s_axi_aresetn`` at a rising edge of ``clk_axi``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Reset
+     - ``rx0_ready``, ``rx1_ready``, ``ntc_ready``
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - State
+   * - Core reset alone
+     - Low from the start of the reset until every bank is initialised.
+     - Low from the start of the reset until every bank is initialised.
+     - Every connection returns to its initial state. Configuration and
+       counters return to their reset values. Events stop, and frames and
+       notices in flight are lost.
+   * - AXI reset alone
+     - Not affected.
+     - Low while the reset is asserted inside.
+     - Configuration and counters keep their values. An AXI4-Lite transfer in
+       flight is lost and gets no response.
+
+Initialisation after a core reset takes at least 128 core cycles. Its end is
+seen as ``STATUS.ready`` = 1 and as the ready outputs rising. A beat, notice or
+AXI4-Lite request offered in the first cycle after the reset ends waits, with
+its valid held, until the ready output rises, and is then accepted like any
+other.
+
+During a core reset the AXI4-Lite slave keeps running. A read already accepted
+returns the reset value of its register. A write applied while the core is in
+reset has no effect, because the reset holds the configuration at its reset
+values, but it still gets its response.
+
+After a core reset each connection is tracked as if it had been opened in
+space 0 with first packet number 0.
+
+ACK frame input
+===============
+
+A frame is a sequence of beats on one decoder port. The first beat has
+``first`` = 1 and starts at byte 0 of the frame, with the frame type on
+``data[7:0]``. ``conn`` and ``space`` are read on the first beat only. Every
+beat but the last carries 32 bytes. The last beat has ``last`` = 1 and carries
+``bytes`` valid bytes from byte 0, and the bytes above them are ignored. A
+one-beat frame has ``first`` and ``last`` both set. Beats of one frame may be
+separated by idle cycles.
+
+The frame is an ACK frame as defined in QUIC: A UDP-Based Multiplexed and
+Secure Transport, section 19.3, with fields encoded as in section 16 of that
+document. The type byte must be 0x02 or 0x03. For type 0x03 the three ECN
+counts are parsed for their length only. The ranges are:
+
+* range 0 is [``LA - FR``, ``LA``], where ``LA`` is the largest acknowledged
+  and ``FR`` the first ACK range
+* range ``i`` (``i`` from 1) has ``hi_i = lo_(i-1) - gap_i - 2`` and
+  ``lo_i = hi_i - length_i``.
+
+All of this is computed modulo 2^32, with ``LA`` truncated to 32 bits. Gaps and
+lengths may be saturated at 65,535 inside, which never changes the applied set,
+because a range that far below ``LA`` lies below the window.
+
+``rx0_ready`` and ``rx1_ready`` come from registers. Each is low in reset and
+initialisation and while the decoder's skid buffer is full. The buffer fills
+when the decoder's update waits at the crossbar, and when a beat holds more than
+four complete ranges (``RANGES``), because such a beat takes several cycles.
+
+A frame is malformed, dropped and counted in ``MALFORMED`` when:
+
+* the type byte is neither 0x02 nor 0x03
+* the frame ends inside a field or before all its fields
+* bytes remain after the last field
+* the range count is above 65,534
+* a beat with ``first`` = 1 arrives while a frame is open (the open frame is
+  malformed and the new beat starts a new frame)
+* a beat with ``first`` = 0 arrives outside a frame (such beats are dropped and
+  counted once per frame)
+
+A frame found malformed on its first beat gives no update and no event. A frame
+found malformed later ends with an ABORT event, flagged last, after the events
+of the updates already issued.
+
+Each frame gives one or more updates. The first update carries the ranges that
+are complete in the first beat, and at least [``LA``, ``LA``]. Each later
+update carries up to four more ranges in order, and the final one is flagged
+last, possibly with no range. Each update gives one event on output ``k`` for
+decoder ``k``, and the events of a frame come out in order.
+
+A decoder issues one update a cycle when consecutive updates go to different
+banks. The updates of one frame go to one bank and issue every second cycle.
+
+The first event of a frame is valid 14 cycles after the edge that accepts its
+first beat when there is no contention, for every bank: if the first beat is
+accepted at edge 0, ``evt*_valid`` is high after edge 14. Contention at the
+crossbar delays it by whole cycles.
+
+The arrival time of a frame is the time base value at the edge that accepts its
+first beat. Its ACK delay is converted to ticks as
+``min((ack_delay << ACK_DELAY_EXPONENT) >> TICK_SHIFT, 65535)``.
+
+Notices
+=======
+
+A notice is a 96-bit word on ``ntc_data``, taken at an edge where
+``ntc_valid`` and ``ntc_ready`` are both high. Each notice is stamped with the
+time base value at that edge, which for a sent notice is the send time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - pn
+     - Open: first packet number to be sent (normally 0). Sent: the packet
+       sent. Received: the packet received. Report: ignored.
+   * - 40:32
+     - conn
+     - Connection.
+   * - 41
+     - space
+     - Packet-number space.
+   * - 44:42
+     - kind
+     - 0 open, 1 sent, 2 received, 3 report request. Kinds 4 to 7 are
+       malformed, dropped and counted in ``MALFORMED``.
+   * - 95:45
+     - reserved
+     - Ignored.
+
+``ntc_ready`` comes from a register. It is low in reset and initialisation, and
+while a report request waits for event slots. It can also fall while an earlier
+notice waits for its bank. Only a report request gives events (two of them).
+Open, sent and received notices give none, and a notice for a space that does
+not own the connection's rows is counted in ``SPACE_MISMATCHES``. A sent notice
+that pushes outstanding packets out of the window, or names a packet below it,
+is counted in ``WINDOW_OVERFLOWS``.
+
+Events
+======
+
+An event is valid for one cycle on ``evt0`` or ``evt1``. There is no ready, so
+the receiver must take every event. Events of decoder ``k``'s frames use output
+``k``, and a report uses whichever output the crossbar gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 127:125
+     - kind
+     - 0 ACK, 1 OTHER_SPACE, 2 UNSENT, 3 ABORT, 4 REPORT0, 5 REPORT1.
+   * - 124
+     - last
+     - The update's last flag. 0 on REPORT0, 1 on REPORT1 and ABORT.
+   * - 123:115
+     - conn
+     - Connection.
+   * - 114
+     - space
+     - Packet-number space.
+   * - 113:82
+     - base
+     - Window base, the reference for every offset below. Zero on ABORT.
+   * - 81
+     - sample valid
+     - An RTT sample was taken.
+   * - 80
+     - sample dropped
+     - The largest acknowledged was newly acknowledged but was not among the
+       16 latest packets sent, so no sample was taken.
+   * - 79:64
+     - RTT
+     - Sample in ticks, arrival time minus send time modulo 2^16.
+   * - 63:48
+     - delay
+     - ACK delay in ticks.
+   * - 47:39
+     - newly count
+     - Packets newly acknowledged by this update (0 to 256).
+   * - 38:31
+     - newly largest
+     - Offset of the largest newly acknowledged packet, 0 if none.
+   * - 30
+     - pending
+     - Further packets qualify as lost beyond the lost mask. They stay
+       outstanding and are declared by a later event of the connection.
+   * - 29:22
+     - lost first
+     - Offset ``f`` of the lowest lost packet, 0 if none.
+   * - 21:0
+     - lost mask
+     - Bit ``i`` set when packet ``base + f + i`` is declared lost.
+
+Offsets are taken from ``base`` modulo 2^32. On OTHER_SPACE and UNSENT events
+bits 81:0 are zero. On ABORT events bits 113:0 are zero.
+
+A report request gives two events in consecutive cycles on one output,
+REPORT0 then REPORT1. Both carry the kind, last, conn and space fields above.
+Bits 113:112 are zero and bits 111:0 hold four received ranges, entry ``j`` at
+``[28j+27:28j]`` as ``{valid, hi[15:0], len[10:0]}``. Entry ``j`` covers packet
+numbers ``hi - len`` to ``hi`` in their low 16 bits. REPORT0 holds entries 0
+to 3 and REPORT1 entries 4 to 7. Entry 0 is the range started most recently,
+and entries are never merged with each other. A report request for a space
+that does not own the connection's rows gives no event.
+
+Time and the largest RTT
+------------------------
+
+Times are 16-bit tick counts. The default tick is 16 us (``TICK_CYCLES`` =
+16,960 at 1.06 GHz, ``TICK_SHIFT`` = 4). The largest measurable RTT is 65,535
+ticks, about 1.05 s at the default tick. A longer RTT is reported modulo 2^16
+ticks. ``TICK_CYCLES`` must be kept equal to ``1,060 x 2^TICK_SHIFT`` by
+software for RTT and delay to share one unit.
+
+Registers
+=========
+
+Addresses are byte addresses of 32-bit registers. Bits not listed read as zero
+and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 8 14 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x41434B01
+     - Block identifier.
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - ready 0, ``RANGES``
+     - [0] ready (every bank initialised), [11:8] ``RANGES`` (4).
+   * - 0x010
+     - ``LOSS_THRESHOLD``
+     - RW
+     - 3
+     - [7:0] packet threshold for loss.
+   * - 0x014
+     - ``ACK_DELAY_EXPONENT``
+     - RW
+     - 3
+     - [4:0] exponent applied to the ACK delay field.
+   * - 0x018
+     - ``TICK_CYCLES``
+     - RW
+     - 16,960
+     - [19:0] core cycles per tick. 0 acts as 1.
+   * - 0x01C
+     - ``TICK_SHIFT``
+     - RW
+     - 4
+     - [3:0] base-2 logarithm of the tick in microseconds.
+   * - 0x020
+     - ``TIME``
+     - RO
+     - 0
+     - [15:0] time base.
+   * - 0x100
+     - ``FRAMES``
+     - RO
+     - 0
+     - Frames accepted by both decoders (first beats).
+   * - 0x104
+     - ``UPDATES``
+     - RO
+     - 0
+     - Updates granted to banks.
+   * - 0x108
+     - ``SAMPLES``
+     - RO
+     - 0
+     - Events with sample valid.
+   * - 0x10C
+     - ``SAMPLES_DROPPED``
+     - RO
+     - 0
+     - Events with sample dropped.
+   * - 0x110
+     - ``NEWLY_ACKED``
+     - RO
+     - 0
+     - Sum of newly acknowledged counts.
+   * - 0x114
+     - ``LOST``
+     - RO
+     - 0
+     - Sum of the bits set in lost masks.
+   * - 0x118
+     - ``MALFORMED``
+     - RO
+     - 0
+     - Malformed frames and notices.
+   * - 0x11C
+     - ``UNSENT_ACKS``
+     - RO
+     - 0
+     - UNSENT events with last = 1.
+   * - 0x120
+     - ``WINDOW_OVERFLOWS``
+     - RO
+     - 0
+     - Sent notices that pushed outstanding packets out of the window or named
+       a packet below it.
+   * - 0x124
+     - ``STALL_CYCLES``
+     - RO
+     - 0
+     - Cycles in which a decoder's update waited at the crossbar, counted per
+       decoder.
+   * - 0x128
+     - ``SPACE_MISMATCHES``
+     - RO
+     - 0
+     - OTHER_SPACE events with last = 1, plus sent, received and report
+       notices for a space that does not own the connection's rows.
+
+Counters are 32 bits wide, wrap, and are cleared by a core reset only. Every
+increment is counted even when several sources add to one counter in the same
+cycle. A write to a read-only or unmapped address, or a read of an unmapped
+address, answers SLVERR and changes nothing, and such a read returns 0.
+
+Contention and ordering
+=======================
+
+Updates reach the banks through a crossbar with three sources (decoder 0,
+decoder 1 and the notice port) and eight banks.
+
+Several sources on one bank
+  When two decoders and the notice port present updates for one bank in one
+  cycle, one is granted, chosen round robin starting with the source after the
+  one last granted at that bank. The others wait with their records held, and
+  their ready outputs fall once their buffers fill. A bank is granted at most
+  once in any two cycles. The order among the sources at a bank before its
+  first grant after a core reset is free.
+
+Frame hold
+  From the grant of a frame's first update until its update flagged last, the
+  bank is held for that decoder and no other source is granted it. An ABORT
+  update releases the hold.
+
+ACK and sent notice for one connection
+  Updates for one connection are processed in the order they are granted, and
+  each sees the effect of the ones before it. A sent notice granted before an
+  ACK update has its packet tracked when the ACK is applied. An ACK granted
+  before a sent notice is applied to the window as it was, and the notice then
+  slides the window and sets its bit. The grant order can differ from the
+  order in which the ports accepted the two.
+
+Two frames for one connection
+  Frames on both decoders for one connection are applied whole, one after the
+  other, in the order their first updates are granted.
+
+Report waiting for event slots
+  A report request needs one event output for two consecutive cycles. It takes
+  an output whose decoder has no update waiting. While it waits,
+  ``ntc_ready`` is low. After 16 cycles of waiting it is forced. It is then
+  granted as soon as its bank is neither held nor granted in the previous
+  cycle, and it takes output 0
+  unless output 1 is free, stalling decoder 0 for that cycle. The decoder
+  whose output a report takes is stalled in the following cycle too.
+
+Register written while in use
+  A write takes effect at the core edge after it is applied. An update takes
+  the loss threshold when it is granted, and only a frame's last update uses
+  it. A frame takes the ACK-delay exponent and tick shift once, when its first
+  update is formed, so a write in the middle of a frame never changes its
+  delay.
+
+Counter read while it increments
+  A read returns the value held before the core edge that samples it. An
+  increment on that edge shows on the next read.
+
+Read and write of one register together
+  When a read and a write of one register are accepted in the same cycle, the
+  read returns either the old or the new value. The order is free.

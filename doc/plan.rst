@@ -1,0 +1,818 @@
+==========================
+Bornholm-ACK specification
+==========================
+
+Design
+======
+
+Bornholm-ACK tracks QUIC acknowledgments for a SmartNIC. The NIC carries four
+instances for 2,048 offloaded connections, and one instance serves 512
+connections. The top level ``ack_tracker`` contains the spine logic and eight
+instances of one hardened partition, ``ack_bank``. Connection ``c`` (9 bits)
+lives in bank ``c[2:0]`` at row ``c[8:3]``, and each bank holds 64 connections.
+
+The spine parses ACK frames from two receive pipelines, takes sent, received,
+open and report notices from the transmit side, and passes each item to its
+bank as an update record through a 3x8 crossbar. A bank applies the update to
+its sent bitmap and window, finds the newly acknowledged packets, takes an RTT
+sample, declares losses by packet threshold and returns an event record. Events
+leave on two 128-bit outputs with a fixed latency.
+
+All logic runs on the core clock ``clk`` (943 ps, 1.06 GHz) except the
+AXI4-Lite slave, which runs on ``clk_axi``, a divide-by-two of ``clk`` with
+aligned rising edges. Resets are synchronous, because no ASAP7 scan flop has
+an asynchronous reset.
+
+The ports, the notice format and the register map are given in the
+Bornholm-ACK interface specification.
+
+Packet numbers and spaces
+=========================
+
+Packet numbers are held in 32 bits and compared modulo 2^32. A packet number
+``a`` is greater than ``b`` when ``(a - b) mod 2^32`` lies in [1, 2^31 - 1],
+so a connection keeps working across the wrap. Two packet numbers in one
+comparison must lie within 2^31 of each other. A position in a 256-bit row is
+``pn mod 256``, and the offset of a packet is ``(pn - base) mod 2^32``, which
+lies in [0, 255] inside the window.
+
+Each connection has two packet-number spaces, Handshake (0) and Application
+Data (1). The window memory holds one entry per space. The three 64x256 rows of
+a connection belong to one space at a time, the owner, which an OPEN notice
+sets. A 64-bit owner register in each bank records it (bit ``r`` for row
+``r``, reset 0).
+
+Spine units
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``frame_decoder`` (2)
+     - ACK frame parse (types 0x02 and 0x03, ECN counts parsed for length
+       only), range expansion into absolute packet numbers, ACK delay
+       conversion to ticks, arrival time stamp. A malformed frame is dropped
+       and counted.
+   * - ``notice_ingress``
+     - 96-bit notice port. Each notice is stamped with the time base when it
+       is accepted.
+   * - ``update_crossbar``
+     - Arbitration of three sources over eight banks, event slot allocation,
+       loss threshold inserted at grant (X5).
+   * - ``bank_feed`` (8)
+     - T6 register beside each bank's pin edge.
+   * - ``event_merge``
+     - T13 register per pair and the E14 chain up the spine to the output
+       registers.
+   * - ``axi_regs``
+     - AXI4-Lite slave (handshakes and response registers) in ``clk_axi``.
+   * - ``config``
+     - Loss threshold, ACK-delay exponent, tick length and tick shift, in
+       ``clk``.
+   * - ``stats``
+     - 32-bit event counters in ``clk``, read over AXI4-Lite.
+   * - ``time_base``
+     - 16-bit time stamp, advanced once every ``TICK_CYCLES`` core cycles.
+   * - wrappers
+     - ``reset_sync`` (one per domain), ``clock_divider``, ``clock_mux`` (test
+       bypass of the divider), ``clock_gate`` (ICG with test enable),
+       ``sram_64x256``, ``sram_128x64``.
+
+Decoder stalls are applied by clock gates on whole stages. The ready path then
+drives a few gate enables rather than every flop.
+
+Bank units
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Stages
+     - Function
+   * - ``bank_window``
+     - B8, B9
+     - Window read, range clipping and offsets, new largest acknowledged,
+       loss-zone end, unsent check, window slide for SENT and OPEN, window
+       write.
+   * - ``bitmap_update``
+     - B10
+     - Range masks, merge, newly acknowledged and lost rows, lost-mask
+       selection, bitmap write.
+   * - ``ack_summary``
+     - B11
+     - Largest newly acknowledged by priority encoder, popcounts, RTT sample.
+   * - ``send_times``
+     - B9, B10
+     - Sixteen 16-bit send times per connection, entry ``pn mod 16`` written by
+       every SENT update.
+   * - ``received_ranges``
+     - B9, B10
+     - Eight received ranges per connection, merged on RECEIVED and read by
+       REPORT.
+   * - ``bank_init``
+     - after reset
+     - Writes every row of the four memories with its initial value, then
+       raises ``st_ready``.
+   * - ``event_format``
+     - B12
+     - Event record into the bank output register.
+
+Pipeline and latency
+====================
+
+Latency is counted in clock edges from the edge that accepts a frame's first
+beat (edge 0) to the edge that raises the first event's valid (edge 14). The
+required bound is 14 cycles without contention, the same for every bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 18 64
+
+   * - Edge
+     - Stage
+     - Unit
+     - Work in the cycle that ends at this edge
+   * - 0
+     - input
+     - ``frame_decoder``
+     - Beat accepted into a skid buffer with registered ready.
+   * - 1
+     - D1
+     - ``frame_decoder``
+     - Field-start flags by a lookahead recurrence over byte positions, field
+       index by prefix count.
+   * - 2
+     - D2
+     - ``frame_decoder``
+     - One-hot field extraction and varint decode. Gaps and lengths saturate
+       at 65,535.
+   * - 3
+     - D3
+     - ``frame_decoder``
+     - Span of each range (gap + length + 2) and prefix sums in carry-save
+       form.
+   * - 4
+     - D4
+     - ``frame_decoder``
+     - Absolute lo and hi of each range by 32-bit subtraction. The update
+       record is registered and presented to the crossbar.
+   * - 5
+     - X5
+     - ``update_crossbar``
+     - Arbitration per bank, slot allocation, threshold inserted. The three
+       granted records and one-hot grants are registered.
+   * - 6
+     - T6
+     - ``bank_feed``
+     - 3:1 select per bank, registered in the spine at the pair's height.
+   * - 7
+     - B7
+     - ``ack_bank``
+     - Bank input register at the pin edge.
+   * - 8
+     - B8
+     - ``bank_window``
+     - Window memory read (address sampled).
+   * - 9
+     - B9
+     - ``bank_window``
+     - Clipped offsets, new largest acknowledged and loss-zone end registered.
+       Window memory written. Bitmap, send-time and received-range rows read.
+   * - 10
+     - B10
+     - ``bitmap_update``
+     - Masks decoded from registered offsets during the access, row merged,
+       lost mask selected and bitmap row written. Newly acknowledged and lost
+       rows and the send-time entry registered.
+   * - 11
+     - B11
+     - ``ack_summary``
+     - Priority encoder, popcounts and RTT sample.
+   * - 12
+     - B12
+     - ``event_format``
+     - Event record into the bank output register.
+   * - 13
+     - T13
+     - ``event_merge``
+     - The pair's two banks ORed per output and registered in the spine.
+   * - 14
+     - E14
+     - ``event_merge``
+     - The four T13 registers ORed along a chain up the spine, each pair
+       adding its own at its height, into the output registers.
+
+The latency is the same for every bank by construction. Every update passes
+the same registers: X5 in the crossbar, one T6 at its own pair's height, the
+six bank stages, one T13 at its own pair's height and E14. The distance from
+the crossbar to a pair, and from a pair to the outputs, is covered inside
+these cycles by wire and never by an extra register. Contention adds whole
+cycles before X5, because a source holds its record until granted. Nothing
+stalls after X5, since a bank is never granted more often than it can accept
+and the event outputs have no ready.
+
+The bound holds whatever the varint encoding, because the first update leaves
+from the first beat alone. Type, largest acknowledged, ACK delay and range
+count lie within the first 25 bytes. The first update always carries them,
+every range complete in that beat, and at least [largest, largest], which
+every ACK frame acknowledges.
+
+T6 and T13 carry nothing but selection and merging. If the placed decoder
+needs a fifth stage, one of them is removed once placement shows that its wire
+fits in one cycle, and this table is updated.
+
+The measured latency per bank is taken from the testbench latency run
+(``test=latency``). This figure is set after the first latency run.
+
+Throughput
+----------
+
+Each decoder issues one update a cycle while consecutive updates go to
+different banks. A bank accepts an update at most every second cycle, and the
+updates of one frame, which all go to one bank, issue every second cycle. A
+beat that holds more than ``RANGES`` complete ranges takes several cycles, and
+the skid buffer holds it meanwhile.
+
+Memories
+========
+
+Each bank contains four single-port macros (fakeram7, no bit mask).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 18 44
+
+   * - Memory
+     - Macro
+     - Address
+     - Row
+   * - sent bitmap
+     - ``fakeram7_64x256``
+     - ``conn[8:3]``
+     - Bit ``i`` is set while the packet with ``pn mod 256 = i`` is
+       outstanding.
+   * - send times
+     - ``fakeram7_64x256``
+     - ``conn[8:3]``
+     - Bits ``[16j+15:16j]`` hold the send time of the packet with
+       ``pn mod 16 = j``.
+   * - received ranges
+     - ``fakeram7_64x256``
+     - ``conn[8:3]``
+     - Entry ``i`` in bits ``[32i+27:32i]`` is ``{valid, hi[15:0],
+       len[10:0]}`` and covers ``[hi - len, hi]`` modulo 2^16. Bits
+       ``[32i+31:32i+28]`` are zero.
+   * - window
+     - ``fakeram7_128x64``
+     - ``{conn[8:3], space}``
+     - Bits ``[31:0]`` window base, bits ``[63:32]`` largest acknowledged.
+
+The window memory is read at edge 8 and written at edge 9. The three 64x256
+rows are read at edge 9 and written at edge 10, with the write data formed
+combinationally from the read data. Because a bank accepts an update at most
+every second cycle, the next update reads a row after the previous write to it,
+so no forwarding is needed.
+
+The bitmap read-modify-write is the bank's critical path. It starts at the
+macro clock, takes the 218 ps access of the kit's typical-only model, and must
+reach the write port 50 ps before the next edge. With 10% derate on the
+access and 28 ps uncertainty, about 625 ps are left for the merge, the loss
+mask and the wire. The range masks are decoded from registered 8-bit offsets
+while the macro is being read. Only the merge, the prefix OR of the lost row
+and the write remain after the access. These figures rest on the
+typical-only macro model and are estimates.
+
+After a core reset, ``bank_init`` writes bitmap, send-time and received rows to
+zero and every window entry to base 0xFFFF_FF00 and largest acknowledged
+0xFFFF_FFFF, as if each connection were opened in space 0 with first packet
+number 0. It then raises ``st_ready``. The window memory has 128 rows and takes
+one write a cycle, and initialisation lasts at least 128 cycles.
+
+Update record
+=============
+
+Every source sends the same record to the crossbar. The width is
+``88 + 65 x RANGES`` bits (348 for ``RANGES`` = 4). Offsets are the
+``ack_pkg`` constants, least significant bit first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 60
+
+   * - Field
+     - Offset
+     - Width
+     - Meaning
+   * - kind
+     - 0 (``UP_KIND``)
+     - 3
+     - 0 ACK, 1 OPEN, 2 SENT, 3 RECEIVED, 4 REPORT, 5 ABORT.
+   * - first
+     - 3 (``UP_FIRST``)
+     - 1
+     - First update of an ACK frame. Set on every notice.
+   * - last
+     - 4 (``UP_LAST``)
+     - 1
+     - Last update of a frame. Set on every notice and on ABORT.
+   * - slot
+     - 5 (``UP_SLOT``)
+     - 1
+     - Event output used by this update's events, set by the crossbar.
+   * - conn
+     - 6 (``UP_CONN``)
+     - 9
+     - Connection.
+   * - space
+     - 15 (``UP_SPACE``)
+     - 1
+     - Packet-number space.
+   * - threshold
+     - 16 (``UP_THRESHOLD``)
+     - 8
+     - Loss threshold, filled by the crossbar at grant.
+   * - pn
+     - 24 (``UP_PN``)
+     - 32
+     - ACK: largest acknowledged. Notices: the notice's packet number.
+   * - delay
+     - 56 (``UP_DELAY``)
+     - 16
+     - ACK: ACK delay in ticks.
+   * - time
+     - 72 (``UP_TIME``)
+     - 16
+     - ACK: arrival time of the first beat. Notices: acceptance time.
+   * - range ``i``
+     - ``88 + 65i`` (``UP_RANGES``)
+     - 65
+     - lo at ``[+31:+0]``, hi at ``[+63:+32]``, valid at ``[+64]``, for
+       ``i`` = 0 to ``RANGES - 1``.
+
+Every update of a frame carries the frame's largest acknowledged, delay and
+arrival time, because the unsent check and the loss zone use them in each
+update.
+
+Bank operation
+==============
+
+A bank processes updates in the order the crossbar grants them. Below, ``W``
+is the window entry of the update's row and space, ``R`` the bitmap row as
+read, ``LA`` the update's ``pn`` and ``owner`` the row's owner bit.
+
+ACK
+---
+
+1. If ``LA > W.base + 255`` the frame acknowledges a packet that was never
+   sent. Nothing changes and the event kind is UNSENT.
+2. Otherwise, if the space is not the owner, only ``W.la = max(W.la, LA)`` is
+   written. Nothing is cleared, no sample is taken and the event kind is
+   OTHER_SPACE.
+3. Otherwise the update is applied and the event kind is ACK.
+
+An applied ACK writes ``la_new = max(W.la, LA)`` to the window. Each valid
+range is clipped to [base, base + 255] and is empty if it lies wholly outside.
+The union of the clipped ranges is the acknowledged set ``A``. The newly
+acknowledged row is ``N = R & A`` and the bitmap becomes ``R & ~A``.
+
+Losses are declared by packet threshold as in QUIC Loss Detection and
+Congestion Control, section 6.1.1, and only by the last update of a frame. A
+packet acknowledged by a later range of the same frame is then never declared
+lost. The loss zone is [base, la_new - threshold]. It is empty when
+``la_new - threshold`` is below base, and its end offset is clamped to 255. Every outstanding packet in
+the zone is a loss candidate. The lowest candidate ``f`` anchors a 22-bit lost
+mask, and only candidates at offsets ``f`` to ``f + 21`` are cleared and
+reported. Candidates beyond them stay outstanding, the event's pending flag is
+set, and they are declared by the connection's next last update. The mask is
+found by a prefix OR over the candidate row in B10, in the same cycle as the
+bitmap write. If no further ACK frame arrives for the connection, pending
+candidates leave the window on a later slide and are counted as window
+overflows.
+
+An RTT sample is taken when the update newly acknowledges ``LA`` itself. If
+``LA - base >= 240`` the packet is among the 16 latest sent, its send time is
+still in entry ``LA mod 16``, and the sample is
+``(time - sendtime) mod 2^16`` ticks. Otherwise the entry may already hold a
+later packet's time. The sample is then dropped and flagged. The rule holds
+because every SENT update keeps ``base + 255`` equal to the largest packet
+sent.
+
+OPEN
+----
+
+OPEN sets the owner bit of the row to the notice's space and writes the opened
+space's window entry as base ``pn - 256`` and largest acknowledged ``pn - 1``,
+where ``pn`` is the first packet number to be sent. The bitmap, send-time and
+received-range rows are written to zero in their normal read and write slots.
+The other space's window entry is left unchanged. OPEN gives no event.
+
+SENT
+----
+
+If the space is not the owner, ``st_mismatch`` is pulsed and nothing else
+changes. If ``pn`` is above ``W.base + 255``, the window slides so that
+``pn`` becomes its top (new base ``pn - 255``). The positions from the old base
+to the new base minus one are cleared (all 256 when the shift is 256 or more),
+and ``st_overflow`` is pulsed if any of them was set. The bit of ``pn`` is then
+set and its send time written to entry ``pn mod 16``. If ``pn`` is below the
+window base, ``st_overflow`` is pulsed and nothing else changes. Inside the
+window the bit is set and the send time written. SENT gives no event.
+
+RECEIVED
+--------
+
+If the space is not the owner, ``st_mismatch`` is pulsed. Otherwise
+``p = pn[15:0]`` is merged into the eight entries, modulo 2^16, by the first
+rule that applies:
+
+1. If a valid entry covers ``p`` (``(hi - p) mod 2^16 <= len``), nothing
+   changes.
+2. If the lowest-numbered valid entry with ``p = hi + 1`` has ``len`` below
+   2,047, its ``hi`` becomes ``p`` and its ``len`` grows by one.
+3. If the lowest-numbered valid entry with ``p = hi - len - 1`` has ``len``
+   below 2,047, its ``len`` grows by one.
+4. Otherwise the entries shift up by one (entry 7 is dropped) and entry 0
+   becomes ``{1, p, 0}``.
+
+Entries are never merged with each other. RECEIVED gives no event.
+
+REPORT
+------
+
+If the space is not the owner, ``st_mismatch`` is pulsed and no event is
+given. Otherwise the bank gives two events in consecutive cycles on the
+update's slot: REPORT0 with entries 0 to 3 and REPORT1 with entries 4 to 7.
+
+ABORT
+-----
+
+A frame found malformed after its first update was issued ends with an ABORT
+update flagged last. The bank changes nothing and gives one ABORT event. The
+frame's earlier updates stay applied, and no losses are declared for it. The
+update releases the crossbar's hold on the bank. A frame found malformed on its
+first beat issues no update at all.
+
+Event record
+============
+
+A bank gives one 128-bit event per ACK or ABORT update and two per REPORT.
+Packet numbers are 8-bit offsets from the window base carried in the record.
+Offsets are the ``ack_pkg`` constants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 127:125
+     - kind (``EV_KIND``)
+     - 0 ACK, 1 OTHER_SPACE, 2 UNSENT, 3 ABORT, 4 REPORT0, 5 REPORT1.
+   * - 124
+     - last (``EV_LAST``)
+     - The update's last flag. 0 on REPORT0, 1 on REPORT1 and ABORT.
+   * - 123:115
+     - conn (``EV_CONN``)
+     - Connection.
+   * - 114
+     - space (``EV_SPACE``)
+     - Packet-number space.
+   * - 113:82
+     - base (``EV_BASE``)
+     - Window base of the row and space. Zero on ABORT.
+   * - 81
+     - sample valid (``EV_SAMPLE_VALID``)
+     - An RTT sample was taken.
+   * - 80
+     - sample dropped (``EV_SAMPLE_DROPPED``)
+     - The largest acknowledged was newly acknowledged but older than the 16
+       latest packets sent.
+   * - 79:64
+     - RTT (``EV_RTT``)
+     - Sample in ticks.
+   * - 63:48
+     - delay (``EV_DELAY``)
+     - ACK delay in ticks, from the update.
+   * - 47:39
+     - newly count (``EV_NEWLY_COUNT``)
+     - Packets newly acknowledged by the update (0 to 256).
+   * - 38:31
+     - newly largest (``EV_NEWLY_LARGEST``)
+     - Offset of the largest newly acknowledged packet, 0 if none.
+   * - 30
+     - pending (``EV_LOSS_PENDING``)
+     - Loss candidates remain beyond the lost mask.
+   * - 29:22
+     - lost first (``EV_LOST_FIRST``)
+     - Offset ``f`` of the lowest lost packet, 0 if none.
+   * - 21:0
+     - lost mask (``EV_LOST_MASK``)
+     - Bit ``i`` set when packet ``base + f + i`` is declared lost.
+
+On OTHER_SPACE and UNSENT events, bits 81:0 are zero. On ABORT events, bits
+113:0 are zero.
+
+ACK report
+----------
+
+REPORT0 and REPORT1 carry the kind, last, conn and space fields above. Bits
+113:112 are zero and bits 111:0 hold four received-range entries, entry ``j``
+at ``[28j+27:28j]`` as ``{valid, hi[15:0], len[10:0]}``. REPORT0 holds entries
+0 to 3 and REPORT1 entries 4 to 7. Entry 0 is the range most recently started.
+
+Crossbar
+========
+
+The crossbar has three sources (0 and 1 for the decoders, 2 for the notice
+ingress) and eight banks. Each source presents a registered record and holds
+it until granted. Grants are combinational in the same cycle, and X5 registers
+the granted records with one-hot grants per bank. The rules are:
+
+1. A bank is granted at most once in any two cycles. It is not granted at
+   ``t`` if it was granted at ``t - 1``.
+2. A source granted a bank with an update whose last flag is clear holds that
+   bank until its update with the last flag set is granted. While held, only
+   that source may be granted the bank.
+3. Among the eligible sources requesting a bank, the grant goes round robin,
+   starting with the source after the one granted last at that bank.
+4. Decoder ``k``'s updates use event output ``k``.
+5. An ACK report needs two consecutive event cycles on one output. Output
+   ``k`` is free at ``t`` if decoder ``k`` presents no valid update at ``t``
+   and no report granted at ``t - 1`` reserved it. A report is eligible when
+   its bank is neither held nor granted at ``t - 1`` and an output is free,
+   and it takes the lowest free output.
+6. A report that has waited 16 cycles is forced. It wins its bank as soon as
+   the bank is neither held nor granted in the previous cycle. It takes output
+   1 if that is free and output 0 otherwise, and then decoder 0 is denied at
+   ``t``.
+7. A report granted at ``t`` on output ``k`` denies decoder ``k`` at
+   ``t + 1``.
+
+The threshold register is copied into the record at grant. Because slots are
+allocated at grant and the latency after X5 is fixed, no two banks drive one
+output in the same cycle, and ``event_merge`` needs only OR gates. The notice
+port holds ``ntc_ready`` low while a report waits.
+
+Ranges per cycle
+================
+
+``RANGES`` is the number of ACK ranges applied per update. It moves the size of
+both levels more than any other parameter. It is planned at 4 and may be set
+from 2 to 6. It is never overridden at an instance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Quantity
+     - ``RANGES`` = 2
+     - ``RANGES`` = 4
+     - ``RANGES`` = 6
+   * - Gap and length fields per update after the header
+     - 4
+     - 8
+     - 12
+   * - Update record width (``88 + 65 x RANGES``)
+     - 218
+     - 348
+     - 478
+   * - Range mask decoders per bank
+     - 2
+     - 4
+     - 6
+
+Decoder throughput in ranges per cycle scales with ``RANGES``. Each step of
+one range adds 130 wires to the two decoder records crossing the spine. At
+6 the spine below the top pair carries about 1,220 wires, about 76% of the
+tracks in a 44 um spine, and the spine width must be derived again.
+
+The value is chosen to bring the bank nearest 26,000 cells and the spine
+nearest 17,000. The choice of ``RANGES`` is set after the first synthesis. The
+first cell counts of the bank, the spine and the whole design are set after the
+first synthesis.
+
+Time base and ACK delay
+=======================
+
+The time base is a 16-bit counter that advances once every ``TICK_CYCLES``
+core cycles. The default of 16,960 cycles makes a tick 16 us at 1.06 GHz. Send
+times, arrival times, RTT samples and ACK delays are all in ticks. The
+largest measurable RTT is 65,535 ticks (about 1.05 s at the default tick). A
+longer RTT is reported modulo 2^16 ticks.
+
+The decoder converts the frame's ACK delay, whose unit is
+``2^ack_delay_exponent`` us, to ticks as
+``sat16((ack_delay << ACK_DELAY_EXPONENT) >> TICK_SHIFT)``. ``TICK_SHIFT`` is
+the base-2 logarithm of the tick in microseconds (default 4). Software must
+keep ``TICK_CYCLES`` equal to ``1,060 x 2^TICK_SHIFT``, because the hardware
+does not tie the two together. The exponent and tick shift are taken once per
+frame, when its first update is formed.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``clk`` 943 ps. ``clk_axi`` 1,886 ps, generated on the clock mux output
+       after the divider flop.
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``clk`` 10 ns. ``clk_axi`` is bypassed to ``clk`` and not defined.
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+The AXI4-Lite port is timed on ``clk_axi``. Because that clock is made inside
+the block, ``axi_phase`` is given at the boundary so that the bus master can
+launch and capture on the cycles that end at a rising edge of ``clk_axi``.
+Clock setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes.
+
+Resets
+======
+
+The core reset ``rst_n`` and the AXI reset ``s_axi_aresetn`` each pass through
+their own two-flop ``reset_sync``. Each bank registers its reset once more
+inside.
+
+A reset of ``clk`` alone resets the spine and the banks, reinitialises every
+memory row and returns the configuration and counters to their defaults. The
+clock divider is cleared only in the first cycle of a core reset and runs on
+through it, so ``clk_axi`` never stops and its phase after a reset is known.
+The AXI4-Lite slave keeps running but holds its address and data ready outputs
+low until the banks are ready again.
+
+A reset of ``clk_axi`` alone resets the AXI4-Lite slave only. A transfer in
+flight is lost without a response, and the configuration and counters keep
+their values.
+
+No port accepts a transfer while the logic behind it is in reset or
+initialising. The decoder, notice and AXI4-Lite ready outputs stay low until
+every bank raises ``st_ready`` after a core reset, and the AXI4-Lite ready
+outputs are also low while the AXI reset is asserted.
+
+Scan
+====
+
+Every flop is a scan flop. Each bank has two chains of about 1,800 flops.
+Top chain ``i`` (0 to 15) runs through a spine segment and then through chain
+``i mod 2`` of bank ``i / 2``. The RTL ties the bank scan outputs low, and the
+flow stitches the chains after synthesis. No chain ends on the first stage of
+a synchroniser. Clock gates are opened in shift by their test enable, which is
+tied to ``scan_en``, and ``test_mode`` bypasses the divider so that the whole
+design shifts on ``clk``. The spine segment length and the exact bank chain
+length are set after the first synthesis.
+
+Floorplan
+=========
+
+The sizes below are first estimates and are derived again from the first
+synthesis.
+
+Utilisation is standard cells, taps and macros over the core area, as the
+sign-off command counts it. A bank holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area (um2)
+   * - three 64x256 macros, 33.25 x 46.8 um each (kit LEF)
+     - 4,668
+   * - one 128x64 macro, 16.72 x 21.6 um (kit LEF)
+     - 361
+   * - standard cells after scan and repair (first estimate)
+     - 3,000
+   * - taps
+     - 70
+   * - total
+     - 8,099
+
+At 53% the outline is about 15,280 um2. At an aspect of 1.6:1 this gives a
+bank of about 156.4 x 97.7 um. The outline is fixed at RTL freeze.
+
+The left column holds four banks placed unflipped (R0) and the right column
+four placed mirrored about the vertical axis (MY). Each bank's pin edge
+therefore faces the spine, and its pin order along y is the same on both
+sides. Rows are separated by plain 6 um channels, within the 12 um that the
+specification allows. The channels hold no logic, because the top crosses the
+banks on M6 and M7.
+
+The spine width follows from the wires that cross it. Just below the top pair
+about 700 northbound update wires (the decoder records, the notice fields and
+the grants) and 258 event wires (two outputs of 129) run north, about 960 in
+all. A 44 um spine has 916 M5 tracks at 48 nm pitch and 687 M7 tracks at 64 nm
+pitch, 1,603 in all, and these wires use about 60% of them. The die is then
+about 357 x 409 um (two columns of 156.4 um and the spine, four rows of
+97.7 um and three channels).
+
+In the spine, the decoders fill the south end with the crossbar above them.
+Each pair's ``bank_feed`` and T13 registers sit at the pair's height, and the
+E14 output registers at the north end. The decoder and notice pins lie on the
+south edge, spread about 100 um either side of the clock pin, and reach the
+spine on M6 and M7 over the bottom pair. The event pins lie on the north edge.
+The AXI4-Lite and scan pins sit at mid-height on the west edge and cross the
+left column on M6.
+
+Inside a bank the macro pins all lie on one vertical edge, on M4. Macros are
+placed unrotated with that edge facing the logic that uses them. The bitmap
+and send-time macros stand in one column at the far edge, mirrored so that
+their pins face the centre (2 x 46.8 um = 93.6 um of the 97.7 um height). The
+merge and summary logic sits between them and the window and received-range
+macros. If the outline comes out under 97 um tall, the three 64x256 macros go
+in three columns instead. The bank's about 490 pins lie on M4 along the
+spine-facing edge.
+
+Clock tree
+==========
+
+Insertion delay must be at most 595 ps at every flop and macro clock pin, and
+714 ps at flops behind the divider, counted flat from the ``clk`` port. The
+clock enters at the south centre. The top tree is a trunk up the spine with a
+tap at each pair. It balances each bank's clock pin so that bank flops and
+spine flops arrive within 30 ps of each other, because hold between the spine
+and the banks must close with data delay, not clock delay. Macro clock pins
+join the register tree.
+
+The trunk to the top pair takes about 265 ps. Of the remaining 330 ps, 30 ps is
+kept for matching, which leaves about 300 ps for a bank tree with about 3,600
+flops and four macro clock pins. The bank trees are built first and their
+latency is read from the bank's views, and the top tree is balanced to them.
+Hold is repaired in data paths on the spine side. The bank tree latency is set
+after the first bank clock-tree run.
+
+Layers and power
+================
+
+Banks route on M1 to M5, with pins on M4 on the spine-facing edge. The top
+routes on M1 to M7 and crosses the banks on M6 and M7, with north-south trunks
+on M7. M8 and M9 carry power only.
+
+The bank grid has M1 and M2 rails and M5 straps, which are the bank's supply
+pins and cross the macros' M4 supply pins. The top grid is an M8 and M9 mesh
+with via stacks down to the spine and bank M5 straps. A stack lands on every
+bank M5 strap, including those in the inner 16 um of each column next to the
+spine. M7 in that strip still takes route overflow between the stacks. The
+number of M7 tracks left there is counted when the top grid is built.
+
+The 3% static IR drop (18.9 mV at 0.63 V) is shared between the levels,
+because their drops add. The bank takes 0.5% (3.15 mV) and the top 2.5%
+(15.75 mV). Macro power is taken as 4 mW per 64x256 macro and 2 mW per 128x64
+macro, 14 mW per bank and 112 mW in all. These are estimates. The logic power
+is set after the first workload run of the testbench. The top is fed at bump
+sites on M9 whose pitch is chosen to meet 2.5%, and the pitch is stated in the
+integration notes.
+
+Port budgets
+============
+
+Each budget is the external delay of the port, and the remainder of the period
+is the block's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Ports
+     - Clock
+     - Input and output delay
+     - Left inside
+   * - ``rx0_*``, ``rx1_*``
+     - ``clk``
+     - 377 ps
+     - 566 ps
+   * - ``ntc_*``
+     - ``clk``
+     - 472 ps
+     - 471 ps
+   * - ``evt0_*``, ``evt1_*``
+     - ``clk``
+     - 424 ps (output)
+     - 519 ps
+   * - ``s_axi_*``
+     - ``clk_axi`` (1,886 ps)
+     - 943 ps
+     - 943 ps
+   * - ``axi_phase`` and other ports
+     - ``clk``
+     - 472 ps (half a core period)
+     - 471 ps
+   * - ``scan_*``
+     - ``clk`` in ``shift`` (10 ns)
+     - 2.5 ns
+     - 7.5 ns
+
+The decoder ports are the tightest because their neighbours in the receive
+pipelines are adjacent. Every bank input is registered at B7 and every bank
+output is driven from B12 registers. The bank's port budgets are derived from
+the first top placement and are set after the first synthesis.

@@ -1,0 +1,103 @@
+module decoder_fields import ack_pkg::*; (
+  input  logic [255:0] data,
+  input  logic [32:0] starts,
+  input  logic [6:0] base,
+  output logic [4*RANGES-1:0] codes,
+  output logic [2*RANGES-1:0] saturates,
+  output logic [32*RANGES-1:0] tails,
+  output logic [1:0] straddle_code,
+  output logic straddle_saturates
+);
+
+  localparam int SLOTS = 2 * RANGES;
+  localparam int LOW = -3;
+  localparam int WINDOW = SLOTS + 4;
+
+  logic [7:0] bytes_in [32];
+  logic [1:0] code [32];
+  logic saturate [32];
+  logic [2:0] block_count [8];
+  logic [5:0] before [9];
+  logic [6:0] block_key [9];
+  logic [WINDOW-1:0] block_hot [9];
+  logic [3:0] rank [33];
+  logic [SLOTS:0] match [33];
+
+  always_comb
+    for (int p = 0; p < 32; p++) begin
+      bytes_in[p] = data[8 * p +: 8];
+      code[p] = bytes_in[p][7:6];
+    end
+
+  // bytes above the low 16 bits of a 4- or 8-byte field, clipped at the beat end
+  always_comb
+    for (int p = 0; p < 32; p++) begin
+      saturate[p] = code[p][1] && bytes_in[p][5:0] != '0;
+      for (int k = 1; k < 6; k++)
+        if (p + k < 32 && (k == 1 || code[p][0]))
+          saturate[p] = saturate[p] || bytes_in[p + k] != '0;
+    end
+
+  // key of each block's first byte, decoded over the keys a block can reach in this pass
+  always_comb begin
+    for (int b = 0; b < 8; b++)
+      block_count[b] = 3'($countones(starts[4 * b +: 4]));
+    before[0] = '0;
+    before[1] = 6'(block_count[0]);
+    before[2] = 6'(block_count[0]) + 6'(block_count[1]);
+    before[3] = before[2] + 6'(block_count[2]);
+    before[4] = before[2] + 6'(block_count[2]) + 6'(block_count[3]);
+    before[5] = before[4] + 6'(block_count[4]);
+    before[6] = before[4] + 6'(block_count[4]) + 6'(block_count[5]);
+    before[7] = before[6] + 6'(block_count[6]);
+    before[8] = before[6] + 6'(block_count[6]) + 6'(block_count[7]);
+    for (int b = 0; b < 9; b++) begin
+      block_key[b] = base + 7'(before[b]);
+      for (int v = 0; v < WINDOW; v++)
+        block_hot[b][v] = block_key[b] == 7'(v + LOW);
+    end
+  end
+
+  // one-hot key match per start position, position 32 being the byte after the beat
+  always_comb
+    for (int q = 0; q <= 32; q++) begin
+      rank[q] = 4'b0001;
+      if (q < 32)
+        for (int l = 0; l < 4; l++)
+          rank[q][l] = 3'($countones(starts[4 * (q / 4) +: 4] & ((4'd1 << (q % 4)) - 4'd1))) == 3'(l);
+      for (int k = 0; k <= SLOTS; k++) begin
+        match[q][k] = 1'b0;
+        for (int l = 0; l < 4; l++)
+          if (l <= q % 4 && k - l - LOW >= 0)
+            match[q][k] = match[q][k] | (rank[q][l] & block_hot[q / 4][k - l - LOW]);
+        match[q][k] = match[q][k] & starts[q];
+      end
+    end
+
+  // length code and saturation at the field start, last two bytes before the next start
+  always_comb
+    for (int j = 0; j < SLOTS; j++) begin
+      codes[2 * j +: 2] = '0;
+      saturates[j] = 1'b0;
+      tails[16 * j +: 16] = '0;
+      for (int p = 0; p < 32; p++) begin
+        codes[2 * j +: 2] = codes[2 * j +: 2] | ({2{match[p][j]}} & code[p]);
+        saturates[j] = saturates[j] | (match[p][j] & saturate[p]);
+      end
+      for (int q = 1; q <= 32; q++)
+        tails[16 * j +: 16] = tails[16 * j +: 16]
+                            | ({16{match[q][j + 1]}} & {q >= 2 ? bytes_in[(q + 30) % 32] : 8'd0, bytes_in[q - 1]});
+    end
+
+  // field that runs past the beat end
+  always_comb begin
+    straddle_code = '0;
+    straddle_saturates = 1'b0;
+    for (int p = 25; p < 32; p++)
+      if (p + (1 << code[p]) > 32) begin
+        straddle_code = straddle_code | ({2{starts[p]}} & code[p]);
+        straddle_saturates = straddle_saturates | (starts[p] & saturate[p]);
+      end
+  end
+
+endmodule
