@@ -1,7 +1,9 @@
 module decoder_fields import ack_pkg::*; (
   input  logic [255:0] data,
   input  logic [32:0] starts,
+  input  logic [23:0] block_counts,
   input  logic [6:0] base,
+  output logic [5:0] start_count,
   output logic [4*RANGES-1:0] codes,
   output logic [2*RANGES-1:0] saturates,
   output logic [32*RANGES-1:0] tails,
@@ -11,15 +13,14 @@ module decoder_fields import ack_pkg::*; (
 
   localparam int SLOTS = 2 * RANGES;
   localparam int LOW = -3;
-  localparam int WINDOW = SLOTS + 4;
+  localparam int KEYS = SLOTS + 4;
 
   logic [7:0] bytes_in [32];
   logic [1:0] code [32];
   logic saturate [32];
   logic [2:0] block_count [8];
-  logic [5:0] before [9];
-  logic [6:0] block_key [9];
-  logic [WINDOW-1:0] block_hot [9];
+  logic [5:0] preceding [9];
+  logic [KEYS-1:0] block_hot [9];
   logic [3:0] rank [33];
   logic [SLOTS:0] match [33];
 
@@ -39,24 +40,42 @@ module decoder_fields import ack_pkg::*; (
     end
 
   // key of each block's first byte, decoded over the keys a block can reach in this pass
-  always_comb begin
+  logic [6:0] target [KEYS];
+
+  always_comb
     for (int b = 0; b < 8; b++)
-      block_count[b] = 3'($countones(starts[4 * b +: 4]));
-    before[0] = '0;
-    before[1] = 6'(block_count[0]);
-    before[2] = 6'(block_count[0]) + 6'(block_count[1]);
-    before[3] = before[2] + 6'(block_count[2]);
-    before[4] = before[2] + 6'(block_count[2]) + 6'(block_count[3]);
-    before[5] = before[4] + 6'(block_count[4]);
-    before[6] = before[4] + 6'(block_count[4]) + 6'(block_count[5]);
-    before[7] = before[6] + 6'(block_count[6]);
-    before[8] = before[6] + 6'(block_count[6]) + 6'(block_count[7]);
-    for (int b = 0; b < 9; b++) begin
-      block_key[b] = base + 7'(before[b]);
-      for (int v = 0; v < WINDOW; v++)
-        block_hot[b][v] = block_key[b] == 7'(v + LOW);
-    end
+      block_count[b] = block_counts[3 * b +: 3];
+
+  always_comb begin
+    logic [5:0] upto2;
+    logic [5:0] upto4;
+    logic [5:0] upto6;
+    logic [5:0] pair45;
+
+    upto2 = 6'(block_count[0]) + 6'(block_count[1]);
+    upto4 = upto2 + (6'(block_count[2]) + 6'(block_count[3]));
+    pair45 = 6'(block_count[4]) + 6'(block_count[5]);
+    upto6 = upto4 + pair45;
+    preceding[0] = '0;
+    preceding[1] = 6'(block_count[0]);
+    preceding[2] = upto2;
+    preceding[3] = upto2 + 6'(block_count[2]);
+    preceding[4] = upto4;
+    preceding[5] = upto4 + 6'(block_count[4]);
+    preceding[6] = upto6;
+    preceding[7] = upto6 + 6'(block_count[6]);
+    preceding[8] = upto4 + (pair45 + (6'(block_count[6]) + 6'(block_count[7])));
   end
+
+  always_comb begin
+    for (int v = 0; v < KEYS; v++)
+      target[v] = 7'(v + LOW) - base;
+    for (int b = 0; b < 9; b++)
+      for (int v = 0; v < KEYS; v++)
+        block_hot[b][v] = 7'(preceding[b]) == target[v];
+  end
+
+  assign start_count = preceding[8];
 
   // one-hot key match per start position, position 32 being the byte after the beat
   always_comb
@@ -74,7 +93,7 @@ module decoder_fields import ack_pkg::*; (
       end
     end
 
-  // length code and saturation at the field start, last two bytes before the next start
+  // length code and saturation at the field start, last two bytes preceding the next start
   always_comb
     for (int j = 0; j < SLOTS; j++) begin
       codes[2 * j +: 2] = '0;

@@ -3,7 +3,6 @@ module decoder_header (
   input  logic [4:0] exponent,
   input  logic [3:0] tick_shift,
   output logic type_ok,
-  output logic ecn,
   output logic [31:0] largest,
   output logic [15:0] delay,
   output logic [15:0] range_count,
@@ -12,6 +11,7 @@ module decoder_header (
 );
 
   logic [7:0] bytes_in [25];
+  logic ecn;
   logic [1:0] largest_code;
   logic [1:0] delay_code;
   logic [1:0] count_code;
