@@ -92,25 +92,28 @@ module ack_bank import ack_pkg::*; (
   logic                r9_report;
   logic                r9_mismatch;
   logic                r9_sent_below;
-  logic [RANGES-1:0]   r9_range_valid;
-  logic [RANGES*8-1:0] r9_range_lo;
-  logic [RANGES*8-1:0] r9_range_hi;
+  logic [WINDOW-1:0]   r9_acked_mask;
   logic                r9_zone_valid;
-  logic [7:0]          r9_zone_hi;
+  logic                r9_zone_all;
+  logic [7:0]          r9_zone_end;
   logic                r9_la_check;
   logic                r9_la_recent;
   logic [31:0]         r9_base;
+  logic [WINDOW-1:0]   r9_upper;
 
   bank_window u_window (
     .clk            (clk),
     .rst            (rst_q),
+    .in_kind        (in_kind),
+    .in_pn          (in_data[UP_PN +: 32]),
+    .in_threshold   (in_data[UP_THRESHOLD +: 8]),
+    .in_ranges      (in_data[UP_RANGES +: RANGES*RANGE_BITS]),
     .valid          (r8_valid),
     .kind           (r8_kind),
     .last           (r8_data[UP_LAST]),
     .owner_match    (owner_match),
     .threshold      (r8_data[UP_THRESHOLD +: 8]),
     .pn             (r8_data[UP_PN +: 32]),
-    .ranges         (r8_data[UP_RANGES +: RANGES*RANGE_BITS]),
     .window_row     (window_row),
     .window_write   (window_write),
     .window_data    (window_data),
@@ -123,14 +126,14 @@ module ack_bank import ack_pkg::*; (
     .report_apply   (r9_report),
     .mismatch       (r9_mismatch),
     .sent_below     (r9_sent_below),
-    .range_valid    (r9_range_valid),
-    .range_lo       (r9_range_lo),
-    .range_hi       (r9_range_hi),
+    .acked_mask     (r9_acked_mask),
     .zone_valid     (r9_zone_valid),
-    .zone_hi        (r9_zone_hi),
+    .zone_all       (r9_zone_all),
+    .zone_end       (r9_zone_end),
     .la_check       (r9_la_check),
     .la_recent      (r9_la_recent),
-    .base           (r9_base)
+    .base           (r9_base),
+    .upper          (r9_upper)
   );
 
   logic        r9_last;
@@ -213,26 +216,32 @@ module ack_bank import ack_pkg::*; (
   logic [WINDOW-1:0] bitmap_row;
   logic [WINDOW-1:0] bitmap_data;
   logic [WINDOW-1:0] r10_newly;
+  logic              r10_newly_wrapped;
   logic [WINDOW-1:0] r10_lost;
+  logic [15:0]       r10_lost_group;
+  logic [15:0]       r10_lost_member;
   logic [15:0]       r10_pending_groups;
   logic              r10_la_hit;
 
   bitmap_update u_bitmap (
     .clk            (clk),
     .clear_row      (clear_row),
-    .range_valid    (r9_range_valid),
-    .range_lo       (r9_range_lo),
-    .range_hi       (r9_range_hi),
+    .acked          (r9_acked_mask),
     .zone_valid     (r9_zone_valid),
-    .zone_hi        (r9_zone_hi),
+    .zone_all       (r9_zone_all),
+    .zone_end       (r9_zone_end),
     .base_pos       (r9_base[7:0]),
+    .upper          (r9_upper),
     .set_valid      (r9_sent_apply),
     .la_check       (r9_la_check),
     .position       (r9_pn[7:0]),
     .row_in         (bitmap_row),
     .row_out        (bitmap_data),
     .newly          (r10_newly),
+    .newly_wrapped  (r10_newly_wrapped),
     .lost           (r10_lost),
+    .lost_group     (r10_lost_group),
+    .lost_member    (r10_lost_member),
     .pending_groups (r10_pending_groups),
     .la_hit         (r10_la_hit)
   );
@@ -338,8 +347,10 @@ module ack_bank import ack_pkg::*; (
 
   // summary (B11)
   logic [4*7-1:0]            r11_newly_parts;
-  logic [7:0]                r11_newly_largest;
-  logic [7:0]                r11_lost_first;
+  logic                      r11_newly_any;
+  logic [7:0]                r11_newly_position;
+  logic                      r11_lost_any;
+  logic [7:0]                r11_lost_position;
   logic [LOST_MASK_BITS-1:0] r11_lost_mask;
   logic                      r11_loss_pending;
   logic                      r11_sample_valid;
@@ -351,7 +362,10 @@ module ack_bank import ack_pkg::*; (
     .clk            (clk),
     .sent_check     (r10_sent_apply),
     .newly          (r10_newly),
+    .newly_wrapped  (r10_newly_wrapped),
     .lost           (r10_lost),
+    .lost_group     (r10_lost_group),
+    .lost_member    (r10_lost_member),
     .pending_groups (r10_pending_groups),
     .la_hit         (r10_la_hit),
     .la_recent      (r10_la_recent),
@@ -359,8 +373,10 @@ module ack_bank import ack_pkg::*; (
     .arrival        (r10_arrival),
     .sent_time      (r10_sent_time),
     .newly_parts    (r11_newly_parts),
-    .newly_largest  (r11_newly_largest),
-    .lost_first     (r11_lost_first),
+    .newly_any      (r11_newly_any),
+    .newly_position (r11_newly_position),
+    .lost_any       (r11_lost_any),
+    .lost_position  (r11_lost_position),
     .lost_mask      (r11_lost_mask),
     .loss_pending   (r11_loss_pending),
     .sample_valid   (r11_sample_valid),
@@ -414,8 +430,10 @@ module ack_bank import ack_pkg::*; (
     .mismatch       (r11_mismatch),
     .sent_below     (r11_sent_below),
     .newly_parts    (r11_newly_parts),
-    .newly_largest  (r11_newly_largest),
-    .lost_first     (r11_lost_first),
+    .newly_any      (r11_newly_any),
+    .newly_position (r11_newly_position),
+    .lost_any       (r11_lost_any),
+    .lost_position  (r11_lost_position),
     .lost_mask      (r11_lost_mask),
     .loss_pending   (r11_loss_pending),
     .sample_valid   (r11_sample_valid),

@@ -3,7 +3,10 @@ module ack_summary import ack_pkg::*; (
 
   input  logic                       sent_check,
   input  logic [WINDOW-1:0]          newly,
+  input  logic                       newly_wrapped,
   input  logic [WINDOW-1:0]          lost,
+  input  logic [15:0]                lost_group,
+  input  logic [15:0]                lost_member,
   input  logic [15:0]                pending_groups,
   input  logic                       la_hit,
   input  logic                       la_recent,
@@ -13,8 +16,10 @@ module ack_summary import ack_pkg::*; (
 
   // registered at the end of the stage
   output logic [4*7-1:0]             newly_parts,
-  output logic [7:0]                 newly_largest,
-  output logic [7:0]                 lost_first,
+  output logic                       newly_any,
+  output logic [7:0]                 newly_position,
+  output logic                       lost_any,
+  output logic [7:0]                 lost_position,
   output logic [LOST_MASK_BITS-1:0]  lost_mask,
   output logic                       loss_pending,
   output logic                       sample_valid,
@@ -23,27 +28,38 @@ module ack_summary import ack_pkg::*; (
   output logic                       dropped
 );
 
-  // index of the lowest or highest set bit, as a tree of pairwise selects
-  function automatic logic [7:0] set_index(input logic [WINDOW-1:0] bits, input logic highest);
-    logic [WINDOW-1:0] any_bits;
-    logic [WINDOW*8-1:0] index;
-    logic [WINDOW-1:0] any_next;
-    logic [WINDOW*8-1:0] index_next;
-    any_bits = bits;
+  // index of a one-hot group of 16
+  function automatic logic [3:0] one_hot_index(input logic [15:0] bits);
+    logic [3:0] index;
     index = '0;
-    for (int level = 0; level < 8; level++) begin
-      any_next = '0;
-      index_next = '0;
-      for (int g = 0; g < (WINDOW / 2 >> level); g++) begin
-        logic take_high;
-        take_high = highest ? any_bits[2*g+1] : !any_bits[2*g];
-        any_next[g] = any_bits[2*g] || any_bits[2*g+1];
-        index_next[8*g +: 8] = take_high ? (index[16*g+8 +: 8] | (8'd1 << level)) : index[16*g +: 8];
-      end
-      any_bits = any_next;
-      index = index_next;
-    end
-    return index[7:0];
+    for (int k = 0; k < 16; k++)
+      index = index | (bits[k] ? 4'(k) : 4'd0);
+    return index;
+  endfunction
+
+  // highest set bit of 16 as a one-hot
+  function automatic logic [15:0] highest_one_hot(input logic [15:0] bits);
+    logic [15:0] above;
+    logic [15:0] result;
+    above = '0;
+    for (int k = 14; k >= 0; k--)
+      above[k] = above[k+1] | bits[k+1];
+    result = bits & ~above;
+    return result;
+  endfunction
+
+  // highest set bit, group first and then member within the group
+  function automatic logic [7:0] highest_position(input logic [WINDOW-1:0] bits);
+    logic [15:0] group_any;
+    logic [15:0] group_top;
+    logic [15:0] members;
+    for (int g = 0; g < 16; g++)
+      group_any[g] = |bits[g*16 +: 16];
+    group_top = highest_one_hot(group_any);
+    members = '0;
+    for (int g = 0; g < 16; g++)
+      members = members | (bits[g*16 +: 16] & {16{group_top[g]}});
+    return {one_hot_index(group_top), one_hot_index(highest_one_hot(members))};
   endfunction
 
   logic [WINDOW-1:0] upper;
@@ -53,40 +69,42 @@ module ack_summary import ack_pkg::*; (
       upper[i] = 8'(i) >= base_pos;
   end
 
-  // largest newly acknowledged in window order
-  logic [WINDOW-1:0] newly_wrapped;
-  logic [7:0]        largest_position;
+  // Largest newly acknowledged in window order: the highest position below the base when
+  // the window wraps there, else the highest of all.
+  logic [WINDOW-1:0] newly_ordered;
 
-  assign newly_wrapped = newly & ~upper;
-  assign largest_position = set_index(newly_wrapped != '0 ? newly_wrapped : newly, 1'b1);
+  assign newly_ordered = newly & ~(upper & {WINDOW{newly_wrapped}});
 
-  // first declared loss in window order
-  logic [WINDOW-1:0]     lost_upper;
-  logic [7:0]            first_position;
-  logic [2*WINDOW-1:0]   lost_twice;
+  // The first declared loss arrives as its group and its member within the group. The
+  // lost mask starts there.
+  logic [7:0]          first_position;
+  logic [2*WINDOW-1:0] lost_twice;
 
-  assign lost_upper = lost & upper;
-  assign first_position = set_index(lost_upper != '0 ? lost_upper : lost, 1'b0);
+  assign first_position = {one_hot_index(lost_group), one_hot_index(lost_member)};
   assign lost_twice = {lost, lost};
 
-  // newly acknowledged count in four parts, summed in the event stage
+  // newly acknowledged count in four parts, each an adder tree, summed in the event stage
   logic [4*7-1:0] parts;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      logic [6:0] count;
-      count = '0;
+      logic [6:0] count [WINDOW/4];
       for (int i = 0; i < WINDOW / 4; i++)
-        count = count + 7'(newly[q*(WINDOW/4) + i]);
-      parts[q*7 +: 7] = count;
+        count[i] = 7'(newly[q*(WINDOW/4) + i]);
+      for (int width = WINDOW / 8; width >= 1; width = width / 2)
+        for (int i = 0; i < width; i++)
+          count[i] = count[2*i] + count[2*i+1];
+      parts[q*7 +: 7] = count[0];
     end
   end
 
   // stage register
   always_ff @(posedge clk) begin
     newly_parts <= parts;
-    newly_largest <= newly != '0 ? largest_position - base_pos : 8'd0;
-    lost_first <= lost != '0 ? first_position - base_pos : 8'd0;
+    newly_any <= newly != '0;
+    newly_position <= highest_position(newly_ordered);
+    lost_any <= lost_group != 16'd0;
+    lost_position <= first_position;
     lost_mask <= lost_twice[{1'b0, first_position} +: LOST_MASK_BITS];
     loss_pending <= pending_groups != 16'd0;
     sample_valid <= la_hit && la_recent;

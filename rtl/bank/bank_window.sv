@@ -2,21 +2,26 @@ module bank_window import ack_pkg::*; (
   input  logic                    clk,
   input  logic                    rst,
 
-  // update held in the stage register
+  // update in the input register
+  input  logic [2:0]              in_kind,
+  input  logic [31:0]             in_pn,
+  input  logic [7:0]              in_threshold,
+  input  logic [RANGES*RANGE_BITS-1:0] in_ranges,
+
+  // same update one stage later
   input  logic                    valid,
   input  logic [2:0]              kind,
   input  logic                    last,
   input  logic                    owner_match,
   input  logic [7:0]              threshold,
   input  logic [31:0]             pn,
-  input  logic [RANGES*RANGE_BITS-1:0] ranges,
 
   // window memory
   input  logic [63:0]             window_row,
   output logic                    window_write,
   output logic [63:0]             window_data,
 
-  // registered at the end of the stage
+  // registered at the end of the window stage
   output logic                    event_valid,
   output logic [2:0]              event_kind,
   output logic                    ack_apply,
@@ -26,15 +31,116 @@ module bank_window import ack_pkg::*; (
   output logic                    report_apply,
   output logic                    mismatch,
   output logic                    sent_below,
-  output logic [RANGES-1:0]       range_valid,
-  output logic [RANGES*8-1:0]     range_lo,
-  output logic [RANGES*8-1:0]     range_hi,
+  output logic [WINDOW-1:0]       acked_mask,
   output logic                    zone_valid,
-  output logic [7:0]              zone_hi,
+  output logic                    zone_all,
+  output logic [7:0]              zone_end,
   output logic                    la_check,
   output logic                    la_recent,
-  output logic [31:0]             base
+  output logic [31:0]             base,
+  output logic [WINDOW-1:0]       upper
 );
+
+  // positions at or above (or strictly above) a position
+  function automatic logic [WINDOW-1:0] from_position(input logic [7:0] start, input logic strict);
+    logic [15:0] group_above;
+    logic [15:0] group_at;
+    logic [15:0] member;
+    logic [WINDOW-1:0] result;
+    for (int g = 0; g < 16; g++) begin
+      group_above[g] = 4'(g) > start[7:4];
+      group_at[g] = 4'(g) == start[7:4];
+      member[g] = strict ? 4'(g) > start[3:0] : 4'(g) >= start[3:0];
+    end
+    for (int i = 0; i < WINDOW; i++)
+      result[i] = group_above[i / 16] || (group_at[i / 16] && member[i % 16]);
+    return result;
+  endfunction
+
+  // a > b modulo 2^32, as an equality and the sign of the difference taken from the borrow
+  // into bit 31, so the test never waits for a whole sum
+  function automatic logic after(input logic [31:0] a, input logic [31:0] b);
+    return a != b && !(a[31] ^ b[31] ^ (a[30:0] < b[30:0]));
+  endfunction
+
+  // positions lo to hi, wrapping past 255
+  function automatic logic [WINDOW-1:0] circular(input logic [7:0] lo, input logic [7:0] hi);
+    return from_position(lo, 1'b0) ^ from_position(hi, 1'b1) ^ {WINDOW{lo > hi}};
+  endfunction
+
+  // Ranges are placed before the window is read. Every range of an update lies at or below
+  // the frame's largest acknowledged (LA), and a window that accepts the update starts no
+  // lower than LA - 255, so each range is cut to [LA - 255, LA] and kept as two positions.
+  // A range reaching above LA keeps only its part at or below LA.
+  logic [7:0]          oldest_position;
+  logic [RANGES-1:0]   cut_valid;
+  logic [RANGES*8-1:0] cut_lo;
+  logic [RANGES*8-1:0] cut_hi;
+
+  assign oldest_position = in_pn[7:0] + 8'd1;
+
+  always_comb begin
+    for (int r = 0; r < RANGES; r++) begin
+      logic [31:0] lo;
+      logic [31:0] hi;
+      logic        present;
+      logic [31:0] lo_distance;
+      logic [31:0] hi_distance;
+      logic        lo_ahead;
+      logic        hi_ahead;
+      logic        lo_far;
+      logic        hi_far;
+      logic        inverted;
+
+      lo = in_ranges[r*RANGE_BITS +: 32];
+      hi = in_ranges[r*RANGE_BITS+32 +: 32];
+      present = in_ranges[r*RANGE_BITS+64];
+      lo_distance = in_pn - lo;
+      hi_distance = in_pn - hi;
+      lo_ahead = lo_distance[31];
+      hi_ahead = hi_distance[31];
+      lo_far = !lo_distance[31] && lo_distance[30:8] != 23'd0;
+      hi_far = !hi_distance[31] && hi_distance[30:8] != 23'd0;
+      inverted = !hi_ahead && !lo_far && lo_distance[7:0] < hi_distance[7:0];
+      cut_valid[r] = present && !lo_ahead && !hi_far && !inverted;
+      cut_lo[r*8 +: 8] = lo_far ? oldest_position : lo[7:0];
+      cut_hi[r*8 +: 8] = hi_ahead ? in_pn[7:0] : hi[7:0];
+    end
+  end
+
+  // values that need no window read
+  logic                span_all;
+  logic [RANGES-1:0]   span_valid;
+  logic [RANGES*8-1:0] span_lo;
+  logic [RANGES*8-1:0] span_hi;
+  logic [31:0]         pn_last_base;
+  logic [31:0]         pn_open_base;
+  logic [31:0]         pn_open_la;
+  logic [31:0]         limit_frame;
+
+  always_ff @(posedge clk) begin
+    span_all <= in_kind == KIND_SENT;
+    span_valid <= cut_valid;
+    span_lo <= cut_lo;
+    span_hi <= cut_hi;
+    pn_last_base <= in_pn - 32'd255;
+    pn_open_base <= in_pn - 32'd256;
+    pn_open_la <= in_pn - 32'd1;
+    limit_frame <= in_pn - {24'd0, in_threshold};
+  end
+
+  // range positions, decoded during the window read; a sent notice clears through the
+  // same mask, cut to the positions it passes
+  logic [WINDOW-1:0] span_mask;
+
+  always_comb begin
+    span_mask = '0;
+    for (int r = 0; r < RANGES; r++)
+      if (span_valid[r])
+        span_mask = span_mask | circular(span_lo[r*8 +: 8], span_hi[r*8 +: 8]);
+    if (span_all)
+      span_mask = '1;
+  end
 
   logic [31:0] stored_base;
   logic [31:0] stored_la;
@@ -59,59 +165,59 @@ module bank_window import ack_pkg::*; (
   assign is_report = valid && kind == KIND_REPORT;
   assign is_abort = valid && kind == KIND_ABORT;
 
-  // packet number against the window
-  logic [31:0] pn_offset;
-  logic [31:0] pn_last_base;
-  logic [31:0] pn_beyond;
+  // Every comparison after the read is one subtraction from a stored field, so no two
+  // carry chains run in series.
+  logic [27:0] pn_offset;
+  logic [23:0] pn_beyond;
   logic        pn_above;
   logic        pn_below;
   logic        pn_in_window;
   logic        shift_all;
 
-  assign pn_offset = pn - stored_base;
-  assign pn_last_base = pn - 32'd255;
-  assign pn_beyond = pn_last_base - stored_base;
-  assign pn_above = pn_beyond != 32'd0 && !pn_beyond[31];
-  assign pn_below = pn_offset[31] && pn_offset[30:0] != 31'd0;
-  assign pn_in_window = pn_offset[31:8] == 24'd0;
-  assign shift_all = pn_beyond[31:8] != 24'd0;
+  assign pn_offset = 28'((pn - stored_base) >> 4);
+  assign pn_beyond = 24'((pn_last_base - stored_base) >> 8);
+  assign pn_above = after(pn_last_base, stored_base);
+  assign pn_below = after(stored_base, pn);
+  assign pn_in_window = pn_offset[27:4] == 24'd0;
+  assign shift_all = pn_beyond != 24'd0;
 
   // largest acknowledged
-  logic [31:0] la_ahead;
   logic        la_increases;
-  logic [31:0] la_new;
 
-  assign la_ahead = pn - stored_la;
-  assign la_increases = la_ahead != 32'd0 && !la_ahead[31];
-  assign la_new = la_increases ? pn : stored_la;
+  assign la_increases = after(pn, stored_la);
 
-  // loss zone end, both candidates formed before the select
-  logic [31:0] limit_frame;
+  // Loss zone end for both candidates of the new largest acknowledged, selected last.
+  // The stored candidate la - base - threshold is formed in carry-save form, so one
+  // carry chain follows the read.
   logic [31:0] threshold_term;
   logic [31:0] zone_sum;
   logic [31:0] zone_carry;
   logic [31:0] zone_offset_frame;
   logic [31:0] zone_offset_stored;
-  logic [31:0] zone_offset;
-  logic [7:0]  zone_end;
+  logic        empty_frame;
+  logic        empty_stored;
+  logic        past_frame;
+  logic        past_stored;
   logic        zone_empty;
   logic        zone_past;
+  logic [7:0]  zone_end_stored;
 
-  assign limit_frame = pn - {24'd0, threshold};
-  assign zone_offset_frame = limit_frame - stored_base;
-
-  // Form la - base - threshold in carry-save form, so only one carry chain follows the
-  // window read. The threshold term (~threshold + 2) comes from registers.
-  assign threshold_term = ~{24'd0, threshold} + 32'd2;
+  assign threshold_term = 32'd1 - {24'd0, threshold};
   assign zone_sum = stored_la ^ ~stored_base ^ threshold_term;
   assign zone_carry = {(stored_la[30:0] & ~stored_base[30:0]) | (stored_la[30:0] & threshold_term[30:0])
                        | (~stored_base[30:0] & threshold_term[30:0]), 1'b0};
   assign zone_offset_stored = zone_sum + zone_carry;
-  assign zone_offset = la_increases ? zone_offset_frame : zone_offset_stored;
-  assign zone_end = la_increases ? limit_frame[7:0] : stored_la[7:0] - threshold;
-  assign zone_empty = zone_offset[31] && zone_offset[30:0] != 31'd0;
-  assign zone_past = (!zone_offset[31] && zone_offset[30:8] != 23'd0)
-                  || (zone_offset[31] && zone_offset[30:8] == 23'd0 && zone_offset[7:0] != 8'hFF);
+  assign zone_offset_frame = limit_frame - stored_base;
+  assign zone_end_stored = stored_la[7:0] - threshold;
+
+  assign empty_frame = zone_offset_frame[31] && zone_offset_frame[30:0] != 31'd0;
+  assign empty_stored = zone_offset_stored[31] && zone_offset_stored[30:0] != 31'd0;
+  assign past_frame = (!zone_offset_frame[31] && zone_offset_frame[30:8] != 23'd0)
+                   || (zone_offset_frame[31] && zone_offset_frame[30:8] == 23'd0 && zone_offset_frame[7:0] != 8'hFF);
+  assign past_stored = (!zone_offset_stored[31] && zone_offset_stored[30:8] != 23'd0)
+                    || (zone_offset_stored[31] && zone_offset_stored[30:8] == 23'd0 && zone_offset_stored[7:0] != 8'hFF);
+  assign zone_empty = la_increases ? empty_frame : empty_stored;
+  assign zone_past = la_increases ? past_frame : past_stored;
 
   // outcome per kind
   logic ack_unsent;
@@ -124,63 +230,39 @@ module bank_window import ack_pkg::*; (
   assign sent_applies = is_sent && owner_match && !pn_below;
   assign sent_slides = sent_applies && pn_above;
 
-  // clipped ranges as positions
-  logic [RANGES-1:0]   clip_valid;
-  logic [RANGES*8-1:0] clip_lo;
-  logic [RANGES*8-1:0] clip_hi;
+  // acknowledged positions: the frame's ranges within [base, LA], or the positions that a
+  // sliding sent notice moves past, [base, pn - 256]
+  logic              acked_valid;
+  logic              acked_all;
+  logic [WINDOW-1:0] upper_next;
+  logic [WINDOW-1:0] passed;
 
-  always_comb begin
-    for (int r = 0; r < RANGES; r++) begin
-      logic [31:0] lo;
-      logic [31:0] hi;
-      logic        present;
-      logic [31:0] lo_offset;
-      logic [31:0] hi_offset;
-      logic        lo_below;
-      logic        lo_above;
-      logic        hi_below;
-      logic        hi_above;
-      logic        inverted;
+  assign acked_valid = (ack_applies && pn_in_window) || sent_slides;
+  assign acked_all = sent_slides && shift_all;
 
-      lo = ranges[r*RANGE_BITS +: 32];
-      hi = ranges[r*RANGE_BITS+32 +: 32];
-      present = ranges[r*RANGE_BITS+64];
-      lo_offset = lo - stored_base;
-      hi_offset = hi - stored_base;
-      lo_below = lo_offset[31] && lo_offset[30:0] != 31'd0;
-      hi_below = hi_offset[31] && hi_offset[30:0] != 31'd0;
-      lo_above = (!lo_offset[31] && lo_offset[30:8] != 23'd0)
-              || (lo_offset[31] && lo_offset[30:8] == 23'd0 && lo_offset[7:0] != 8'hFF);
-      hi_above = (!hi_offset[31] && hi_offset[30:8] != 23'd0)
-              || (hi_offset[31] && hi_offset[30:8] == 23'd0 && hi_offset[7:0] != 8'hFF);
-      inverted = !lo_below && !hi_above && lo_offset[7:0] > hi_offset[7:0];
-
-      clip_valid[r] = ack_applies && present && !hi_below && !lo_above && !inverted;
-      clip_lo[r*8 +: 8] = lo_below ? base_pos : lo[7:0];
-      clip_hi[r*8 +: 8] = hi_above ? base_pos - 8'd1 : hi[7:0];
-    end
-
-    // a sliding sent notice clears the positions that leave the window through range 0
-    if (sent_slides) begin
-      clip_valid[0] = 1'b1;
-      clip_lo[7:0] = base_pos;
-      clip_hi[7:0] = shift_all ? base_pos - 8'd1 : pn[7:0];
-    end
-  end
+  assign upper_next = from_position(base_pos, 1'b0);
+  assign passed = upper_next ^ from_position(pn[7:0], 1'b1) ^ {WINDOW{base_pos > pn[7:0]}};
 
   // Window write. The enable comes from registers alone, so the macro's address and enable
   // never wait for the read data. An update that changes nothing writes the row back.
-  assign window_write = is_open || is_ack || (is_sent && owner_match);
+  logic write_la_open;
+  logic write_la_frame;
+  logic write_la_stored;
+  logic write_base_open;
+  logic write_base_slide;
+  logic write_base_stored;
 
-  always_comb begin
-    window_data = {stored_la, stored_base};
-    if (is_open)
-      window_data = {pn - 32'd1, pn - 32'd256};
-    if (is_ack && !ack_unsent)
-      window_data = {la_new, stored_base};
-    if (sent_slides)
-      window_data = {stored_la, pn_last_base};
-  end
+  assign window_write = is_open || is_ack || (is_sent && owner_match);
+  assign write_la_open = is_open;
+  assign write_la_frame = !is_open && is_ack && !ack_unsent && la_increases;
+  assign write_la_stored = !write_la_open && !write_la_frame;
+  assign write_base_open = is_open;
+  assign write_base_slide = !is_open && sent_slides;
+  assign write_base_stored = !write_base_open && !write_base_slide;
+  assign window_data[63:32] = ({32{write_la_open}} & pn_open_la) | ({32{write_la_frame}} & pn)
+                            | ({32{write_la_stored}} & stored_la);
+  assign window_data[31:0] = ({32{write_base_open}} & pn_open_base) | ({32{write_base_slide}} & pn_last_base)
+                           | ({32{write_base_stored}} & stored_base);
 
   // stage register
   always_ff @(posedge clk) begin
@@ -193,7 +275,6 @@ module bank_window import ack_pkg::*; (
       report_apply <= 1'b0;
       mismatch <= 1'b0;
       sent_below <= 1'b0;
-      range_valid <= '0;
       zone_valid <= 1'b0;
       la_check <= 1'b0;
     end else begin
@@ -205,7 +286,6 @@ module bank_window import ack_pkg::*; (
       report_apply <= is_report && owner_match;
       mismatch <= (is_sent || is_received || is_report) && !owner_match;
       sent_below <= is_sent && owner_match && pn_below;
-      range_valid <= clip_valid;
       zone_valid <= ack_applies && last && !zone_empty;
       la_check <= ack_applies && pn_in_window;
     end
@@ -222,10 +302,11 @@ module bank_window import ack_pkg::*; (
       event_kind <= EVENT_OTHER_SPACE;
     else
       event_kind <= EVENT_ACK;
-    range_lo <= clip_lo;
-    range_hi <= clip_hi;
-    zone_hi <= zone_past ? base_pos - 8'd1 : zone_end;
-    la_recent <= pn_offset[7:4] == 4'hF;
+    acked_mask <= (span_mask & passed & {WINDOW{acked_valid}}) | {WINDOW{acked_all}};
+    upper <= upper_next;
+    zone_all <= zone_past;
+    zone_end <= la_increases ? limit_frame[7:0] : zone_end_stored;
+    la_recent <= pn_offset[3:0] == 4'hF;
     base <= stored_base;
   end
 

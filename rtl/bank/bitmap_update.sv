@@ -1,14 +1,14 @@
 module bitmap_update import ack_pkg::*; (
   input  logic                  clk,
 
-  // masks from the window stage
+  // masks and positions from the window stage
   input  logic                  clear_row,
-  input  logic [RANGES-1:0]     range_valid,
-  input  logic [RANGES*8-1:0]   range_lo,
-  input  logic [RANGES*8-1:0]   range_hi,
+  input  logic [WINDOW-1:0]     acked,
   input  logic                  zone_valid,
-  input  logic [7:0]            zone_hi,
+  input  logic                  zone_all,
+  input  logic [7:0]            zone_end,
   input  logic [7:0]            base_pos,
+  input  logic [WINDOW-1:0]     upper,
   input  logic                  set_valid,
   input  logic                  la_check,
   input  logic [7:0]            position,
@@ -19,7 +19,10 @@ module bitmap_update import ack_pkg::*; (
 
   // registered at the end of the stage
   output logic [WINDOW-1:0]     newly,
+  output logic                  newly_wrapped,
   output logic [WINDOW-1:0]     lost,
+  output logic [15:0]           lost_group,
+  output logic [15:0]           lost_member,
   output logic [15:0]           pending_groups,
   output logic                  la_hit
 );
@@ -42,64 +45,61 @@ module bitmap_update import ack_pkg::*; (
     return result;
   endfunction
 
-  // positions lo to hi, wrapping past 255
-  function automatic logic [WINDOW-1:0] circular(input logic [7:0] lo, input logic [7:0] hi);
-    return from_position(lo, 1'b0) ^ from_position(hi, 1'b1) ^ {WINDOW{lo > hi}};
-  endfunction
-
+  // inclusive prefix OR in groups of 16, so every output is two short OR trees deep
   function automatic logic [WINDOW-1:0] prefix_or(input logic [WINDOW-1:0] bits);
+    logic [15:0]       group_any;
+    logic [15:0]       group_before;
     logic [WINDOW-1:0] result;
-    result = bits;
-    for (int distance = 1; distance < WINDOW; distance = distance * 2)
-      result = result | (result << distance);
+    for (int g = 0; g < 16; g++)
+      group_any[g] = |bits[g*16 +: 16];
+    for (int g = 0; g < 16; g++) begin
+      group_before[g] = 1'b0;
+      for (int h = 0; h < g; h++)
+        group_before[g] = group_before[g] | group_any[h];
+    end
+    for (int i = 0; i < WINDOW; i++) begin
+      result[i] = group_before[i / 16];
+      for (int k = (i / 16) * 16; k <= i; k++)
+        result[i] = result[i] | bits[k];
+    end
     return result;
   endfunction
 
   // masks from registers, ready before the row arrives
-  logic [WINDOW-1:0] acked;
   logic [WINDOW-1:0] zone;
-  logic [WINDOW-1:0] upper;
-  logic [WINDOW-1:0] keep;
-  logic [WINDOW-1:0] candidate_upper;
-  logic [WINDOW-1:0] candidate_lower;
   logic [WINDOW-1:0] position_bit;
   logic [WINDOW-1:0] set_bit;
   logic [WINDOW-1:0] la_select;
 
-  always_comb begin
-    acked = '0;
-    for (int r = 0; r < RANGES; r++)
-      if (range_valid[r])
-        acked = acked | circular(range_lo[r*8 +: 8], range_hi[r*8 +: 8]);
-  end
-
-  assign zone = zone_valid ? circular(base_pos, zone_hi) : '0;
-  assign upper = from_position(base_pos, 1'b0);
-  assign keep = clear_row ? '0 : ~acked;
-  assign candidate_upper = keep & zone & upper;
-  assign candidate_lower = keep & zone & ~upper;
+  assign zone = {WINDOW{zone_valid}} & ((upper ^ from_position(zone_end, 1'b1)
+              ^ {WINDOW{base_pos > zone_end}}) | {WINDOW{zone_all}});
   assign position_bit = WINDOW'(1) << position;
   assign set_bit = set_valid ? position_bit : '0;
   assign la_select = la_check ? position_bit : '0;
 
-  // Loss scan in window order. The zone is split at the base position, so the part at or
-  // above it comes first and the wrapped part below it second, and each gets its own prefix OR.
-  logic [WINDOW-1:0] found_upper;
-  logic [WINDOW-1:0] found_lower;
+  // Outstanding packets in window order. The row is split at the base position, so the part
+  // at or above it comes first and the wrapped part below it second, and each gets its own
+  // prefix OR. The zone starts at the base, so the first outstanding packet is the first
+  // lost one whenever it lies in the zone, and the zone is applied after the scan.
+  logic [WINDOW-1:0] remaining;
   logic [WINDOW-1:0] seen_upper;
   logic [WINDOW-1:0] seen_lower;
   logic              any_upper;
+  logic [WINDOW-1:0] preceding;
   logic [WINDOW-1:0] earlier;
 
-  assign found_upper = row_in & candidate_upper;
-  assign found_lower = row_in & candidate_lower;
-  assign seen_upper = prefix_or(found_upper);
-  assign seen_lower = prefix_or(found_lower);
+  assign remaining = row_in & ~acked;
+  assign seen_upper = prefix_or(remaining & upper);
+  assign seen_lower = prefix_or(remaining & ~upper);
   assign any_upper = seen_upper[WINDOW-1];
 
-  // a lost packet at least SPAN after the first one in window order
+  // an outstanding packet one and SPAN positions back in window order
   always_comb begin
     for (int i = 0; i < WINDOW; i++) begin
+      if (i >= 1)
+        preceding[i] = upper[i] ? seen_upper[i - 1] : (any_upper || seen_lower[i - 1]);
+      else
+        preceding[i] = upper[i] ? 1'b0 : any_upper;
       if (i >= SPAN)
         earlier[i] = upper[i] ? seen_upper[i - SPAN] : (any_upper || seen_lower[i - SPAN]);
       else
@@ -107,23 +107,33 @@ module bitmap_update import ack_pkg::*; (
     end
   end
 
-  logic [WINDOW-1:0] found;
   logic [WINDOW-1:0] declared;
   logic [WINDOW-1:0] deferred;
+  logic [WINDOW-1:0] first_lost;
 
-  assign found = found_upper | found_lower;
-  assign declared = found & ~earlier;
-  assign deferred = found & earlier;
+  assign declared = remaining & zone & ~earlier;
+  assign deferred = remaining & zone & earlier;
+  assign first_lost = remaining & zone & ~preceding;
 
   // merged row
-  assign row_out = (row_in & keep & ~declared) | set_bit;
+  assign row_out = ({WINDOW{!clear_row}} & remaining & (earlier | ~zone)) | set_bit;
 
   // stage register
   always_ff @(posedge clk) begin
     newly <= row_in & acked;
+    newly_wrapped <= |(row_in & acked & ~upper);
     lost <= declared;
-    for (int g = 0; g < 16; g++)
+    for (int g = 0; g < 16; g++) begin
+      lost_group[g] <= |first_lost[g*16 +: 16];
       pending_groups[g] <= |deferred[g*16 +: 16];
+    end
+    for (int m = 0; m < 16; m++) begin
+      logic member_hit;
+      member_hit = 1'b0;
+      for (int g = 0; g < 16; g++)
+        member_hit = member_hit | first_lost[g*16 + m];
+      lost_member[m] <= member_hit;
+    end
     la_hit <= |(row_in & la_select);
   end
 

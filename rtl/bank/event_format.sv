@@ -16,8 +16,10 @@ module event_format import ack_pkg::*; (
 
   // summary
   input  logic [4*7-1:0]             newly_parts,
-  input  logic [7:0]                 newly_largest,
-  input  logic [7:0]                 lost_first,
+  input  logic                       newly_any,
+  input  logic [7:0]                 newly_position,
+  input  logic                       lost_any,
+  input  logic [7:0]                 lost_position,
   input  logic [LOST_MASK_BITS-1:0]  lost_mask,
   input  logic                       loss_pending,
   input  logic                       sample_valid,
@@ -39,6 +41,13 @@ module event_format import ack_pkg::*; (
   logic [8:0] newly_count;
 
   assign newly_count = 9'(newly_parts[6:0]) + 9'(newly_parts[13:7]) + 9'(newly_parts[20:14]) + 9'(newly_parts[27:21]);
+
+  // offsets from the base
+  logic [7:0] newly_largest;
+  logic [7:0] lost_first;
+
+  assign newly_largest = newly_any ? newly_position - base[7:0] : 8'd0;
+  assign lost_first = lost_any ? lost_position - base[7:0] : 8'd0;
 
   logic [127:0] record;
 
