@@ -10,13 +10,11 @@ gds = "build/ack_tracker/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ack_tracker.sdc"]
-vars = { MODE = "func" }
+sdc = ["constraints/ack_tracker.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ack_tracker.sdc"]
-vars = { MODE = "shift" }
+sdc = ["constraints/ack_tracker.shift.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -1,0 +1,5 @@
+# Functional mode holds the test controls low, so the divider drives clk_axi and the scan multiplexers are still.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] ack_tracker.core.sdc]

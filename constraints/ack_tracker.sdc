@@ -1,0 +1,8 @@
+source [file join [file dirname [info script]] ack_tracker.core.sdc]
+
+# Scan enable switches only in shift mode, whose clock is 10 ns, so here its paths are given about 7.5 ns.
+# The hold multipliers count capture cycles, which keeps each hold check at the launch edge.
+set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -hold -end 7 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks clk_axi]
+set_multicycle_path -hold -end 3 -from [get_ports scan_en] -to [get_clocks clk_axi]

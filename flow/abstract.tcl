@@ -1,0 +1,14 @@
+source flow/load.tcl
+read_db $out/place.odb
+
+# The views carry no driver on clk, because write_timing_model would add it to every arc.
+set timing_views 1
+read_constraints constraints/$top.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/$top.lef
+}

@@ -1,0 +1,39 @@
+set top ack_bank
+
+# synthesis
+set rtl_files [concat rtl/ack_pkg.sv [lsort [glob -nocomplain rtl/lib/*.sv]] [lsort [glob -nocomplain rtl/bank/*.sv]]]
+set black_boxes {}
+set clock_period 943
+
+# floorplan
+set target_utilisation 0.53
+set aspect_ratio 1.6
+# Growth from the scan netlist was 7% through placement (port and timing buffers), and the tree and hold buffers are taken as 5% more.
+set repair_allowance 0.12
+set core_margin 0.540
+set macro_halo 1.0
+set macro_channel 2.0
+set pin_channel 18.0
+set pin_layer M4
+set bank_outline {}
+
+# memories by role, matched on the instance path
+set sram_roles {
+  bitmap        {fakeram7_64x256 *bitmap*}
+  send_times    {fakeram7_64x256 *send*}
+  received      {fakeram7_64x256 *receiv*}
+  window        {fakeram7_128x64 *window*}
+}
+
+# routing
+set min_layer M2
+set max_layer M5
+set top_supply_layer M5
+set strap_pitch 5.4
+set strap_offset 1.5
+
+# scan
+set scan_chains 2
+
+# placement
+set place_density 0.70

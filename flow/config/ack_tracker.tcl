@@ -1,0 +1,30 @@
+set top ack_tracker
+
+# synthesis
+set rtl_files [concat rtl/ack_pkg.sv [lsort [glob -nocomplain rtl/lib/*.sv]] [lsort [glob -nocomplain rtl/spine/*.sv]] [lsort [glob -nocomplain rtl/bank/*.sv]] rtl/ack_tracker.sv]
+set black_boxes {ack_bank}
+set clock_period 943
+
+# floorplan
+set spine_width 44.0
+set bank_channel 6.0
+set inner_keepout 16.0
+set pin_layer_south M7
+set pin_layer_north M7
+set pin_layer_west M6
+
+# routing
+set min_layer M2
+set max_layer M7
+set top_supply_layer M9
+set mesh_pitch 20.0
+
+# scan
+set scan_chains 16
+set sync_first_stages {u_reset_core.meta* u_reset_axi.meta*}
+
+# placement
+set place_density 0.60
+
+# bank views from its placed database, an estimate until the bank is routed
+set block_views [list [dict create lef build/ack_bank/ack_bank.lef slow build/ack_bank/ack_bank_slow.lib typical build/ack_bank/ack_bank_typical.lib fast build/ack_bank/ack_bank_fast.lib]]

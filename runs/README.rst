@@ -1,0 +1,81 @@
+====
+Runs
+====
+
+Every flow run that decided something is listed here, failed ones too. Timing
+is at the slow corner (SS) with 5% derates, 10% on the memories' typical-only
+views, 28 ps setup uncertainty and ideal clocks, as the placement stage reports
+it. Overflow and DRC counts need routing, which no run has reached yet, so those
+columns read "not routed". Area is the die area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 10 12 9 10 8 9 9 15
+
+   * - Run
+     - Level, commit
+     - Stage reached
+     - Cells (synthesis)
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 1
+     - ``ack_bank``, 31865db
+     - placement
+     - 32,308
+     - -424.6
+     - -298.2
+     - +10.9
+     - not routed
+     - not routed
+     - 18,198 (170.64 x 106.65)
+   * - 2
+     - ``ack_tracker``, 581d5cf
+     - placement
+     - 52,989
+     - -318.2
+     - -105.0
+     - +14.1
+     - not routed
+     - not routed
+     - 173,829 (386.21 x 450.09)
+   * - 3
+     - both, 2ce996e
+     - synthesis
+     - see record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 4
+     - ``ack_bank``, 2ce996e
+     - placement
+     - 33,537
+     - -187.4
+     - -116.8
+     - +10.8
+     - not routed
+     - not routed
+     - 18,291 (171.07 x 106.92)
+   * - 5
+     - ``ack_tracker``, 2ce996e
+     - placement
+     - 54,534
+     - -293.2
+     - -112.4
+     - +14.2
+     - not routed
+     - not routed
+     - 173,829 (386.21 x 450.09)
+
+Records:
+
+- ``first_synthesis.rst``: runs 1 to 3, the first cell counts and the choice
+  of ``RANGES``.
+- ``bank_placement.rst``: runs 1 and 4, the bank's read-modify-write paths.
+- ``top_placement.rst``: runs 2 and 5, the decoder paths at the top.
