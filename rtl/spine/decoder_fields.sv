@@ -1,8 +1,12 @@
 module decoder_fields import ack_pkg::*; (
   input  logic [255:0] data,
   input  logic [32:0] starts,
-  input  logic [23:0] block_counts,
-  input  logic [6:0] base,
+  input  logic [11:0] lead_counts,
+  input  logic [3:0] first_pair,
+  input  logic [4:0] first_half,
+  input  logic [3:0] third_pair,
+  input  logic [3:0] last_pair,
+  input  logic [7*(2*RANGES+4)-1:0] targets,
   output logic [5:0] start_count,
   output logic [4*RANGES-1:0] codes,
   output logic [2*RANGES-1:0] saturates,
@@ -15,11 +19,14 @@ module decoder_fields import ack_pkg::*; (
   localparam int LOW = -3;
   localparam int KEYS = SLOTS + 4;
 
+  // a + b == target modulo 128
+  function automatic logic sum_matches(logic [6:0] a, logic [6:0] b, logic [6:0] target);
+    return (a ^ b ^ target) == 7'((a & b | (a | b) & ~target) << 1);
+  endfunction
+
   logic [7:0] bytes_in [32];
   logic [1:0] code [32];
   logic saturate [32];
-  logic [2:0] block_count [8];
-  logic [5:0] preceding [9];
   logic [KEYS-1:0] block_hot [9];
   logic [3:0] rank [33];
   logic [SLOTS:0] match [33];
@@ -40,42 +47,48 @@ module decoder_fields import ack_pkg::*; (
     end
 
   // key of each block's first byte, decoded over the keys a block can reach in this pass
-  logic [6:0] target [KEYS];
+  logic [2:0] lead_count [4];
 
   always_comb
-    for (int b = 0; b < 8; b++)
-      block_count[b] = block_counts[3 * b +: 3];
+    for (int k = 0; k < 4; k++)
+      lead_count[k] = lead_counts[3 * k +: 3];
+
+  // block keys meet the targets without forming their sums, by checking two addends against the carries each
+  // target would need (three addends are first reduced to two in carry-save form)
+  logic [6:0] addend [9][2];
 
   always_comb begin
-    logic [5:0] upto2;
-    logic [5:0] upto4;
-    logic [5:0] upto6;
-    logic [5:0] pair45;
+    logic [6:0] first;
+    logic [6:0] second;
+    logic [6:0] third;
 
-    upto2 = 6'(block_count[0]) + 6'(block_count[1]);
-    upto4 = upto2 + (6'(block_count[2]) + 6'(block_count[3]));
-    pair45 = 6'(block_count[4]) + 6'(block_count[5]);
-    upto6 = upto4 + pair45;
-    preceding[0] = '0;
-    preceding[1] = 6'(block_count[0]);
-    preceding[2] = upto2;
-    preceding[3] = upto2 + 6'(block_count[2]);
-    preceding[4] = upto4;
-    preceding[5] = upto4 + 6'(block_count[4]);
-    preceding[6] = upto6;
-    preceding[7] = upto6 + 6'(block_count[6]);
-    preceding[8] = upto4 + (pair45 + (6'(block_count[6]) + 6'(block_count[7])));
+    for (int b = 0; b < 9; b++)
+      addend[b][1] = '0;
+    addend[0][0] = '0;
+    addend[1][0] = 7'(lead_count[0]);
+    addend[2][0] = 7'(first_pair);
+    addend[3][0] = 7'(first_pair);
+    addend[3][1] = 7'(lead_count[1]);
+    addend[4][0] = 7'(first_half);
+    addend[5][0] = 7'(first_half);
+    addend[5][1] = 7'(lead_count[2]);
+    addend[6][0] = 7'(first_half);
+    addend[6][1] = 7'(third_pair);
+    for (int b = 7; b < 9; b++) begin
+      first = 7'(first_half);
+      second = 7'(third_pair);
+      third = b == 7 ? 7'(lead_count[3]) : 7'(last_pair);
+      addend[b][0] = first ^ second ^ third;
+      addend[b][1] = (first & second | first & third | second & third) << 1;
+    end
   end
 
-  always_comb begin
-    for (int v = 0; v < KEYS; v++)
-      target[v] = 7'(v + LOW) - base;
+  always_comb
     for (int b = 0; b < 9; b++)
       for (int v = 0; v < KEYS; v++)
-        block_hot[b][v] = 7'(preceding[b]) == target[v];
-  end
+        block_hot[b][v] = sum_matches(addend[b][0], addend[b][1], targets[7 * v +: 7]);
 
-  assign start_count = preceding[8];
+  assign start_count = 6'(first_half) + 6'(third_pair) + 6'(last_pair);
 
   // one-hot key match per start position, position 32 being the byte after the beat
   always_comb

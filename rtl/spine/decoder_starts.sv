@@ -3,7 +3,8 @@ module decoder_starts (
   input  logic [2:0] entry,
   output logic [31:0] starts,
   output logic [2:0] exit_distance,
-  output logic [23:0] block_counts
+  output logic [11:0] lead_counts,
+  output logic [15:0] pair_counts
 );
 
   // per block: one-hot exit distance and start flags for entries 0..3
@@ -55,17 +56,47 @@ module decoder_starts (
     end
   end
 
-  // start flags and start count per block
+  // start flags per block
   always_comb
-    for (int b = 0; b < 8; b++) begin
-      block_counts[3 * b +: 3] = '0;
+    for (int b = 0; b < 8; b++)
       for (int x = 0; x < 4; x++) begin
         starts[4 * b + x] = 1'b0;
         for (int e = 0; e <= x; e++)
           starts[4 * b + x] = starts[4 * b + x] | (state[b][e] & reach[b][e][x]);
       end
+
+  // start counts of each pair and of its first block, tabulated per entry beside the chain
+  logic [2:0] block_total [8][4];
+  logic [3:0] pair_total [4][8];
+
+  always_comb begin
+    logic [2:0] second;
+
+    for (int b = 0; b < 8; b++)
       for (int e = 0; e < 4; e++)
-        block_counts[3 * b +: 3] = block_counts[3 * b +: 3] | ({3{state[b][e]}} & 3'($countones(reach[b][e])));
+        block_total[b][e] = 3'($countones(reach[b][e]));
+    for (int k = 0; k < 4; k++)
+      for (int e = 0; e < 8; e++) begin
+        if (e < 4) begin
+          second = '0;
+          for (int m = 0; m < 4; m++)
+            second = second | ({3{leave[2 * k][e][m]}} & block_total[2 * k + 1][m]);
+          pair_total[k][e] = 4'(block_total[2 * k][e]) + 4'(second);
+        end else begin
+          pair_total[k][e] = 4'(block_total[2 * k + 1][e - 4]);
+        end
+      end
+  end
+
+  always_comb
+    for (int k = 0; k < 4; k++) begin
+      lead_counts[3 * k +: 3] = '0;
+      pair_counts[4 * k +: 4] = '0;
+      for (int e = 0; e < 8; e++) begin
+        if (e < 4)
+          lead_counts[3 * k +: 3] = lead_counts[3 * k +: 3] | ({3{pair_state[k][e]}} & block_total[2 * k][e]);
+        pair_counts[4 * k +: 4] = pair_counts[4 * k +: 4] | ({4{pair_state[k][e]}} & pair_total[k][e]);
+      end
     end
 
   always_comb begin

@@ -33,6 +33,21 @@ module frame_decoder import ack_pkg::*; (
     logic [255:0] data;
   } beat_t;
 
+  // three operands to a sum and a shifted carry
+  function automatic logic [15:0] carry_save(logic [7:0] a, logic [7:0] b, logic [7:0] c);
+    return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
+  endfunction
+
+  // sign of sum + carry + carry_in
+  function automatic logic negative(logic [7:0] sum, logic [7:0] carry, logic carry_in);
+    return 1'((sum + carry + 8'(carry_in)) >> 7);
+  endfunction
+
+  // sum + carry == target modulo 256, checked against the carries the target would need
+  function automatic logic sum_is(logic [7:0] sum, logic [7:0] carry, logic [7:0] target);
+    return (sum ^ carry ^ target) == 8'((sum & carry | (sum | carry) & ~target) << 1);
+  endfunction
+
   // low 16 bits of a field, saturated, from its length code, upper-byte flag and last two bytes
   function automatic logic [15:0] field_value(logic [1:0] code, logic saturates, logic [15:0] tail);
     case (code)
@@ -45,8 +60,7 @@ module frame_decoder import ack_pkg::*; (
   // stall control
   logic advance;
   logic accept;
-  logic head_take;
-  logic d1_load;
+  logic arriving_valid;
   logic skid_valid;
   logic head_valid;
   logic d1_valid;
@@ -55,11 +69,33 @@ module frame_decoder import ack_pkg::*; (
   logic d2_consume;
   logic d2_emit;
   logic d2_malformed;
+  logic d2_repeat;
+  logic [1:0] load_if;
+  logic [1:0] take_if;
+  logic [1:0] skid_if;
+  logic [1:0] head_if;
+  logic [1:0] d1_if;
+  logic [1:0] ready_if;
+  logic d1_load;
+  logic head_take;
 
   assign advance = !up_valid || up_grant;
   assign accept = rx_valid && rx_ready;
-  assign d1_load = advance && (!d1_valid || d2_consume);
-  assign head_take = !head_valid || d1_load;
+  assign arriving_valid = skid_valid || accept;
+
+  // the pass decision is the last control input to settle, so every term is formed for both outcomes and selected by it
+  always_comb
+    for (int c = 0; c < 2; c++) begin
+      load_if[c] = advance && (!d1_valid || c == 1);
+      take_if[c] = !head_valid || load_if[c];
+      skid_if[c] = !take_if[c] && arriving_valid;
+      head_if[c] = take_if[c] ? arriving_valid : head_valid;
+      d1_if[c] = load_if[c] ? head_valid : d1_valid;
+      ready_if[c] = open_ports && !skid_if[c];
+    end
+
+  assign d1_load = d2_consume ? load_if[1] : load_if[0];
+  assign head_take = d2_consume ? take_if[1] : take_if[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -74,17 +110,15 @@ module frame_decoder import ack_pkg::*; (
       malformed_pulse <= 1'b0;
     end else begin
       assert (!(accept && skid_valid));
-      skid_valid <= !head_take && (skid_valid || accept);
-      if (head_take)
-        head_valid <= skid_valid || accept;
-      if (d1_load)
-        d1_valid <= head_valid;
+      skid_valid <= d2_consume ? skid_if[1] : skid_if[0];
+      head_valid <= d2_consume ? head_if[1] : head_if[0];
+      d1_valid <= d2_consume ? d1_if[1] : d1_if[0];
       if (advance) begin
         d2_valid <= d1_valid && d2_emit;
         d3_valid <= d2_valid;
         up_valid <= d3_valid;
       end
-      rx_ready <= open_ports && !(!head_take && (skid_valid || accept));
+      rx_ready <= d2_consume ? ready_if[1] : ready_if[0];
       frame_pulse <= accept && rx_first;
       malformed_pulse <= advance && d1_valid && d2_malformed;
     end
@@ -94,6 +128,7 @@ module frame_decoder import ack_pkg::*; (
   logic skid_clk;
   logic head_clk;
   logic d1_clk;
+  logic pass_clk;
   logic d2_clk;
   logic d3_clk;
   logic d4_clk;
@@ -103,6 +138,7 @@ module frame_decoder import ack_pkg::*; (
   clock_gate skid_gate (.clk, .enable(accept), .test_enable, .gated_clk(skid_clk));
   clock_gate head_gate (.clk, .enable(head_take), .test_enable, .gated_clk(head_clk));
   clock_gate d1_gate (.clk, .enable(d1_load && head_valid), .test_enable, .gated_clk(d1_clk));
+  clock_gate pass_gate (.clk, .enable(advance && (d1_valid || head_valid)), .test_enable, .gated_clk(pass_clk));
   clock_gate d2_gate (.clk, .enable((advance && d1_valid) || rst), .test_enable, .gated_clk(d2_clk));
   clock_gate d3_gate (.clk, .enable(advance && d2_valid), .test_enable, .gated_clk(d3_clk));
   clock_gate d4_gate (.clk, .enable(advance && d3_valid), .test_enable, .gated_clk(d4_clk));
@@ -120,6 +156,7 @@ module frame_decoder import ack_pkg::*; (
   logic [15:0] head_stamp;
   logic [5:0] arriving_size;
   logic [63:0] arriving_codes;
+  logic [31:0] arriving_in_frame;
   logic [143:0] arriving_tables;
   logic [5:0] head_size;
   logic [143:0] head_tables;
@@ -140,14 +177,16 @@ module frame_decoder import ack_pkg::*; (
   assign arriving = skid_valid ? skid : incoming;
   assign arriving_size = (arriving.last && arriving.bytes != '0) ? {1'b0, arriving.bytes} : 6'd32;
 
-  // bytes past the end of a last beat parse as 1-byte fields, so the end of the frame is a field start
   always_comb
-    for (int p = 0; p < 32; p++)
-      arriving_codes[2 * p +: 2] = (6'(p) < arriving_size) ? arriving.data[8 * p + 6 +: 2] : 2'd0;
+    for (int p = 0; p < 32; p++) begin
+      arriving_codes[2 * p +: 2] = arriving.data[8 * p + 6 +: 2];
+      arriving_in_frame[p] = 6'(p) < arriving_size;
+    end
 
   for (genvar b = 0; b < 8; b++) begin : block
     decoder_table block_table (
       .codes(arriving_codes[8 * b +: 8]),
+      .in_frame(arriving_in_frame[4 * b +: 4]),
       .exits(arriving_tables[18 * b +: 12]),
       .follows(arriving_tables[18 * b + 12 +: 6])
     );
@@ -169,7 +208,10 @@ module frame_decoder import ack_pkg::*; (
   logic [2:0] entry;
   logic [31:0] starts;
   logic [2:0] exit_distance;
-  logic [23:0] block_counts;
+  logic [11:0] lead_counts;
+  logic [15:0] pair_counts;
+  logic head_carried;
+  logic [4:0] head_pad;
   logic type_ok;
   logic [31:0] largest;
   logic [15:0] scaled_delay;
@@ -179,7 +221,10 @@ module frame_decoder import ack_pkg::*; (
 
   assign entry = head_first ? 3'd0 : carry_distance;
 
-  decoder_starts start_scan (.tables(head_tables), .entry, .starts, .exit_distance, .block_counts);
+  decoder_starts start_scan (.tables(head_tables), .entry, .starts, .exit_distance, .lead_counts, .pair_counts);
+
+  assign head_carried = !head_first && carry_distance != 3'd0;
+  assign head_pad = 5'(6'd32 - head_size);
 
   decoder_header header (
     .head_bytes(head_data[199:0]),
@@ -195,8 +240,13 @@ module frame_decoder import ack_pkg::*; (
 
   logic [255:0] d1_data;
   logic [32:0] d1_starts;
-  logic [23:0] d1_block_counts;
+  logic [11:0] d1_lead_counts;
+  logic [3:0] d1_first_pair;
+  logic [4:0] d1_first_half;
+  logic [3:0] d1_third_pair;
+  logic [3:0] d1_last_pair;
   logic [5:0] d1_size;
+  logic [4:0] d1_pad;
   logic d1_straddle;
   logic d1_carried;
   logic [2:0] d1_entry;
@@ -216,10 +266,15 @@ module frame_decoder import ack_pkg::*; (
     carry_distance <= exit_distance;
     d1_data <= head_data;
     d1_starts <= {exit_distance == 3'd0, starts};
-    d1_block_counts <= block_counts;
+    d1_lead_counts <= lead_counts;
+    d1_first_pair <= pair_counts[3:0];
+    d1_first_half <= 5'(pair_counts[3:0]) + 5'(pair_counts[7:4]);
+    d1_third_pair <= pair_counts[11:8];
+    d1_last_pair <= pair_counts[15:12];
     d1_size <= head_size;
+    d1_pad <= head_pad;
     d1_straddle <= !head_last && exit_distance != 3'd0;
-    d1_carried <= !head_first && carry_distance != 3'd0;
+    d1_carried <= head_carried;
     d1_entry <= entry;
     d1_first <= head_first;
     d1_last <= head_last;
@@ -238,7 +293,6 @@ module frame_decoder import ack_pkg::*; (
   logic open;
   logic discard;
   logic pass_first;
-  logic [6:0] pass_origin;
   logic [6:0] pass_avail;
   logic phase;
   logic [16:0] ranges_left;
@@ -249,29 +303,42 @@ module frame_decoder import ack_pkg::*; (
   logic carry_saturates;
   logic [7:0] carry_byte;
 
-  // D2: pass window, field values and frame checks
-  logic [5:0] start_count;
-  logic [5:0] beat_count;
-  logic beat_exact;
+  // pass setup, registered one pass ahead
+  localparam int KEYS = SLOTS + 4;
+
   logic [6:0] origin;
+  logic [6:0] bias;
+  logic [7:0] beyond_base;
+  logic [7*KEYS-1:0] targets;
+
+  // D2: pass window and frame checks
+  logic [5:0] start_count;
+  logic [SLOTS-1:0] present;
+  logic beyond;
   logic [6:0] avail;
-  logic [6:0] base;
+  logic beat_exact;
   logic fresh;
   logic saved;
   logic [16:0] left;
   logic many;
   logic more;
   logic [17:0] fields_expected;
+  logic fields_large;
+  logic [7:0] count_sum;
+  logic [7:0] count_carry;
+  logic [7:0] beyond_sum;
+  logic [7:0] beyond_carry;
+  logic [7:0] pad_sum;
+  logic [7:0] pad_carry;
+  logic [7:0] room_sum;
+  logic [7:0] room_carry;
   logic too_many;
   logic end_ok;
-  logic first_bad;
-  logic body_bad;
+  logic fields_bad;
+  logic header_ok;
   logic normal;
   logic abort;
   logic pending0;
-
-  // the count excludes the 1-byte fields that pad a last beat, (32 - size) of them when the frame ends cleanly
-  assign beat_count = start_count + {~d1_size[5], d1_size[4:0]};
 
   always_comb begin
     beat_exact = 1'b0;
@@ -279,50 +346,42 @@ module frame_decoder import ack_pkg::*; (
       beat_exact = beat_exact | (d1_starts[p] && d1_size == 6'(p));
   end
 
-  always_comb begin
-    origin = pass_first ? (d1_first ? -7'sd3 : {6'd0, phase}) : pass_origin;
-    avail = pass_first ? origin + 7'(d1_carried) + 7'(beat_count) - 7'(d1_straddle) : pass_avail;
-    base = origin + 7'(d1_carried);
-    fresh = d1_first && pass_first;
-    saved = !d1_first && pass_first && phase;
-    left = fresh ? {1'b0, d1_range_count} + 17'd1 : ranges_left;
-    many = fresh ? d1_range_count >= 16'(RANGES) : ranges_left > 17'(RANGES);
-    more = $signed(avail) > $signed(7'(SLOTS)) && many;
-    pending0 = fresh || range0_pending;
+  // slots j below the pass's field count; a first pass compares the start count with a threshold set up from registers
+  always_comb
+    for (int j = 0; j < SLOTS; j++)
+      present[j] = pass_first ? $signed({1'b0, start_count}) > $signed(7'(j) - bias + 7'(d1_straddle))
+                              : $signed(7'(j)) < $signed(pass_avail);
 
-    fields_expected = d1_first ? d1_fields_total : fields_left;
-    too_many = 18'(beat_count) > fields_expected;
-    end_ok = beat_exact && 18'(beat_count) == fields_expected;
-    first_bad = !d1_type_ok || d1_count_bad || too_many || (d1_last && !end_ok);
-    body_bad = too_many || (d1_last && !end_ok);
+  assign avail = pass_first ? 7'(start_count) + bias - 7'(d1_straddle) : pass_avail;
+  assign fields_expected = d1_first ? d1_fields_total : fields_left;
+  assign fields_large = fields_expected[17:6] != '0;
 
-    normal = 1'b0;
-    abort = 1'b0;
-    d2_malformed = 1'b0;
-    d2_consume = 1'b0;
-    if (d1_first && open) begin
-      abort = 1'b1;
-      d2_malformed = 1'b1;
-    end else if (d1_first) begin
-      d2_malformed = first_bad;
-      normal = !first_bad;
-    end else if (discard) begin
-      d2_consume = 1'b1;
-    end else if (!open) begin
-      d2_malformed = 1'b1;
-      d2_consume = 1'b1;
-    end else begin
-      d2_malformed = body_bad;
-      abort = body_bad;
-      normal = !body_bad;
-    end
-    if (normal)
-      d2_consume = !more;
-    if (abort)
-      d2_consume = !d1_first;
-    if (d2_malformed && !abort)
-      d2_consume = 1'b1;
-  end
+  // the pass decision takes only the sign of each comparison, so the counts are added in carry-save form
+  assign {count_carry, count_sum} = carry_save(8'(d1_first_half), 8'(d1_third_pair), 8'(d1_last_pair));
+  assign {beyond_carry, beyond_sum} = carry_save(count_sum, count_carry, beyond_base);
+  assign beyond = pass_first ? !negative(beyond_sum, beyond_carry, !d1_straddle) : $signed(pass_avail) > $signed(7'(SLOTS));
+
+  // the count includes the 1-byte fields that pad a last beat, so the pad is taken off before the field checks
+  assign {pad_carry, pad_sum} = carry_save(count_sum, count_carry, ~8'(d1_pad));
+  assign {room_carry, room_sum} = carry_save(pad_sum, pad_carry, ~8'(fields_expected[5:0]));
+  assign too_many = !fields_large && !negative(room_sum, room_carry, 1'b1);
+  assign end_ok = beat_exact && !fields_large && sum_is(room_sum, room_carry, 8'hFE);
+  assign fields_bad = too_many || (d1_last && !end_ok);
+  assign header_ok = d1_type_ok && !d1_count_bad;
+
+  assign fresh = d1_first && pass_first;
+  assign saved = !d1_first && pass_first && phase;
+  assign left = fresh ? {1'b0, d1_range_count} + 17'd1 : ranges_left;
+  assign many = fresh ? d1_range_count >= 16'(RANGES) : ranges_left > 17'(RANGES);
+  assign more = beyond && many;
+  assign pending0 = fresh || range0_pending;
+
+  // a first beat met while a frame is open aborts that frame, then is passed again as a new frame
+  assign normal = (d1_first ? !open && header_ok : open && !discard) && !fields_bad;
+  assign abort = d1_first ? open : open && !discard && fields_bad;
+  assign d2_malformed = d1_first ? open || !header_ok || fields_bad : !discard && (!open || fields_bad);
+  assign d2_consume = !(d1_first && open) && !(normal && more);
+  assign d2_repeat = !d2_consume && !normal;
 
   // field values of the pass
   logic [4*RANGES-1:0] slot_codes;
@@ -334,8 +393,12 @@ module frame_decoder import ack_pkg::*; (
   decoder_fields fields (
     .data(d1_data),
     .starts(d1_starts),
-    .block_counts(d1_block_counts),
-    .base,
+    .lead_counts(d1_lead_counts),
+    .first_pair(d1_first_pair),
+    .first_half(d1_first_half),
+    .third_pair(d1_third_pair),
+    .last_pair(d1_last_pair),
+    .targets,
     .start_count,
     .codes(slot_codes),
     .saturates(slot_saturates),
@@ -359,15 +422,27 @@ module frame_decoder import ack_pkg::*; (
         carried_tail = {d1_data[8 * (d - 2) +: 8], d1_data[8 * (d - 1) +: 8]};
   end
 
-  logic [SLOTS-1:0] present;
+  // gap left dangling by the previous beat, taken from the D2 registers it was written to
+  logic [RANGES-1:0] d2_dangling;
+  logic [15:0] d2_gap [RANGES];
+  logic [15:0] saved_value;
+
+  always_comb begin
+    saved_value = saved_gap;
+    if (d2_dangling != '0) begin
+      saved_value = '0;
+      for (int i = 0; i < RANGES; i++)
+        saved_value = saved_value | ({16{d2_dangling[i]}} & d2_gap[i]);
+    end
+  end
+
   logic [SLOTS-1:0] carried_hit;
   logic [15:0] value [SLOTS];
   logic [RANGES-1:0] in_range;
   logic [RANGES-1:0] real_range;
   logic [RANGES-1:0] range_valid;
   logic [RANGES-1:0] dangling;
-  logic [15:0] dangling_gap;
-  logic [2:0] real_count;
+  logic [16:0] ranges_next;
   logic [15:0] gap [RANGES];
   logic [15:0] length [RANGES];
 
@@ -377,16 +452,13 @@ module frame_decoder import ack_pkg::*; (
     logic [15:0] tail;
 
     for (int j = 0; j < SLOTS; j++) begin
-      present[j] = $signed(7'(j)) < $signed(avail);
       carried_hit[j] = d1_carried && origin == 7'(j);
       code = slot_codes[2 * j +: 2] | ({2{carried_hit[j]}} & carry_code);
       saturates = slot_saturates[j] | (carried_hit[j] & carried_saturates);
       tail = slot_tails[16 * j +: 16] | ({16{carried_hit[j]}} & carried_tail);
-      value[j] = (saved && j == 0) ? saved_gap : field_value(code, saturates, tail);
+      value[j] = (saved && j == 0) ? saved_value : field_value(code, saturates, tail);
     end
 
-    real_count = '0;
-    dangling_gap = '0;
     for (int i = 0; i < RANGES; i++) begin
       in_range[i] = left > 17'(i);
       real_range[i] = present[2 * i + 1] && in_range[i];
@@ -394,9 +466,13 @@ module frame_decoder import ack_pkg::*; (
       gap[i] = value[2 * i];
       length[i] = value[2 * i + 1];
       range_valid[i] = real_range[i];
-      real_count = real_count + 3'(real_range[i]);
-      dangling_gap = dangling_gap | ({16{dangling[i]}} & gap[i]);
     end
+
+    // complete ranges form a prefix of the slots, so the count left is selected by where that prefix ends
+    ranges_next = left;
+    for (int i = 0; i < RANGES; i++)
+      if (real_range[i] && (i == RANGES - 1 || !real_range[i + 1]))
+        ranges_next = left - 17'(i + 1);
 
     // first update before the first range is complete: [largest, largest]
     if (fresh && !present[1]) begin
@@ -411,11 +487,12 @@ module frame_decoder import ack_pkg::*; (
       open <= 1'b0;
       discard <= 1'b0;
       pass_first <= 1'b1;
+      d2_dangling <= '0;
     end else begin
       if (d1_first && open) begin
         open <= 1'b0;
       end else if (d1_first) begin
-        discard <= first_bad && !d1_last;
+        discard <= (!header_ok || fields_bad) && !d1_last;
         if (normal && !more)
           open <= !d1_last;
       end else if (discard) begin
@@ -423,31 +500,76 @@ module frame_decoder import ack_pkg::*; (
           discard <= 1'b0;
       end else if (!open) begin
         discard <= !d1_last;
-      end else if (body_bad) begin
+      end else if (fields_bad) begin
         open <= 1'b0;
         discard <= !d1_last;
       end else if (!more && d1_last) begin
         open <= 1'b0;
       end
       pass_first <= d2_consume || !normal;
+      d2_dangling <= normal && !more ? dangling : '0;
     end
   end
 
   always_ff @(posedge d2_clk) begin
-    pass_origin <= origin - 7'(SLOTS);
     pass_avail <= avail - 7'(SLOTS);
+    saved_gap <= saved_value;
     if (normal) begin
-      ranges_left <= left - 17'(real_count);
+      ranges_left <= ranges_next;
       range0_pending <= pending0 && !real_range[0];
       if (!more) begin
-        fields_left <= fields_expected - 18'(beat_count);
+        fields_left <= fields_expected + 18'(d1_pad) - 18'(start_count);
         phase <= avail[0];
         carry_code <= straddle_code;
         carry_saturates <= straddle_saturates;
         carry_byte <= d1_data[255:248];
-        if (dangling != '0)
-          saved_gap <= dangling_gap;
       end
+    end
+  end
+
+  // pass setup for the next cycle: the next pass over this beat, or the first pass over the beat loaded into D1
+  logic phase_next;
+  logic [7*KEYS-1:0] targets_more;
+  logic [7*KEYS-1:0] targets_first;
+  logic [7*KEYS-1:0] targets_body [2];
+  logic [7:0] beyond_body [2];
+
+  assign phase_next = d1_valid && normal && !more ? avail[0] : phase;
+
+  // beyond_base is the bias less SLOTS + 2, so the start count plus beyond_base plus !straddle is negative exactly
+  // when the beat's fields end inside the pass
+  always_comb
+    for (int c = 0; c < 2; c++)
+      beyond_body[c] = 8'(c - 2 - SLOTS) + 8'(head_carried) - 8'(head_pad);
+
+  always_comb
+    for (int v = 0; v < KEYS; v++) begin
+      targets_more[7 * v +: 7] = targets[7 * v +: 7] + 7'(SLOTS);
+      targets_first[7 * v +: 7] = 7'(v);
+      for (int c = 0; c < 2; c++)
+        targets_body[c][7 * v +: 7] = 7'(v) - 7'(3 + c) - 7'(head_carried);
+    end
+
+  always_ff @(posedge pass_clk) begin
+    assert (!(d1_valid && d2_repeat && !d1_first));
+    if (d1_valid && !d2_consume && normal) begin
+      origin <= origin - 7'(SLOTS);
+      targets <= targets_more;
+    end else if (d1_valid && d2_repeat) begin
+      origin <= -7'sd3;
+      bias <= -7'sd3 - 7'(d1_pad);
+      beyond_base <= 8'(-5 - SLOTS) - 8'(d1_pad);
+      targets <= targets_first;
+    end else if (head_first) begin
+      origin <= -7'sd3;
+      bias <= -7'sd3 - 7'(head_pad);
+      beyond_base <= 8'(-5 - SLOTS) - 8'(head_pad);
+      targets <= targets_first;
+    end else begin
+      origin <= {6'd0, phase_next};
+      bias <= 7'(phase_next) + 7'(head_carried) - 7'(head_pad);
+      beyond_base <= beyond_body[phase_next];
+      targets <= targets_body[phase_next];
     end
   end
 
@@ -460,7 +582,6 @@ module frame_decoder import ack_pkg::*; (
   logic [15:0] d2_stamp;
   logic [8:0] d2_conn;
   logic d2_space;
-  logic [15:0] d2_gap [RANGES];
   logic [15:0] d2_length [RANGES];
   logic [RANGES-1:0] d2_range_valid;
 
