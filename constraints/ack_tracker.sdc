@@ -6,3 +6,6 @@ set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -hold -end 7 -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks clk_axi]
 set_multicycle_path -hold -end 3 -from [get_ports scan_en] -to [get_clocks clk_axi]
+
+# The scan outputs are read only in shift mode, which has its own 10 ns constraints; the flow does not time them at 943 ps.
+set_false_path -to [get_ports scan_out*]

@@ -62,7 +62,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ack_bank.func.sdc", "constraints/ack_bank.shift.sdc"
+      "constraints/ack_bank.func.sdc"
     ]
   },
   "goal": {

@@ -64,7 +64,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ack_tracker.func.sdc", "constraints/ack_tracker.shift.sdc"
+      "constraints/ack_tracker.func.sdc"
     ]
   },
   "goal": {

@@ -25,7 +25,7 @@ cases by name.
      - Every sent notice keeps ``base + 255`` at the largest packet sent. A
        sample is taken only when the largest acknowledged is at least
        ``base + 240``, and is otherwise dropped and counted.
-     - ``test=directed``: ``r1_sample_dropped``, ``r1_base_240`` (at
+     - ``test=timestamps``: ``r1_sample_dropped``, ``r1_base_plus_240`` (at
        ``base + 240`` and ``base + 239``)
    * - R2
      - A legal frame with 8-byte varints completes its first range only in the
@@ -43,8 +43,8 @@ cases by name.
      - Events are ORed along a chain through the pairs, so 258 event wires
        cross any point. The spine is 44 um wide. Top via stacks were kept out
        of the inner 16 um of each column for overflow, which S5 revised.
-     - ``top placement`` and ``top global route`` with no overflow (not built
-       yet)
+     - Top placement (runs 7 and 8) places the spine at 44 um. The top global
+       route with no overflow is not built yet.
    * - R4
      - A core reset also reset the divider, so ``clk_axi`` stopped and the
        configuration registers on it came up unknown.
@@ -60,14 +60,14 @@ cases by name.
      - A report that has waited 16 cycles takes its slots and stalls the
        decoder that owns the output. The throughput figure is measured without
        reports.
-     - ``test=reports``
+     - ``test=contention``: ``r5_reports_under_saturated_decoders``
    * - R6
      - With base 0xFFFF_FF00, packet 2^32 arrives as 0, an unsigned compare
        never slides the window, and loss detection stops.
      - serious
      - Every packet-number comparison is modulo 2^32, with operands within
        2^31 of each other.
-     - ``test=directed``: ``r6_wrap``
+     - ``test=notices``: ``r6_wrap``
    * - R7
      - Frame F0 (ranges 100 down to 80) splits into two updates. A one-update
        frame for the same connection from the other decoder is granted between
@@ -75,13 +75,13 @@ cases by name.
      - moderate
      - The crossbar holds a bank for one source from a frame's first update to
        its last.
-     - ``test=directed``: ``r7_frame_hold``
+     - ``test=contention``: ``r7_frame_not_split``
    * - R8
      - The loss threshold was neither a bank port nor an update field, so it
        never reached B9.
      - moderate
      - An 8-bit threshold is written into every update at grant.
-     - ``test=directed``: ``r8_threshold``
+     - ``test=registers``: ``r8_threshold_over_axi``
    * - R9
      - Updates carried only the 6-bit row, so identical banks gave identical
        events that did not name the connection.
@@ -95,35 +95,38 @@ cases by name.
      - moderate
      - One 128-bit event per update, offsets from one 32-bit base, and losses
        as a mask anchored at the lowest lost packet.
-     - ``test=directed``: ``r10_scattered_losses``, ``r10_mask_overflow``
+     - ``test=notices``: ``r10_scattered_losses``, ``r10_more_losses_than_mask``
    * - R11
-     - A 16-range frame gives four updates to one bank, which accepts one
-       every second cycle, so a decoder cannot issue one a cycle.
+     - A 16-range frame gives several updates to one bank (eight at
+       ``RANGES`` = 2), which accepts one every second cycle, so a decoder
+       cannot issue one a cycle.
      - moderate
      - None in the design. The throughput is specified for consecutive updates
        to different banks.
-     - ``test=workload`` prints the throughput. A long-frame case checking one
-       update every second cycle is not built yet.
+     - ``test=workload`` prints the throughput, and ``test=parse``:
+       ``r11_long_frame_every_second_cycle`` checks the spacing within a
+       frame.
    * - R12
      - Base 1,000, packets sent up to 1,099, and an ACK claiming 5,000. Every
        later ACK declares every packet lost, and the 8-bit loss offset wraps.
      - moderate
      - Such a frame acknowledges unsent packets. It is counted and not
        applied, and the loss offset is clamped.
-     - ``test=directed``: ``r12_unsent``
+     - ``test=notices``: ``r12_largest_above_window``
    * - R13
      - The utilisation sum left out about 70 um2 of taps, so the 156 x 97 um
        outline came to 53.5%.
      - minor
      - Taps are included, giving about 156.4 x 97.7 um.
-     - ``floorplan check`` (not built yet)
+     - ``scripts/check_floorplan.py`` on every placed bank, which counts taps
+       in the utilisation (run 6: 51.4% with taps after placement)
    * - S1
      - A frame found malformed after its first update never sends an update
        flagged last, so the crossbar holds its bank for good.
      - serious
      - The decoder ends the frame with an ABORT update flagged last. It
        releases the bank, changes nothing and gives an ABORT event.
-     - ``test=directed``: ``s1_abort_releases_bank``
+     - ``test=malformed``: ``second_beat_ends_inside_range``
    * - S2
      - The lowest lost packet was found in B11, after the bitmap write in
        B10, so every loss in the zone was cleared while only 22 could be
@@ -132,7 +135,7 @@ cases by name.
      - B10 finds the lowest lost packet by a prefix OR in the same cycle as
        the write and clears only the 22 positions from it. The others stay
        outstanding and the pending flag is set.
-     - ``test=directed``: ``s2_many_losses``
+     - ``test=notices``: ``r10_more_losses_than_mask``, ``loss_search_positions``
    * - S3
      - At the planned 1 us tick the 16-bit time stamps wrap after 65.5 ms, so
        a longer RTT gives a wrong sample.
@@ -140,7 +143,7 @@ cases by name.
      - The default tick is 16 us (``TICK_CYCLES`` 16,960), the ACK delay is
        converted with ``TICK_SHIFT``, and the largest measurable RTT (65,535
        ticks, about 1.05 s) is stated in the interface specification.
-     - ``test=directed``: ``s3_long_rtt``
+     - ``test=timestamps``: ``delay_100ms_default_tick``, ``rtt_6250_ticks``
    * - S4
      - A reopened connection, or one moving from Handshake to Application
        Data, kept the old bitmap, send times and received ranges. Its first
@@ -148,7 +151,7 @@ cases by name.
      - serious
      - OPEN rewrites the bitmap, send-time and received-range rows and the
        opened space's window entry, in the normal read and write slots.
-     - ``test=directed``: ``s4_reopen``
+     - ``test=notices``: ``open_reinitialises_rows``
    * - S5
      - With top via stacks kept out of the inner 16 um of each column, the
        bank M5 straps there had no feed from the top grid, and the bank's

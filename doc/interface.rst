@@ -324,8 +324,10 @@ AXI4-Lite request offered in the first cycle after the reset ends waits, with
 its valid held, until the ready output rises, and is then accepted like any
 other.
 
-During a core reset the AXI4-Lite slave keeps running. A read already accepted
-returns the reset value of its register. A write applied while the core is in
+During a core reset the AXI4-Lite slave keeps running. A read whose data is
+already offered on the R channel keeps that data until it is taken. A read
+accepted but not yet answered when the reset starts returns the reset value of
+its register. A write applied while the core is in
 reset has no effect, because the reset holds the configuration at its reset
 values, but it still gets its response.
 
@@ -360,7 +362,7 @@ because a range that far below ``LA`` lies below the window.
 ``rx0_ready`` and ``rx1_ready`` come from registers. Each is low in reset and
 initialisation and while the decoder's skid buffer is full. The buffer fills
 when the decoder's update waits at the crossbar, and when a beat holds more than
-four complete ranges (``RANGES``), because such a beat takes several cycles.
+``RANGES`` complete ranges (two), because such a beat takes several cycles.
 
 A frame is malformed, dropped and counted in ``MALFORMED`` when:
 
@@ -379,7 +381,7 @@ of the updates already issued.
 
 Each frame gives one or more updates. The first update carries the ranges that
 are complete in the first beat, and at least [``LA``, ``LA``]. Each later
-update carries up to four more ranges in order, and the final one is flagged
+update carries up to ``RANGES`` (two) more ranges in order, and the final one is flagged
 last, possibly with no range. Each update gives one event on output ``k`` for
 decoder ``k``, and the events of a frame come out in order.
 
@@ -539,7 +541,7 @@ and ignore writes.
      - ``STATUS``
      - RO
      - ready 0, ``RANGES``
-     - [0] ready (every bank initialised), [11:8] ``RANGES`` (4).
+     - [0] ready (every bank initialised), [11:8] ``RANGES`` (2).
    * - 0x010
      - ``LOSS_THRESHOLD``
      - RW

@@ -226,8 +226,9 @@ T6 and T13 carry nothing but selection and merging. If the placed decoder
 needs a fifth stage, one of them is removed once placement shows that its wire
 fits in one cycle, and this table is updated.
 
-The measured latency per bank is taken from the testbench latency run
-(``test=latency``). This figure is set after the first latency run.
+The testbench latency run (``test=latency``) measures 14 cycles for every
+bank and both decoders, with frames of every varint encoding, including frames
+whose first range ends in a second beat after an idle cycle.
 
 Throughput
 ----------
@@ -297,7 +298,7 @@ Update record
 =============
 
 Every source sends the same record to the crossbar. The width is
-``88 + 65 x RANGES`` bits (348 for ``RANGES`` = 4). Offsets are the
+``88 + 65 x RANGES`` bits (218 for ``RANGES`` = 2). Offsets are the
 ``ack_pkg`` constants, least significant bit first.
 
 .. list-table::
@@ -593,9 +594,32 @@ one range adds 130 wires to the two decoder records crossing the spine. At
 tracks in a 44 um spine, and the spine width must be derived again.
 
 The value is chosen to bring the bank nearest 26,000 cells and the spine
-nearest 17,000. The choice of ``RANGES`` is set after the first synthesis. The
-first cell counts of the bank, the spine and the whole design are set after the
-first synthesis.
+nearest 17,000, and ``RANGES`` is 2. The first synthesis of the full design at
+2, 4 and 6 gave the counts below (cells include synthesis buffers, macros
+excluded). Each step of two ranges adds about 3,600 cells to a bank and 13,000 to
+15,000 to the spine, and 2 is nearest on both counts. The spine exceeds its estimate
+at every setting because of the decoders' field extraction and byte-position
+tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RANGES``
+     - Bank cells
+     - Spine cells
+     - Whole design
+   * - 2
+     - 29,721
+     - 41,506
+     - 279,274
+   * - 4
+     - 33,537
+     - 54,534
+     - 322,830
+   * - 6
+     - 37,008
+     - 69,282
+     - 365,346
 
 Time base and ACK delay
 =======================
@@ -670,7 +694,9 @@ flow stitches the chains after synthesis. No chain ends on the first stage of
 a synchroniser. Clock gates are opened in shift by their test enable, which is
 tied to ``scan_en``, and ``test_mode`` bypasses the divider so that the whole
 design shifts on ``clk``. The spine segment length and the exact bank chain
-length are set after the first synthesis.
+length follow from the first synthesis at ``RANGES`` = 2: each bank has
+2,333 flops in two chains of 1,166 and 1,167, and each top chain starts with
+a spine segment of about 490 flops.
 
 Floorplan
 =========
@@ -700,6 +726,14 @@ sign-off command counts it. A bank holds:
 
 At 53% the outline is about 15,280 um2. At an aspect of 1.6:1 this gives a
 bank of about 156.4 x 97.7 um. The outline is fixed at RTL freeze.
+
+The flow derives the outline again from each synthesis. It takes the
+synthesised cell area, adds 12% for scan flops, port and repair buffers, the
+clock tree and hold buffers, adds the macros and taps, and divides by 53%. At ``RANGES`` = 2 (29,721 cells) this gives a bank of 166.75 x 104.22 um,
+17,379 um2, and the placed bank reads 51.4% with taps before the clock tree.
+The top is then 377.57 x 439.56 um: two columns of 166.75 um around a
+44.06 um spine, four rows of 104.22 um with 6.02 um channels, and 2.30 um rows
+of margin at the south and north edges for the pin buffers.
 
 The left column holds four banks placed unflipped (R0) and the right column
 four placed mirrored about the vertical axis (MY). Each bank's pin edge
@@ -814,5 +848,28 @@ is the block's own.
 
 The decoder ports are the tightest because their neighbours in the receive
 pipelines are adjacent. Every bank input is registered at B7 and every bank
-output is driven from B12 registers. The bank's port budgets are derived from
-the first top placement and are set after the first synthesis.
+output is driven from B12 registers, so each bank port sits on a path of one
+core period between a spine register (T6 or T13) and a bank register. The
+period is shared at the mean clock arrival: 472 ps outside the bank and 443 ps
+inside it after the 28 ps uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity (ps)
+     - T6 to B7
+     - B12 to T13
+   * - budget outside the bank
+     - 472
+     - 472
+   * - left to the bank
+     - 443
+     - 443
+   * - bank need, measured on the placed bank
+     - 81 (pin to B7 43, setup 37)
+     - 222 (B12 to pin)
+   * - spine need, estimated
+     - 150 (T6 clock to output 60, 60 um wire with two repeaters 90)
+     - 155 (wire 90, OR of the pair 30, setup 35)
+
+In shift mode every bank port has 2.5 ns, as the top's scan ports do.

@@ -173,3 +173,4 @@ close $handle
 
 # picture
 save_image -resolution [expr {max(0.05, [um [[$block getDieArea] dx]] / 1600.0)}] $out/place.png
+save_image -resolution [expr {max(0.05, [um [[$block getDieArea] dx]] / 480.0)}] $out/place_small.png

@@ -7,8 +7,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tracker_model import (  # noqa: E402
-    AckFrame, COUNTERS, EVENT_REPORT0, KIND_ACK, MASK32, NOTICE_OPEN, NOTICE_RECEIVED, NOTICE_REPORT,
-    NOTICE_SENT, REG_ACK_DELAY_EXPONENT, REG_ID, REG_LOSS_THRESHOLD, REG_STATUS, REG_TICK_CYCLES,
+    AckFrame, varint, COUNTERS, EVENT_REPORT0, KIND_ACK, MASK32, NOTICE_OPEN, NOTICE_RECEIVED, NOTICE_REPORT,
+    NOTICE_SENT, RANGES, REG_ACK_DELAY_EXPONENT, REG_ID, REG_LOSS_THRESHOLD, REG_STATUS, REG_TICK_CYCLES,
     REG_TICK_SHIFT, REG_TIME, Tracker, cut_beats, notice_word, pack_event,
 )
 
@@ -29,6 +29,7 @@ class Run:
         self.shared = set()
         self.quiet = False
         self.spacing = 0
+        self.min_latency = 0
 
     def emit(self, line):
         self.lines.append(line)
@@ -55,12 +56,14 @@ class Run:
             self.emit("idle %d %d" % (source, cycles))
 
     # decoder traffic
-    def frame(self, decoder, conn, space, frame, gaps=(), spacing=0):
+    def frame(self, decoder, conn, space, frame, gaps=(), spacing=0, min_latency=0):
         data = frame.encode() if isinstance(frame, AckFrame) else bytes(frame)
         beats = cut_beats(data, conn, space, self.filler)
         self.spacing = spacing
+        self.min_latency = min_latency
         events = self.beats(decoder, beats, gaps)
         self.spacing = 0
+        self.min_latency = 0
         return events
 
     def beats(self, decoder, beats, gaps=()):
@@ -104,6 +107,9 @@ class Run:
         if self.quiet:
             return
         gap = self.spacing if record["source"] < 2 and not record["first_event"] else 0
+        if record["source"] < 2 and record["first_event"] and self.min_latency:
+            # a negative gap asks the bench for at least this latency
+            gap = -self.min_latency
         if record["kind"] == EVENT_REPORT0 + 1:
             return
         if record["kind"] == EVENT_REPORT0:
@@ -125,17 +131,21 @@ class Run:
         self.emit("rep %d %d %032x %032x" % (record["notice"], bound, pack_event(record), pack_event(second)))
 
     # registers
-    def axi_write(self, address, data, strobe=0xF):
+    def axi_write(self, address, data, strobe=0xF, overlap=0, aw_delay=0, w_delay=0, ready_delay=0):
         response = self.model.write(address, data, strobe)
-        self.emit("axiw %03x %08x %x %d" % (address, data, strobe, response))
+        options = ""
+        if overlap or aw_delay or w_delay or ready_delay:
+            options = " %d %d %d %d" % (overlap, aw_delay, w_delay, ready_delay)
+        self.emit("axiw %03x %08x %x %d%s" % (address, data, strobe, response, options))
 
-    def axi_read(self, address, value=None, mask=MASK32, op="eq"):
+    def axi_read(self, address, value=None, mask=MASK32, op="eq", overlap=0, ready_delay=0):
         expected, response = self.model.read(address)
         if value is not None:
             expected = value
         if expected is None:
             expected, mask = 0, 0
-        self.emit("axir %03x %s %08x %08x %d" % (address, op, expected, mask, response))
+        options = " %d %d" % (overlap, ready_delay) if overlap or ready_delay else ""
+        self.emit("axir %03x %s %08x %08x %d%s" % (address, op, expected, mask, response, options))
 
     def counters(self, stall=None):
         for address, name in COUNTERS:
@@ -250,6 +260,33 @@ def build_parse():
     run.axi_write(REG_TICK_SHIFT, 4)
     run.run()
 
+    run.case("delay_shift_sweep")
+    # exponent - tick shift from -15 to +20, with delays just below and at the 16-bit saturation
+    for shift in range(-15, 21):
+        tick_shift = run.rng.randint(max(0, -shift), min(15, 31 - shift))
+        exponent = shift + tick_shift
+        run.axi_write(REG_ACK_DELAY_EXPONENT, exponent)
+        run.axi_write(REG_TICK_SHIFT, tick_shift)
+        run.run()
+        if shift >= 16:
+            delays = [0, 1, run.rng.randrange(2, 1 << 20)]
+        elif shift >= 0:
+            edge = 1 << (16 - shift)
+            delays = [edge - 1, edge, edge + 1, run.rng.randrange(edge)]
+        else:
+            edge = 1 << (16 - shift)
+            delays = [edge - 1, edge, (1 << -shift) - 1, 1 << -shift, run.rng.randrange(edge), 1 << 31,
+                      (1 << 31) - 1, (1 << 40) + 5]
+        for index, delay in enumerate(delays):
+            decoder = index % 2
+            conn = conns[8 * decoder + (shift + index) % 8]
+            size = run.rng.choice((1, 2, 4, 8))
+            run.frame(decoder, conn, 0, ack([(59, 59)], delay=delay, sizes={"delay": size}))
+        run.run()
+    run.axi_write(REG_ACK_DELAY_EXPONENT, 3)
+    run.axi_write(REG_TICK_SHIFT, 4)
+    run.run()
+
     run.case("largest_above_2_30")
     run.open(conns[15], 0, (1 << 30) + 100)
     run.send(conns[15], [(1 << 30) + 100 + i for i in range(20)])
@@ -273,10 +310,223 @@ def build_parse():
             run.idle(decoder, run.rng.randrange(3))
     run.run()
 
+    run.case("range_edges_every_position")
+    # Every packet above a range's top in its group of 16 is outstanding, in every range slot and
+    # group. A threshold of 255 keeps the loss zone empty, so only the ranges clear packets.
+    run.axi_write(REG_TICK_CYCLES, 1)
+    run.axi_write(REG_LOSS_THRESHOLD, 255)
+    run.run()
+    run.emit("timesync")
+    windows = []
+    for shift in range(16):
+        for bank in range(8):
+            conn = conn_of(bank, 32 + shift)
+            base = (run.rng.randrange(1, 1 << 20) << 8) | (16 * shift)
+            run.open(conn, 0, base + 256)
+            run.send(conn, [base + 16 * (15 - r) + m for r in reversed(range(RANGES)) for m in range(16)])
+            windows.append((conn, base))
+    run.run(20000)
+    for member in range(16):
+        for conn, base in windows:
+            run.frame(conn & 1, conn, 0, ack([(base + 16 * (15 - r) + member,) * 2 for r in range(RANGES)]))
+    run.run(20000)
+    run.axi_write(REG_LOSS_THRESHOLD, 3)
+    run.run()
+
+    run.case("varint_alignment")
+    # Long gap and length fields at every byte alignment, over several passes and beats. Values
+    # of 64 or more tell a long field from a short one, and every packet of the window is outstanding.
+    aligned = [conn_of(bank, 48 + row) for row in range(2) for bank in range(8)]
+    for conn in aligned:
+        run.open(conn, 0, 1000)
+        run.send(conn, range(1000, 1300))
+    run.run(20000)
+    for variant in range(96):
+        decoder = variant % 2
+        conn = aligned[(variant // 2) % 8 + 8 * decoder]
+        count = RANGES + 1 + variant % 11
+        ranges = []
+        hi = 1299 - variant // 16 * 3
+        for k in range(count):
+            lo = hi - (64 + (variant + k) % 23 if k % 2 else (variant + k) % 4)
+            ranges.append((lo, hi))
+            hi = lo - 2 - ((variant * 3 + k) % 5 if k % 2 else 64 + (variant + 2 * k) % 19)
+        sizes = {"largest": (1, 2, 4, 8)[variant % 4], "delay": (1, 2, 4, 8)[variant // 4 % 4],
+                 "count": (1, 2)[variant // 16 % 2], "first_range": (1, 2, 4, 8)[variant // 32 % 3]}
+        frame = ack(ranges, delay=variant, sizes=sizes)
+        data = bytearray(frame.encode()[:-sum(len(varint(v)) for pair in frame.pairs for v in pair)])
+        for k, (gap, length) in enumerate(frame.pairs):
+            data += varint(gap, (4, 8, 4, 2, 8, 1)[(variant + 2 * k) % 6])
+            data += varint(length, (8, 4, 4, 8, 2, 4)[(variant + 2 * k + 1) % 6])
+        run.frame(decoder, conn, 0, bytes(data), gaps=(variant % 3,))
+    run.run()
+
     run.case("counters")
     run.counters()
     run.run()
     run.write()
+
+
+def acked_ranges(base, offsets):
+    """Ranges over the given window offsets, highest first, adjacent offsets merged."""
+    ranges = []
+    for offset in sorted(set(offsets), reverse=True):
+        pn = base + offset
+        if ranges and ranges[-1][0] == pn + 1:
+            ranges[-1] = (pn, ranges[-1][1])
+        else:
+            ranges.append((pn, pn))
+    return ranges
+
+
+def loss_window(rng, position, wrapped, pattern):
+    """One window for the loss search: open pn, sent offsets and acknowledged offsets.
+
+    After an open the largest acknowledged is base + 255, so with the default threshold the loss
+    zone ends at offset 252 and every outstanding packet up to there is a candidate. The lowest
+    candidate sits at row position `position`, in the part of the row at or above the base
+    position, or in the wrapped part below it.
+    """
+    zone_end = 252
+    holes = []
+    beyond = []
+    if pattern == "single":
+        lost = [0]
+        beyond = [253]
+    elif pattern == "several":
+        lost = [0] + rng.sample(range(1, 22), rng.randrange(3, 8))
+        holes = rng.sample([k for k in range(1, 22) if k not in lost], rng.randrange(2, 5))
+    elif pattern == "exactly_22":
+        lost = list(range(22))
+    elif pattern == "chain":
+        # the next candidate just past the end of the lowest one's group of 16, and one 22 on from
+        # each position between, so every prefix OR of that group is read once with only the lowest set
+        rest = 15 - position % 16
+        lost = [0, rest + 1] + [22 + k for k in range(rest + 1)]
+    elif pattern == "over_22":
+        extra = rng.sample(range(22, 41), rng.randrange(1, 9))
+        lost = list(range(22)) + extra
+        holes = rng.sample([k for k in range(22, 41) if k not in extra], 2)
+    else:
+        lost = [0, pattern]
+    extent = max(lost + holes)
+    if wrapped:
+        low, high = position + 1, zone_end - extent
+    else:
+        low, high = 0, min(position, zone_end - extent)
+    if low > high:
+        return None
+    first = rng.randint(low, high)
+    base_position = (position - first) & 0xFF
+    top = rng.choice((1, 3, 0x50, 0x3FFF, 0x40000, 0xFFFFFE)) if rng.random() < 0.5 else rng.randrange(1, 1 << 24)
+    open_pn = top << 8 | base_position
+    la = 255 - rng.randrange(3) if pattern != "single" else 255
+    if isinstance(pattern, int):
+        sent = [first, first + pattern]
+    else:
+        sent = sorted({first + k for k in lost + holes} | set(beyond) | {la})
+    acked = [first + k for k in holes] + [la]
+    return open_pn, sent, acked
+
+
+def prefix_window(rng, upper, spacing, groups=range(16), limit=None):
+    """Candidate pairs at the start of every group of 16 positions, all in one part of the row.
+
+    Each pair (16g, 16g + spacing) has nothing between its two packets, so the second one is
+    told from the first only through the prefix OR up to the position before it.
+    """
+    base_position = 0 if upper else 255
+    if limit is None:
+        limit = 252 if upper else 251
+    positions = []
+    for group in groups:
+        if spacing == 16 and group % 2:
+            continue
+        pair = [16 * group, 16 * group + spacing]
+        positions += [q for q in pair if q <= limit]
+    offsets = [(q - base_position) & 0xFF for q in positions]
+    top = rng.randrange(1, 1 << 24)
+    open_pn = top << 8 | base_position
+    la = max(set(range(250, 256)) - set(offsets))
+    return open_pn, sorted(offsets), [la]
+
+
+def build_loss_search(run):
+    """Loss search over every row position in every bank, unwrapped and wrapped."""
+    tests = []
+    for position in range(256):
+        for wrapped in (False, True):
+            for bank in range(8):
+                window = loss_window(run.rng, position, wrapped, "chain")
+                pattern = 1 + (position + bank) % 16
+                while window is None and pattern >= 1:
+                    window = loss_window(run.rng, position, wrapped, pattern)
+                    pattern = pattern // 2
+                if window is None:
+                    window = loss_window(run.rng, position, wrapped, "single")
+                if window is not None:
+                    tests.append((bank, window))
+                choice = (position * 3 + bank * 5 + wrapped) % 16
+                if choice < 3:
+                    window = loss_window(run.rng, position, wrapped, ("several", "exactly_22", "over_22")[choice])
+                    if window is not None:
+                        tests.append((bank, window))
+            # one lone candidate a position and part, over the banks in turn
+            window = loss_window(run.rng, position, wrapped, "single")
+            if window is not None:
+                tests.append(((position + 3 * wrapped) % 8, window))
+    for spacing in range(1, 17):
+        for upper in (False, True):
+            for bank in range(8):
+                tests.append((bank, prefix_window(run.rng, upper, spacing)))
+    loss_batches(run, tests)
+
+    # With a threshold of 0 the zone reaches the top of the window, where the last group of
+    # 16 can be read past position 251.
+    run.axi_write(REG_LOSS_THRESHOLD, 0)
+    run.run()
+    tests = []
+    for spacing in range(1, 16):
+        for upper in (False, True):
+            for bank in range(8):
+                tests.append((bank, prefix_window(run.rng, upper, spacing, groups=[15], limit=255 if upper else 254)))
+    loss_batches(run, tests)
+    run.axi_write(REG_LOSS_THRESHOLD, 3)
+    run.run()
+
+
+def loss_batches(run, tests):
+    """Opens, sends and acknowledges each window; every window is acknowledged twice."""
+    # batches of up to 16 windows a bank; notices of one batch go with the frames of the one before
+    queues = [[window for bank, window in tests if bank == number] for number in range(8)]
+    batches = []
+    while any(queues):
+        batch = []
+        for slot in range(16):
+            for bank in range(8):
+                if queues[bank]:
+                    batch.append((conn_of(bank, 32 + 16 * (len(batches) % 2) + slot), queues[bank].pop(0)))
+        batches.append(batch)
+    for number in range(len(batches) + 1):
+        if number < len(batches):
+            lists = []
+            for conn, (open_pn, sent, acked) in batches[number]:
+                base = (open_pn - 256) & MASK32
+                notices = [(NOTICE_OPEN, open_pn)] + [(NOTICE_SENT, base + offset) for offset in sent]
+                lists.append((conn, notices))
+            for group in range(0, len(lists), 8):
+                chunk = lists[group:group + 8]
+                for step in range(max(len(notices) for _, notices in chunk)):
+                    for conn, notices in chunk:
+                        if step < len(notices):
+                            run.notice(notices[step][0], conn, 0, notices[step][1])
+        if number:
+            # the second acknowledgment declares what the first left pending
+            for repeat in range(2):
+                for conn, (open_pn, sent, acked) in batches[number - 1]:
+                    base = (open_pn - 256) & MASK32
+                    run.frame(conn & 1, conn, 0, ack(acked_ranges(base, acked), delay=run.rng.randrange(100)))
+        run.run(8000)
 
 
 def build_notices():
@@ -394,6 +644,28 @@ def build_notices():
     run.frame(1, conn, 0, ack([(19, 19), (10, 12)]))
     run.frame(1, conn, 0, ack([(5025, 5025)]))
     run.run()
+
+    run.case("sent_below_window")
+    # from here on the time base ticks every cycle, so that these long cases keep exact samples
+    run.axi_write(REG_TICK_CYCLES, 1)
+    run.run()
+    run.emit("timesync")
+    for bank in range(8):
+        conn = conn_of(bank, 13)
+        run.open(conn, 0, 0)
+        run.send(conn, range(0, 10))
+        run.send(conn, [300])
+        # base is 45 now, and 34 sits at the position of 290, which was never sent
+        run.send(conn, [34, 20 + bank])
+    run.run()
+    for bank in range(8):
+        conn = conn_of(bank, 13)
+        run.frame(bank % 2, conn, 0, ack([(290, 290)]))
+        run.frame(bank % 2, conn, 0, ack([(300, 300), (276, 276)]))
+    run.run()
+
+    run.case("loss_search_positions")
+    build_loss_search(run)
 
     run.case("malformed_notices")
     for kind in range(4, 8):
@@ -544,6 +816,50 @@ def build_registers():
     run.counters(stall=0)
     run.run()
 
+    run.case("axi_back_pressure")
+    # read data held with rready low, and a second read presented while it waits
+    run.axi_read(REG_ID, ready_delay=4)
+    run.axi_read(REG_STATUS, ready_delay=6)
+    run.axi_read(REG_LOSS_THRESHOLD, overlap=1, ready_delay=3)
+    run.axi_read(REG_TICK_CYCLES, overlap=1)
+    run.axi_read(REG_TICK_SHIFT, overlap=1, ready_delay=2)
+    # back-to-back reads
+    for address in (REG_ID, REG_STATUS, REG_LOSS_THRESHOLD, REG_ACK_DELAY_EXPONENT, REG_TICK_CYCLES,
+                    REG_TICK_SHIFT, 0x100, 0x104, 0x030, 0x110):
+        run.axi_read(address, overlap=1)
+    run.run()
+    # write address and data on different cycles, in both orders, and a held write response
+    run.axi_write(REG_LOSS_THRESHOLD, 9, aw_delay=3)
+    run.axi_read(REG_LOSS_THRESHOLD)
+    run.axi_write(REG_LOSS_THRESHOLD, 11, w_delay=4)
+    run.axi_read(REG_LOSS_THRESHOLD)
+    run.axi_write(REG_ACK_DELAY_EXPONENT, 5, w_delay=1, ready_delay=5)
+    run.axi_read(REG_ACK_DELAY_EXPONENT, ready_delay=1)
+    run.axi_write(0x104, 1, aw_delay=2, ready_delay=2)
+    run.run()
+    # reads and writes together, each read of a register that no write in flight touches
+    run.axi_write(REG_TICK_SHIFT, 6)
+    run.axi_read(REG_ID, overlap=1)
+    run.axi_write(REG_ACK_DELAY_EXPONENT, 7, overlap=1)
+    run.axi_read(REG_LOSS_THRESHOLD, overlap=1, ready_delay=3)
+    run.axi_write(REG_LOSS_THRESHOLD, 12, overlap=1, w_delay=2)
+    run.axi_read(REG_TICK_CYCLES, overlap=1)
+    run.axi_read(REG_STATUS, overlap=1, ready_delay=2)
+    run.axi_write(REG_TICK_CYCLES, 20000, overlap=1, aw_delay=1, ready_delay=3)
+    run.axi_read(REG_TICK_SHIFT, overlap=1)
+    run.axi_write(0x030, 5, overlap=1)
+    run.axi_read(0x200, overlap=1)
+    run.axi_read(REG_ACK_DELAY_EXPONENT)
+    run.axi_read(REG_LOSS_THRESHOLD)
+    run.axi_read(REG_TICK_CYCLES)
+    run.axi_read(REG_TICK_SHIFT)
+    run.run()
+    run.axi_write(REG_LOSS_THRESHOLD, 3)
+    run.axi_write(REG_ACK_DELAY_EXPONENT, 3)
+    run.axi_write(REG_TICK_CYCLES, 16960)
+    run.axi_write(REG_TICK_SHIFT, 4)
+    run.run()
+
     run.case("time_base_default_tick")
     # 16,960 cycles per tick: one tick has passed by now and the second is far off
     run.idle(3, 17500)
@@ -620,8 +936,10 @@ def build_core_reset():
         run.frame(index % 2, conns[index % 8], 0, ack([(5, 19)]))
         run.frame(index % 2, conns[(index + 3) % 8], 0, ack([(900, 999)]))
         run.notice(NOTICE_SENT, conns[index % 8], 0, 20 + index)
-    run.axi_read(0x11C, 0, 0)
-    run.idle(3, 60)
+    # The first read's data is held until after the reset starts, so the read behind it is in
+    # flight at the reset and returns the reset value.
+    run.axi_read(REG_LOSS_THRESHOLD, 7, ready_delay=28)
+    run.axi_read(REG_LOSS_THRESHOLD, 3, overlap=1)
     # issued while the core is in reset, answered once the banks are ready
     run.axi_read(REG_LOSS_THRESHOLD, 3)
     run.axi_read(0x11C, 0)
@@ -784,6 +1102,17 @@ def build_contention():
     fresh_connections(run, d0 + d1 + [r7], 60)
     run.run(6000)
 
+    run.case("stall_cycles_exact")
+    # both decoders' single-update frames meet at one bank in one cycle, so one waits two cycles
+    for index in range(6):
+        run.frame(0, d0[index % 2], 0, ack([(59 - index, 59 - index)]))
+        run.frame(1, d1[index % 2], 0, ack([(59 - index, 59 - index)]))
+        run.idle(0, 40)
+        run.idle(1, 40)
+    run.run()
+    run.axi_read(0x124, 12)
+    run.run()
+
     run.case("one_bank_three_sources")
     for index in range(30):
         run.frame(0, d0[index % 2], 0, ack(spread_ranges(run.rng, 59 - index, run.rng.randrange(1, 10), 2)))
@@ -800,6 +1129,24 @@ def build_contention():
     run.frame(0, r7, 0, ack([(58, 59), (53, 55), (47, 50)], sizes=sizes), gaps=(8,))
     run.idle(1, 2)
     run.frame(1, r7, 0, ack([(59, 59)]))
+    run.run()
+
+    run.case("receive_stops_mid_frame")
+    # Decoder 0's frame stops after its first beat, so its bank stays held until a new first
+    # beat aborts it. Decoder 1's frame and a report for that bank wait until then.
+    held = [conn_of(2, r) for r in (10, 11, 12)]
+    fresh_connections(run, held[:2], 40)
+    run.notice(NOTICE_RECEIVED, held[2], 0, 5)
+    run.run()
+    sizes = {key: 8 for key in ("largest", "delay", "count", "first_range", "gap", "length")}
+    beats = cut_beats(ack([(36, 39), (30, 33), (20, 25)], sizes=sizes).encode(), held[0], 0, run.filler)
+    run.beats(0, beats[:1])
+    run.idle(0, 300)
+    run.frame(0, held[0], 0, ack([(38, 39)]))
+    run.idle(1, 20)
+    run.frame(1, held[1], 0, ack([(39, 39), (30, 35)]), min_latency=250)
+    run.idle(2, 20)
+    run.notice(NOTICE_REPORT, held[2], 0, bound=-250)
     run.run()
 
     run.case("r5_reports_under_saturated_decoders")
@@ -825,6 +1172,18 @@ def build_contention():
     run.write()
 
 
+def full_update(rng, top):
+    """Exactly RANGES ranges at or below top, so that the frame gives one update."""
+    ranges = []
+    hi = top
+    for _ in range(RANGES):
+        lo = hi - rng.randrange(2)
+        ranges.append((lo, hi))
+        hi = lo - 2 - rng.randrange(2)
+    assert ranges[-1][0] >= 0
+    return ranges
+
+
 def build_workload():
     run = Run("workload", 101)
     conns = {0: [conn_of(b, r) for r in range(4) for b in range(4)],
@@ -833,26 +1192,23 @@ def build_workload():
     for conn in everyone:
         run.open(conn, 0, 0)
     sent = 0
-    frames = {0: 0, 1: 0}
-    for phase, (count, frame_total) in enumerate(((24, 300), (24, 1100))):
+    for phase, (count, frame_total) in enumerate(((40, 300), (24, 1100))):
         for pn in range(sent, sent + count):
             for conn in everyone:
                 run.notice(NOTICE_SENT, conn, 0, pn)
         sent += count
         run.run(8000)
         if phase == 1:
-            run.case("sustained_four_range_frames")
+            run.case("sustained_full_updates")
             run.emit("measure 100 1000")
         for index in range(frame_total):
             for decoder in range(2):
-                # consecutive frames of one decoder go to different banks
+                # single-beat frames, each one full update, and consecutive frames of one decoder to different banks
                 conn = conns[decoder][index % 16]
                 top = sent - 1 - run.rng.randrange(4)
-                ranges = spread_ranges(run.rng, top, 4, 3)
-                while len(ranges) < 4:
-                    ranges = spread_ranges(run.rng, top, 4, 2)
-                run.frame(decoder, conn, 0, ack(ranges, delay=run.rng.randrange(200)))
-                frames[decoder] += 1
+                frame = ack(full_update(run.rng, top), delay=run.rng.randrange(200))
+                assert len(frame.encode()) <= 32
+                run.frame(decoder, conn, 0, frame)
         run.run(8000)
     run.case("counters")
     run.counters(stall=0)

@@ -1,4 +1,21 @@
-RANGES = 4
+import os
+import re
+
+PACKAGE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "ack_pkg.sv")
+
+
+def package_ranges(path=PACKAGE):
+    with open(path) as handle:
+        found = re.findall(r"^\s*localparam\s+int\s+RANGES\s*=\s*(\d+)\s*;", handle.read(), re.MULTILINE)
+    if len(found) != 1:
+        raise SystemExit("%s: expected one line 'localparam int RANGES = N;', found %d" % (path, len(found)))
+    value = int(found[0])
+    if not 2 <= value <= 6:
+        raise SystemExit("%s: RANGES = %d lies outside 2 to 6" % (path, value))
+    return value
+
+
+RANGES = package_ranges()
 BEAT_BYTES = 32
 WINDOW = 256
 RECENT = 16

@@ -1,7 +1,7 @@
 package ack_pkg;
 
   // sizing
-  localparam int RANGES = 4;
+  localparam int RANGES = 2;
 
   // update record layout
   localparam int UP_KIND = 0;

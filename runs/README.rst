@@ -72,6 +72,26 @@ columns read "not routed". Area is the die area.
      - not routed
      - not routed
      - 173,829 (386.21 x 450.09)
+   * - 6
+     - ``ack_bank``, d74085f
+     - placement
+     - 29,721
+     - -37.3
+     - -0.2
+     - +11.2
+     - not routed
+     - not routed
+     - 17,379 (166.75 x 104.22)
+   * - 7
+     - ``ack_tracker``, 6c7ade8
+     - placement
+     - 42,257
+     - -153.4
+     - -0.7
+     - +15.0
+     - not routed
+     - not routed
+     - 165,964 (377.57 x 439.56)
 
 Records:
 

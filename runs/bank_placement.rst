@@ -58,5 +58,37 @@ OR5 cells of 45 to 95 ps each::
     ...   OR5x1_ASAP7_75t_R 95.5, OR3x1 44.6, OR4x2 54.8, OR5x1 59.4, OR3x1 43.5
    1052.4 v u_bitmap_ram.u_macro/wd_in[140]    slack -187.4
 
-Placement in this run had no timing repair. Repair after placement, and a
-mapping that keeps the prefix OR in inverting gates, are the next steps.
+Placement in this run had no timing repair. Run 6 added setup repair after
+detailed placement (``repair_timing -setup``, then legalisation), at
+``RANGES`` = 2: 1,390 cells resized (most of them to a faster threshold
+flavour), 63 buffers inserted, 186 pin swaps, 18 clones. The bank then misses
+by 37 ps, inside the 47 ps (5% of the period) allowed at this stage::
+
+    final |  8 | 1390 | 63 | 18 | 186 | +0.2% | -35.048 | ... | 4 | r10_lost_group[15]
+    path slack -37.3 stages 20 from u_bitmap_ram.u_macro/rd_out[13] to r10_lost_group[15]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``RANGES``
+     - Repair
+     - WNS (ps)
+     - TNS (ns)
+     - SLVT after placement
+   * - 4
+     - 4
+     - none
+     - -187.4
+     - -116.8
+     - not recorded
+   * - 6
+     - 2
+     - setup
+     - -37.3
+     - -0.2
+     - 13.8%
+
+The four endpoints left are the lost-group and lost-member registers that B10
+loads from the bitmap read. They are judged again with the clock tree, which
+can launch the memory clock early against them.

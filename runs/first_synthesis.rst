@@ -78,3 +78,7 @@ also takes 390 wires out of the three records that X5 broadcasts up the spine.
 The spine's remaining excess over its plan is recorded as a miss of the
 estimate, not of a limit: the locked ``cells`` figure of the top allows 51,000
 logic cells after buffers are set aside.
+
+At ``RANGES`` = 2 the sign-off size check counts, with buffers and ties set
+aside, 26,835 logic cells in the bank (planned about 26,000) and 37,764 in the
+spine (planned about 17,000; the locked limit allows 51,000).

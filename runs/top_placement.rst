@@ -1,6 +1,6 @@
-==========================
+===========================
 Top placement: the decoders
-==========================
+===========================
 
 Run 2 placed the top level with the bank's placed abstract (an estimate) on
 the planned floorplan: eight banks in two columns, R0 on the left and MY on

@@ -53,6 +53,10 @@ module ack_tracker_tb;
     logic [1:0]  response;
     logic [31:0] mask;
     logic        at_least;
+    logic        overlap;
+    logic [7:0]  aw_delay;
+    logic [7:0]  w_delay;
+    logic [7:0]  ready_delay;
     logic [31:0] count;
   } axi_item_t;
 
@@ -200,7 +204,7 @@ module ack_tracker_tb;
   string     case_name = "";
   longint    segment_start;
   longint    last_activity;
-  longint    limit_cycles = 60000;
+  longint    limit_cycles = 200000;
 
   // resets requested by the case file
   longint    core_reset_at = -1;
@@ -239,14 +243,21 @@ module ack_tracker_tb;
 
   // axi master
   logic      axi_busy = 1'b0;
-  logic      axi_is_read;
+  axi_item_t write_pending [$];
+  axi_item_t read_pending [$];
+  axi_item_t write_current;
+  logic      write_phase = 1'b0;
   logic      aw_done;
   logic      w_done;
-  logic      ar_done;
+  int        aw_wait;
+  int        w_wait;
   logic      awready_seen;
   logic      wready_seen;
   logic      arready_seen;
-  axi_item_t axi_current;
+  logic      b_hold_started = 1'b0;
+  logic      r_hold_started = 1'b0;
+  int        b_hold;
+  int        r_hold;
   int        axi_idle_left = 0;
   logic [31:0] last_read_data;
   longint    last_read_cycle;
@@ -387,94 +398,159 @@ module ack_tracker_tb;
   task automatic flush_axi();
     axi_busy = 1'b0;
     axi_idle_left = 0;
+    write_pending.delete();
+    read_pending.delete();
+    write_phase = 1'b0;
+    b_hold_started = 1'b0;
+    r_hold_started = 1'b0;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
     while (axi_queue.size() > 0 && axi_queue[0].kind != ITEM_RESUME)
       void'(axi_queue.pop_front());
     if (axi_queue.size() > 0)
       void'(axi_queue.pop_front());
   endtask
 
+  function automatic logic axi_outstanding();
+    return write_pending.size() > 0 || read_pending.size() > 0 || s_axi_arvalid;
+  endfunction
+
   // axi master, stepped in the core cycle after each rising edge of clk_axi
   task automatic axi_step();
-    if (axi_busy) begin
-      if (s_axi_awvalid && awready_seen) begin
-        aw_done = 1'b1;
-        s_axi_awvalid = 1'b0;
-      end
-      if (s_axi_wvalid && wready_seen) begin
-        w_done = 1'b1;
-        s_axi_wvalid = 1'b0;
-      end
-      if (s_axi_arvalid && arready_seen) begin
-        ar_done = 1'b1;
-        s_axi_arvalid = 1'b0;
-      end
+    if (s_axi_awvalid && awready_seen) begin
+      aw_done = 1'b1;
+      s_axi_awvalid = 1'b0;
     end
+    if (s_axi_wvalid && wready_seen) begin
+      w_done = 1'b1;
+      s_axi_wvalid = 1'b0;
+    end
+    if (write_phase && aw_done && w_done)
+      write_phase = 1'b0;
+    if (s_axi_arvalid && arready_seen)
+      s_axi_arvalid = 1'b0;
 
-    // a response racing an AXI reset is lost, as is its transfer
+    // responses, each held off for the transfer's ready delay; one racing an AXI reset is lost
+    s_axi_bready = 1'b1;
     if (s_axi_aresetn && s_axi_bvalid) begin
-      if (!axi_busy || axi_is_read || !(aw_done && w_done))
+      if (write_pending.size() == 0 || (write_pending.size() == 1 && write_phase))
         fail("write response without a write in flight");
       else begin
-        if (s_axi_bresp !== axi_current.response)
-          fail($sformatf("write %03h: bresp %0d, expected %0d", axi_current.address, s_axi_bresp,
-                         axi_current.response));
-        axi_busy = 1'b0;
-        last_activity = cycle;
-      end
-    end
-    if (s_axi_aresetn && s_axi_rvalid) begin
-      if (!axi_busy || !axi_is_read || !ar_done)
-        fail("read response without a read in flight");
-      else begin
-        logic [31:0] expected;
-        expected = axi_current.data & axi_current.mask;
-        if (s_axi_rresp !== axi_current.response)
-          fail($sformatf("read %03h: rresp %0d, expected %0d", axi_current.address, s_axi_rresp,
-                         axi_current.response));
-        else if (axi_current.at_least && !(s_axi_rdata >= axi_current.data))
-          fail($sformatf("read %03h: %0d, expected at least %0d", axi_current.address, s_axi_rdata,
-                         axi_current.data));
-        else if (!axi_current.at_least && (s_axi_rdata & axi_current.mask) !== expected)
-          fail($sformatf("read %03h: %08h, expected %08h under mask %08h", axi_current.address, s_axi_rdata,
-                         axi_current.data, axi_current.mask));
-        if (verbose)
-          $display("cycle %0d read %03h: %08h resp %0d", cycle, axi_current.address, s_axi_rdata, s_axi_rresp);
-        last_read_data = s_axi_rdata;
-        last_read_cycle = cycle;
-        axi_busy = 1'b0;
-        last_activity = cycle;
-      end
-    end
-
-    if (!axi_busy && hold_off == 0) begin
-      if (axi_idle_left > 0)
-        axi_idle_left = axi_idle_left - 2;
-      else if (axi_queue.size() > 0) begin
-        axi_current = axi_queue.pop_front();
-        if (axi_current.kind == ITEM_IDLE)
-          axi_idle_left = axi_current.count;
-        else if (axi_current.kind == ITEM_TRANSFER) begin
-          axi_busy = 1'b1;
-          axi_is_read = 1'b0;
-          aw_done = 1'b0;
-          w_done = 1'b0;
-          s_axi_awvalid = 1'b1;
-          s_axi_awaddr = axi_current.address;
-          s_axi_wvalid = 1'b1;
-          s_axi_wdata = axi_current.data;
-          s_axi_wstrb = axi_current.strobe;
-        end else if (axi_current.kind == ITEM_READ) begin
-          axi_busy = 1'b1;
-          axi_is_read = 1'b1;
-          ar_done = 1'b0;
-          s_axi_arvalid = 1'b1;
-          s_axi_araddr = axi_current.address;
+        if (!b_hold_started) begin
+          b_hold_started = 1'b1;
+          b_hold = write_pending[0].ready_delay;
+        end
+        if (b_hold > 0) begin
+          s_axi_bready = 1'b0;
+          b_hold--;
+        end else begin
+          axi_item_t item;
+          item = write_pending.pop_front();
+          b_hold_started = 1'b0;
+          if (s_axi_bresp !== item.response)
+            fail($sformatf("write %03h: bresp %0d, expected %0d", item.address, s_axi_bresp, item.response));
+          last_activity = cycle;
         end
       end
     end
+    s_axi_rready = 1'b1;
+    if (s_axi_aresetn && s_axi_rvalid) begin
+      if (read_pending.size() == 0 || (read_pending.size() == 1 && s_axi_arvalid))
+        fail("read response without a read in flight");
+      else begin
+        if (!r_hold_started) begin
+          r_hold_started = 1'b1;
+          r_hold = read_pending[0].ready_delay;
+        end
+        if (r_hold > 0) begin
+          s_axi_rready = 1'b0;
+          r_hold--;
+        end else begin
+          axi_item_t item;
+          logic [31:0] expected;
+          item = read_pending.pop_front();
+          r_hold_started = 1'b0;
+          expected = item.data & item.mask;
+          if (s_axi_rresp !== item.response)
+            fail($sformatf("read %03h: rresp %0d, expected %0d", item.address, s_axi_rresp, item.response));
+          else if (item.at_least && !(s_axi_rdata >= item.data))
+            fail($sformatf("read %03h: %0d, expected at least %0d", item.address, s_axi_rdata, item.data));
+          else if (!item.at_least && (s_axi_rdata & item.mask) !== expected)
+            fail($sformatf("read %03h: %08h, expected %08h under mask %08h", item.address, s_axi_rdata,
+                           item.data, item.mask));
+          if (verbose)
+            $display("cycle %0d read %03h: %08h resp %0d", cycle, item.address, s_axi_rdata, s_axi_rresp);
+          last_read_data = s_axi_rdata;
+          last_read_cycle = cycle;
+          last_activity = cycle;
+        end
+      end
+    end
+
+    // new transfers: one at a time, unless a transfer is marked to overlap those before it
+    if (hold_off == 0) begin
+      if (!axi_outstanding() && axi_idle_left > 0)
+        axi_idle_left = axi_idle_left - 2;
+      else
+        while (axi_queue.size() > 0) begin
+          axi_item_t item;
+          item = axi_queue[0];
+          if (item.kind == ITEM_RESUME) begin
+            void'(axi_queue.pop_front());
+          end else if (item.kind == ITEM_IDLE) begin
+            if (axi_outstanding())
+              break;
+            void'(axi_queue.pop_front());
+            axi_idle_left = item.count;
+            break;
+          end else if (axi_outstanding() && !item.overlap) begin
+            break;
+          end else if (item.kind == ITEM_TRANSFER) begin
+            if (write_phase)
+              break;
+            void'(axi_queue.pop_front());
+            write_pending.push_back(item);
+            write_current = item;
+            write_phase = 1'b1;
+            aw_done = 1'b0;
+            w_done = 1'b0;
+            aw_wait = item.aw_delay;
+            w_wait = item.w_delay;
+          end else begin
+            if (s_axi_arvalid)
+              break;
+            void'(axi_queue.pop_front());
+            read_pending.push_back(item);
+            s_axi_arvalid = 1'b1;
+            s_axi_araddr = item.address;
+          end
+        end
+    end
+
+    // address and data of the write in progress, each after its own delay
+    if (write_phase) begin
+      if (!aw_done && !s_axi_awvalid) begin
+        if (aw_wait > 0)
+          aw_wait--;
+        else begin
+          s_axi_awvalid = 1'b1;
+          s_axi_awaddr = write_current.address;
+        end
+      end
+      if (!w_done && !s_axi_wvalid) begin
+        if (w_wait > 0)
+          w_wait--;
+        else begin
+          s_axi_wvalid = 1'b1;
+          s_axi_wdata = write_current.data;
+          s_axi_wstrb = write_current.strobe;
+        end
+      end
+    end
+    axi_busy = axi_outstanding();
     awready_seen = s_axi_awready;
     wready_seen = s_axi_wready;
     arready_seen = s_axi_arready;
@@ -528,7 +604,11 @@ module ack_tracker_tb;
       if (report.bound != 0) begin
         if (report.notice >= notice_accepted.size())
           fail("report without a recorded notice");
-        else if (cycle - notice_accepted[report.notice] > report.bound)
+        else if ($signed(report.bound) < 0) begin
+          if (cycle - notice_accepted[report.notice] < -$signed(report.bound))
+            fail($sformatf("report came %0d cycles after its notice, expected at least %0d",
+                           cycle - notice_accepted[report.notice], -$signed(report.bound)));
+        end else if (cycle - notice_accepted[report.notice] > report.bound)
           fail($sformatf("report took %0d cycles, bound %0d", cycle - notice_accepted[report.notice],
                          report.bound));
         else
@@ -554,7 +634,11 @@ module ack_tracker_tb;
       end else if (show_rtt && data[EV_SAMPLE_VALID]) begin
         $display("rtt sample conn %0d: %0d ticks", data[EV_CONN +: 9], data[EV_RTT +: 16]);
       end
-      if (item.gap != 0 && cycle - last_event_cycle[output_index] != item.gap)
+      if ($signed(item.gap) < 0 && item.first && item.frame < accepted_size(output_index) &&
+          cycle - accepted_at(output_index, item.frame) < -$signed(item.gap))
+        fail($sformatf("evt%0d came %0d cycles after its first beat, expected at least %0d", output_index,
+                       cycle - accepted_at(output_index, item.frame), -$signed(item.gap)));
+      if ($signed(item.gap) > 0 && cycle - last_event_cycle[output_index] != item.gap)
         fail($sformatf("evt%0d came %0d cycles after the previous one, expected %0d", output_index,
                        cycle - last_event_cycle[output_index], item.gap));
       if (item.first && $signed(item.frame) >= 0) begin
@@ -621,6 +705,8 @@ module ack_tracker_tb;
     if (core_blocked && (rx0_ready !== 1'b0 || rx1_ready !== 1'b0 || ntc_ready !== 1'b0))
       fail($sformatf("rx or notice ready not low in reset or initialisation (%b %b %b)", rx0_ready, rx1_ready,
                      ntc_ready));
+    if (core_blocked && (evt0_valid !== 1'b0 || evt1_valid !== 1'b0))
+      fail($sformatf("event valid in reset or initialisation (%b %b)", evt0_valid, evt1_valid));
     if (axi_blocked && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
       fail("AXI ready not low in reset or initialisation");
     if (!s_axi_aresetn && cycle - axi_low_since >= AXI_RESET_SETTLE && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
@@ -710,7 +796,7 @@ module ack_tracker_tb;
       if (cycle - segment_start > timeout) begin
         fail($sformatf("segment timed out: rx0 %0d rx1 %0d notices %0d axi %0d, expected events %0d %0d reports %0d",
                        source_size(0), source_size(1), source_size(2),
-                       axi_queue.size() + axi_busy, event_size(0), event_size(1),
+                       axi_queue.size() + write_pending.size() + read_pending.size(), event_size(0), event_size(1),
                        report_queue.size()));
         finish_run();
       end
@@ -804,6 +890,10 @@ module ack_tracker_tb;
     int bound;
     int notice;
     int response;
+    int overlap;
+    int aw_delay;
+    int w_delay;
+    int ready_delay;
     logic [255:0] wide;
     logic [127:0] data0;
     logic [127:0] data1;
@@ -950,7 +1040,16 @@ module ack_tracker_tb;
           report_queue.push_back(report);
         end
         "axiw": begin
-          void'($sscanf(line, "%s %h %h %h %d", command, address, value, strobe, response));
+          overlap = 0;
+          aw_delay = 0;
+          w_delay = 0;
+          ready_delay = 0;
+          void'($sscanf(line, "%s %h %h %h %d %d %d %d %d", command, address, value, strobe, response, overlap,
+                        aw_delay, w_delay, ready_delay));
+          axi_item.overlap = overlap[0];
+          axi_item.aw_delay = aw_delay[7:0];
+          axi_item.w_delay = w_delay[7:0];
+          axi_item.ready_delay = ready_delay[7:0];
           axi_item.kind = ITEM_TRANSFER;
           axi_item.address = address[11:0];
           axi_item.data = value;
@@ -959,7 +1058,12 @@ module ack_tracker_tb;
           axi_queue.push_back(axi_item);
         end
         "axir": begin
-          void'($sscanf(line, "%s %h %s %h %h %d", command, address, operation, value, mask, response));
+          overlap = 0;
+          ready_delay = 0;
+          void'($sscanf(line, "%s %h %s %h %h %d %d %d", command, address, operation, value, mask, response, overlap,
+                        ready_delay));
+          axi_item.overlap = overlap[0];
+          axi_item.ready_delay = ready_delay[7:0];
           axi_item.kind = ITEM_READ;
           axi_item.address = address[11:0];
           axi_item.data = value;

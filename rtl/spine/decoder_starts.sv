@@ -22,10 +22,10 @@ module decoder_starts (
     end
 
   // pair transfer: distance into a pair of blocks to distance past it, composed beside the chain
-  logic [7:0] pair_leave [4][8];
+  logic [7:0] pair_leave [3][8];
 
   always_comb
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 3; k++)
       for (int e = 0; e < 8; e++) begin
         pair_leave[k][e] = '0;
         if (e < 4) begin
@@ -38,12 +38,12 @@ module decoder_starts (
       end
 
   // chain over pairs, then the state inside each pair
-  logic [7:0] pair_state [5];
+  logic [7:0] pair_state [4];
   logic [7:0] state [8];
 
   always_comb begin
     pair_state[0] = 8'd1 << entry;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 3; k++) begin
       pair_state[k + 1] = '0;
       for (int e = 0; e < 8; e++)
         pair_state[k + 1] = pair_state[k + 1] | ({8{pair_state[k][e]}} & pair_leave[k][e]);
@@ -99,11 +99,30 @@ module decoder_starts (
       end
     end
 
+  // exit distance past the last two pairs for each entry into the third
+  // The beat exit is selected from this table by the state entering the third pair, which keeps the carry-in
+  // one pair step shorter to the carry and straddle registers.
+  logic [2:0] last_exit [8];
+  logic [2:0] back_exit [8];
+
   always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      last_exit[e] = '0;
+      if (e < 4) begin
+        for (int m = 0; m < 8; m++)
+          last_exit[e] = last_exit[e] | ({3{leave[6][e][m]}} & (m < 4 ? tables[18 * 7 + 3 * m +: 3] : 3'(m - 4)));
+      end else begin
+        last_exit[e] = tables[18 * 7 + 3 * (e - 4) +: 3];
+      end
+    end
+    for (int e = 0; e < 8; e++) begin
+      back_exit[e] = '0;
+      for (int m = 0; m < 8; m++)
+        back_exit[e] = back_exit[e] | ({3{pair_leave[2][e][m]}} & last_exit[m]);
+    end
     exit_distance = '0;
-    for (int d = 0; d < 8; d++)
-      if (pair_state[4][d])
-        exit_distance = exit_distance | 3'(d);
+    for (int e = 0; e < 8; e++)
+      exit_distance = exit_distance | ({3{pair_state[2][e]}} & back_exit[e]);
   end
 
 endmodule
