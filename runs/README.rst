@@ -73,7 +73,7 @@ columns read "not routed". Area is the die area.
      - not routed
      - 173,829 (386.21 x 450.09)
    * - 6
-     - ``ack_bank``, d74085f
+     - ``ack_bank``, d74085f with ``RANGES`` = 2 (f0c6c83)
      - placement
      - 29,721
      - -37.3
@@ -92,6 +92,26 @@ columns read "not routed". Area is the die area.
      - not routed
      - not routed
      - 165,964 (377.57 x 439.56)
+   * - 8
+     - ``ack_tracker``, f0c6c83 less its decoder change
+     - placement
+     - 42,257
+     - -74.5
+     - -0.2
+     - +14.7
+     - not routed
+     - not routed
+     - 165,964 (377.57 x 439.56)
+   * - 9
+     - ``ack_tracker``, f0c6c83
+     - placement
+     - 42,662
+     - -3.6
+     - -0.03
+     - +15.8
+     - not routed
+     - not routed
+     - 165,964 (377.57 x 439.56)
 
 Records:
 
@@ -99,3 +119,6 @@ Records:
   of ``RANGES``.
 - ``bank_placement.rst``: runs 1 and 4, the bank's read-modify-write paths.
 - ``top_placement.rst``: runs 2 and 5, the decoder paths at the top.
+
+Pictures of the placed levels: ``ack_bank_place.png`` (run 6) and
+``ack_tracker_place.png`` (run 9).

@@ -23,16 +23,16 @@ Runs are numbered as in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps (1.06 GHz) | bank WNS -37.3 ps, top WNS -74.5 ps, after placement | runs 6 and 8 |
-| AXI4-Lite clock | 1,886 ps, divided and synchronous | no failing path at top placement | run 8 |
+| Core clock | 943 ps (1.06 GHz) | bank WNS -37.3 ps, top WNS -3.6 ps, after placement | runs 6 and 9 |
+| AXI4-Lite clock | 1,886 ps, divided and synchronous | no failing path at top placement | run 9 |
 | Fixed latency | at most 14 cycles, equal for every bank | 14 cycles for all 8 banks and both decoders | bench `test=latency` |
 | Decoder throughput | one update a cycle | 1,000 updates per 1,000 cycles | bench `test=workload` |
 | Partition utilisation | 53% | 53% at floorplan, 51.4% with taps after placement | run 6 |
 | Partition aspect | 1.6:1 | 1.600 (166.75 x 104.22 um) | run 6 |
-| Channels between partitions | at most 12 um | 6.02 um | run 8 |
-| SLVT share | at most 35% of cells | bank 13.8%, spine 8.4% after placement | runs 6 and 8 |
+| Channels between partitions | at most 12 um | 6.02 um | run 9 |
+| SLVT share | at most 35% of cells | bank 13.8%, spine 9.8% after placement | runs 6 and 9 |
 | Cells | bank about 26,000, spine about 17,000 | 26,835 and 37,764 logic cells | sign-off size check |
-| Hold | 8 ps uncertainty, SS and FF | +11.2 ps bank, +14.7 ps top, SS only, before the clock tree | runs 6 and 8 |
+| Hold | 8 ps uncertainty, SS and FF | +11.2 ps bank, +15.8 ps top, SS only, before the clock tree | runs 6 and 9 |
 | Clock insertion delay | at most 595 ps (714 ps behind the divider) | not measured: no clock tree at the top | none |
 | Static IR drop | at most 3% (0.5% bank, 2.5% top) | not measured | none |
 | Sign-off | SIGNOFF PASS at both levels | not run: no routed database | none |
