@@ -529,6 +529,98 @@ def loss_batches(run, tests):
         run.run(8000)
 
 
+ZONE_BASES = (0x3FFFFF80, 0x3FFFFFF8, 0x40000008, 0x7FFFFF80, 0x7FFFFFF8, 0x80000008,
+              0xBFFFFF80, 0xBFFFFFF8, 0xC0000008, 0xFFFFFF80, 0xFFFFFFF8, 0x00000008)
+
+
+def build_zone_bases(run):
+    """Loss zones in bank 0 with bases on both sides of 2^30, 2^31, 3 * 2^30 and the wrap.
+
+    Every base is tried with the largest acknowledged taken from the window row (rows 24 up)
+    and with a frame that raises it (rows 40 up), for thresholds 0, 1 and 3. The outstanding
+    packets sit just inside and just outside the end of the zone.
+    """
+    for threshold in (0, 1, 3):
+        run.axi_write(REG_LOSS_THRESHOLD, threshold)
+        run.run()
+        for index, base in enumerate(ZONE_BASES):
+            stored = conn_of(0, 24 + index)
+            run.open(stored, 0, (base + 256) & MASK32)
+            edge = 255 - threshold
+            run.send(stored, [(base + offset) & MASK32 for offset in (edge - 1, edge, edge + 1) if offset < 256])
+            raised = conn_of(0, 40 + index)
+            run.open(raised, 0, (base + 256) & MASK32)
+            edge = 300 - threshold
+            run.send(raised, [(base + offset) & MASK32 for offset in (300, edge - 1, edge, edge + 1) if offset <= 300])
+        run.run()
+        for index, base in enumerate(ZONE_BASES):
+            top = (base + 100) & MASK32
+            run.frame(index % 2, conn_of(0, 24 + index), 0, ack([(top, top)]))
+            top = (base + 300) & MASK32
+            run.frame(1 - index % 2, conn_of(0, 40 + index), 0, ack([(top, top)]))
+        run.run()
+    run.axi_write(REG_LOSS_THRESHOLD, 3)
+    run.run()
+
+
+def build_entry_ends(run):
+    """Received ranges in bank 0, with one range probed at each entry position in turn.
+
+    Eight ranges fill the entries of a connection (rows 8 to 23). The probed range gets
+    duplicates from its low end upward, then the nearest packet below it with bit 3 clear,
+    then one just above it, each step followed by a report.
+    """
+    conns = []
+    for target in range(8):
+        for parity in range(2):
+            conn = conn_of(0, 8 + 2 * target + parity)
+            conns.append(conn)
+            upper = (0x2B + target) << 16
+            run.open(conn, 0, 0)
+            spans = []
+            packets = []
+            for number in range(8):
+                length = (3 * number + 5 * target + parity) % 12
+                low = 0xC00 * (number + 1) + 0x111 * target + 0x25 * parity + 3 * number
+                spans.append((low, low + length))
+                packets += range(low, low + length + 1)
+            low, high = spans[7 - target]
+            packets += sorted({low, high, (low + high) // 2} | set(range(low, min(high, low + 9) + 1)))
+            for packet in packets:
+                run.notice(NOTICE_RECEIVED, conn, 0, upper | packet)
+            run.notice(NOTICE_REPORT, conn, 0)
+            below = low - 1
+            while below & 8:
+                below -= 1
+            for packet in (below, high + 2):
+                run.notice(NOTICE_RECEIVED, conn, 0, upper | packet)
+                run.notice(NOTICE_REPORT, conn, 0)
+    run.run()
+    return conns
+
+
+def build_report_neighbours(run, conns):
+    """Reports in bank 0, each followed at once by a notice for another row of the bank.
+
+    A report's row is taken from the macro output at the edge where the next update to the bank
+    can read the same macro. Frames to other rows of the bank run alongside.
+    """
+    for index in range(0, len(conns), 2):
+        first, second = conns[index], conns[index + 1]
+        run.notice(NOTICE_REPORT, first, 0)
+        run.notice(NOTICE_RECEIVED, second, 0, 0x7000 + index)
+        run.notice(NOTICE_REPORT, second, 0)
+        run.notice(NOTICE_REPORT, first, 0)
+        run.notice(NOTICE_RECEIVED, first, 1, 0x7001 + index)
+        run.notice(NOTICE_REPORT, second, 1)
+        run.notice(NOTICE_REPORT, second, 0)
+        run.notice(NOTICE_OPEN, conn_of(0, 56 + index // 2), 0, 0)
+        run.notice(NOTICE_REPORT, first, 0)
+        top = (ZONE_BASES[index // 2] + 100) & MASK32
+        run.frame(index // 2 % 2, conn_of(0, 24 + index // 2), 0, ack([(top, top)]))
+    run.run()
+
+
 def build_notices():
     run = Run("notices", 21)
 
@@ -666,6 +758,25 @@ def build_notices():
 
     run.case("loss_search_positions")
     build_loss_search(run)
+
+    run.case("loss_zone_high_bases")
+    build_zone_bases(run)
+
+    run.case("received_entry_ends")
+    received = build_entry_ends(run)
+
+    run.case("report_then_next_row")
+    build_report_neighbours(run, received)
+
+    run.case("application_space_every_row")
+    for row in range(64):
+        conn = conn_of(0, row)
+        run.open(conn, 1, 0)
+        run.send(conn, [row], space=1)
+    run.run()
+    for row in range(64):
+        run.frame(row % 2, conn_of(0, row), 1, ack([(row, row)]))
+    run.run()
 
     run.case("malformed_notices")
     for kind in range(4, 8):

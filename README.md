@@ -39,11 +39,23 @@ Runs are numbered as in [runs/](runs/README.rst).
 
 ## Status
 
-The design is not signed off. Both levels are synthesised at full size and
-placed on their designed floorplans. No clock tree, routing, GDS or sign-off
-run exists yet, so insertion delay, IR drop, DRC, LVS and the flat timing of
-both levels are still open. `signoff/pending` lists each open item with its
-figure.
+The design is not signed off. Closed so far:
+
+- the specification, the interface and the review of the plan;
+- the full-size RTL at `RANGES` = 2 and its self-checking bench (12 runs, all
+  passing; coverage 100% of lines and 98.3% of branches; the mutant bars met at
+  both levels);
+- synthesis and placement of both levels on their designed floorplans, each
+  within 5% of the period before the clock tree.
+
+Open, each listed in `signoff/pending` with its figure:
+
+- clock trees, routing, GDS and every sign-off check that needs them (slack
+  with extracted parasitics, clocks, IR drop, DRC, LVS, gate-level simulation,
+  equivalence, crossings);
+- the project's own scripts for flat timing, insertion delay, the scan shift
+  through every chain and the four-state reset simulation;
+- RTL freeze, after which the bank outline joins the limits.
 
 ## Building and testing
 
