@@ -118,7 +118,9 @@ Records:
 - ``first_synthesis.rst``: runs 1 to 3, the first cell counts and the choice
   of ``RANGES``.
 - ``bank_placement.rst``: runs 1 and 4, the bank's read-modify-write paths.
-- ``top_placement.rst``: runs 2 and 5, the decoder paths at the top.
+- ``top_placement.rst``: runs 2, 5, 7, 8 and 9, the decoder paths at the top.
+- ``bench.rst``: the testbench, coverage and mutant results, and the open
+  survivors.
 
 Pictures of the placed levels: ``ack_bank_place.png`` (run 6) and
 ``ack_tracker_place.png`` (run 9).

@@ -1,0 +1,59 @@
+============================
+Testbench, coverage, mutants
+============================
+
+The top-level bench has twelve runs, judged by ``signoff run ... --only
+bench,coverage,mutants`` at both levels (commit 3398315, ``RANGES`` = 2). The
+bank is tested where it stands, through the top's bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``ack_tracker``
+     - ``ack_bank``
+   * - bench
+     - 12 of 12 runs pass, 36.1 s of simulation
+     - 12 of 12 runs pass, 33.9 s
+   * - coverage
+     - 100% of lines, 98.3% of branches
+     - (counted at the top)
+   * - mutants, all modules
+     - 27 of 30 caught, 1 set aside
+     - 28 of 30 caught, 1 proved equivalent
+   * - mutants, control logic
+     - 18 of 20 caught
+     - 18 of 20 caught
+
+Figures printed by the bench: ``decoder_updates_per_kcycle`` 1000 (workload
+run), ``latency_max_cycles`` and ``latency_min_cycles`` 14, and 14 for each of
+the eight banks from both decoders (latency run).
+
+Each check was seen to fail once on a bad input: a wrong expected ID in a case
+file, an extra register on the event outputs (latency 15), ``ntc_ready`` open
+during initialisation, an expected ``STALL_CYCLES`` of 11 against 2, and a
+read in flight at a core reset expected to return 7 against its reset value 3.
+
+Surviving mutants
+=================
+
+These survive the last runs and are open:
+
+- ``decoder_table.sv:39`` (``in_frame[2]`` stuck at 1), ``decoder_fields.sv:116``
+  (one slot and byte position of the length-code accumulation) and
+  ``frame_decoder.sv:555`` (the ``bias`` condition) need decoder tests that
+  reach those slot and byte positions; they are not written yet.
+- ``decoder_delay.sv:19`` (bit 1 of the shift forced in ``shift <= 15``) and
+  ``frame_decoder.sv:520`` appear to change no output: forcing that bit never
+  moves the comparison for any shift the registers allow, and the byte that
+  the second one reloads is loaded again on the beat's final pass. Neither is
+  proved.
+- The clock inverted at the sent-bitmap, send-time and window memories: in a
+  zero-delay simulation each read only moves half a cycle earlier, and every
+  read is registered at the next rising edge, so no output changes. Only timed
+  gate-level simulation or timing analysis can show it. The received-range
+  memory's inversion is caught, because a report captures its output on the
+  edge where the next update reads it.
+- ``ack_bank.sv:207`` (received-range read without the owner check) and
+  ``ack_bank.sv:179`` (window read for every kind) add reads whose data no
+  output uses, because updates reach a bank at least two cycles apart.
