@@ -28,3 +28,23 @@ proc read_constraints {file} {
     error "constraints: $file names objects that do not exist"
   }
 }
+
+# Every supply pin of every instance must sit on a supply net, or the stage stops.
+proc check_supplies {} {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ne "POWER" && $kind ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose] > 0} {
+    error "supplies: [llength $loose] supply pins are not on a supply net, e.g. [lrange $loose 0 4]"
+  }
+}

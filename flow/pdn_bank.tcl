@@ -23,4 +23,5 @@ add_pdn_connect -grid memories -layers {M4 M5}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_supplies
 write_db $out/pdn.odb

@@ -28,6 +28,7 @@ add_pdn_connect -grid banks -layers {M5 M8}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_supplies
 
 # M7 left free by the stacks in the inner 16 um of each column
 set block [ord::get_db_block]

@@ -40,5 +40,9 @@ if {$setup_problems ne ""} {
   error "place: check_setup reports problems"
 }
 
+# new buffers join the supplies
+global_connect
+check_supplies
+
 write_db $out/place.odb
 source flow/report_place.tcl
