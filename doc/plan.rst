@@ -672,6 +672,12 @@ A reset of ``clk`` alone resets the spine and the banks, reinitialises every
 memory row and returns the configuration and counters to their defaults. The
 clock divider is cleared only in the first cycle of a core reset and runs on
 through it, so ``clk_axi`` never stops and its phase after a reset is known.
+The first cycle is found by comparing the synchronised reset with its value a
+cycle earlier, so a simulation that starts every register unknown must hold
+``rst_n`` high for a few cycles before the first reset. The four-state check
+(``make four-state``) does so: ``rst_n`` high for 4 cycles and low for 8,
+``s_axi_aresetn`` low from the start, both released together. After that no
+control output is unknown in the 400 cycles it judges.
 The AXI4-Lite slave keeps running but holds its address and data ready outputs
 low until the banks are ready again.
 

@@ -1,0 +1,2 @@
+`define CORE_RESET_CYCLES 0
+`include "four_state_tb.sv"
