@@ -111,3 +111,32 @@ ci:
 	signoff run signoff/ack_bank.toml --early $(BANK)/place.odb -j $(CI_JOBS) --out build/signoff/ci_bank_early
 	$(MAKE) top-synth
 	signoff run signoff/ack_tracker.toml --early $(TOP)/synth.v -j $(CI_JOBS) --out build/signoff/ci_top_early
+
+# bank back end
+.PHONY: bank-cts bank-route bank-final
+bank-cts: $(BANK)/cts.odb
+bank-route: $(BANK)/route.odb
+bank-final: $(BANK)/final.gds
+
+BACKEND := flow/config/common.tcl flow/config/ack_bank.tcl constraints/ack_bank.sdc constraints/ack_bank.core.sdc
+
+$(eval $(call stamp,$(BANK)/cts,$(BANK)/place.odb flow/cts.tcl $(BACKEND)))
+$(BANK)/cts.odb: $(BANK)/cts.hash
+	$(call run,$@,$(OPENROAD) flow/cts.tcl,ack_bank)
+
+$(eval $(call stamp,$(BANK)/route,$(BANK)/cts.odb flow/route.tcl $(BACKEND)))
+$(BANK)/route.odb: $(BANK)/route.hash
+	$(call run,$@,$(OPENROAD) flow/route.tcl,ack_bank)
+
+# The memories have no layout in the kit, so they stay empty cells in the GDS.
+$(eval $(call stamp,$(BANK)/final,$(BANK)/route.odb flow/finish.tcl flow/stream.py $(BACKEND)))
+$(BANK)/final.gds: $(BANK)/final.hash
+	$(call run,$(BANK)/final.odb,$(OPENROAD) flow/finish.tcl,ack_bank)
+	$(call run,$(BANK)/stream.gds,klayout -b -r flow/stream.py -rd in_def=$(BANK)/final.def -rd top=ack_bank -rd output=$@,ack_bank)
+
+# four-state reset check of the RTL, and its bad case
+.PHONY: four-state
+four-state:
+	python3 scripts/four_state.py
+	@if python3 scripts/four_state.py --bench tests/cases/four_state/no_core_reset_tb.sv > /dev/null; then \
+		echo "four_state passed tests/cases/four_state/no_core_reset_tb.sv"; exit 1; fi

@@ -595,7 +595,7 @@ tracks in a 44 um spine, and the spine width must be derived again.
 
 The value is chosen to bring the bank nearest 26,000 cells and the spine
 nearest 17,000, and ``RANGES`` is 2. The first synthesis of the full design at
-2, 4 and 6 gave the counts below (cells include synthesis buffers, macros
+2, 4 and 6 (run 3 of the run records) gave the counts below (cells include synthesis buffers, macros
 excluded). Each step of two ranges adds about 3,600 cells to a bank and 13,000 to
 15,000 to the spine, and 2 is nearest on both counts. The spine exceeds its estimate
 at every setting because of the decoders' field extraction and byte-position
@@ -736,8 +736,9 @@ bank of about 156.4 x 97.7 um. The outline is fixed at RTL freeze.
 The flow derives the outline again from each synthesis. It takes the
 synthesised cell area, adds 12% for scan flops, port and repair buffers, the
 clock tree and hold buffers, adds the macros and taps, and divides by 53%. At ``RANGES`` = 2 (29,721 cells) this gives a bank of 166.75 x 104.22 um,
-17,379 um2, and the placed bank reads 51.4% with taps before the clock tree.
-The top is then 377.57 x 439.56 um: two columns of 166.75 um around a
+17,379 um2, and the placed bank reads 51.4% with taps before the clock tree
+(run 6).
+The top is then 377.57 x 439.56 um (run 9): two columns of 166.75 um around a
 44.06 um spine, four rows of 104.22 um with 6.02 um channels, and 2.30 um rows
 of margin at the south and north edges for the pin buffers.
 
@@ -871,7 +872,7 @@ inside it after the 28 ps uncertainty.
    * - left to the bank
      - 443
      - 443
-   * - bank need, measured on the placed bank
+   * - bank need, measured on the placed bank of run 4
      - 81 (pin to B7 43, setup 37)
      - 222 (B12 to pin)
    * - spine need, estimated

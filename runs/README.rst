@@ -5,8 +5,8 @@ Runs
 Every flow run that decided something is listed here, failed ones too. Timing
 is at the slow corner (SS) with 5% derates, 10% on the memories' typical-only
 views, 28 ps setup uncertainty and ideal clocks, as the placement stage reports
-it. Overflow and DRC counts need routing, which no run has reached yet, so those
-columns read "not routed". Area is the die area.
+it. Overflow and DRC counts need routing, which only run 10 has reached, so the
+other runs read "not routed". Area is the die area.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +112,16 @@ columns read "not routed". Area is the die area.
      - not routed
      - not routed
      - 165,964 (377.57 x 439.56)
+   * - 10
+     - ``ack_bank``, this record's commit
+     - detailed route (not clean)
+     - 29,721
+     - -51.6 (global route)
+     - -15.4
+     - +9.9 (FF)
+     - 0
+     - about 27,400 router violations
+     - 17,379 (166.75 x 104.22)
 
 Records:
 
@@ -119,6 +129,7 @@ Records:
   of ``RANGES``.
 - ``bank_placement.rst``: runs 1 and 4, the bank's read-modify-write paths.
 - ``top_placement.rst``: runs 2, 5, 7, 8 and 9, the decoder paths at the top.
+- ``bank_backend.rst``: run 10, the bank's clock tree and first routing.
 - ``bench.rst``: the testbench, coverage and mutant results, and the open
   survivors.
 
