@@ -69,17 +69,17 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 set handle [open $out/final_timing.txt w]
-foreach {kind pins} [list flop $flops memory $memories] {
-  dict for {corner range} [clock_latency $pins] {
-    puts $handle [format "latency_%s_%s_ps %.1f %.1f (%d pins)" $kind $corner [dict get $range min] [dict get $range max] [llength $pins]]
-  }
-}
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   puts $handle [format "setup_wns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
   puts $handle [format "setup_tns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
   puts $handle [format "hold_wns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
   puts $handle [format "hold_tns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+foreach {kind pins} [list flop $flops memory $memories] {
+  dict for {corner range} [clock_latency $pins] {
+    puts $handle [format "latency_%s_%s_ps %.1f %.1f (%d pins)" $kind $corner [dict get $range min] [dict get $range max] [llength $pins]]
+  }
 }
 close $handle
 puts [string trim [read [set handle [open $out/final_timing.txt]]]]

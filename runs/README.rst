@@ -120,7 +120,7 @@ other runs read "not routed". Area is the die area.
      - -15.4
      - +9.9 (FF)
      - 0
-     - about 27,400 router violations
+     - 26,783 router markers, 2,311 DRC markers
      - 17,379 (166.75 x 104.22)
 
 Records:

@@ -49,5 +49,40 @@ sites did not legalise. The next run lowers the placement density near the
 bitmap memory's pins and spreads the B10 cone before routing, and judges the
 result at global route with the capacity adjustment on.
 
-No GDS of a clean route exists, so the bank's layout and deck checks stay open
-(``signoff/pending``).
+The routing was capped at four iterations so that the run leaves a database.
+``make bank-final`` then filled every row (266,620 one-site fillers),
+connected the supplies, wrote ``final.odb``, the netlist and the DEF, and
+streamed ``final.gds`` with the platform's layer map; the memories stay empty
+cells, since the kit has no layout for them. On it, ``signoff run
+signoff/ack_bank.toml --only placement,macros,grid,routing,antenna,slack,
+clocks,electrical,drc,lvs`` gave SIGNOFF FAIL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+   * - placement, macros, grid, antenna
+     - pass (utilisation 52.5% with taps, 33,189 cells)
+   * - routing
+     - 26,783 router markers
+   * - drc
+     - 2,311 markers beyond a stock block's (M4.S.2 806, M4.AUX.3 548,
+       M4.S.1 480, M5.S.2 150), all at x 40 to 46 um, y 20 to 28 um
+   * - lvs
+     - 304 shorts, VDD to VSS among them, from the router's shorts
+   * - slack
+     - SS setup -80.9 ps (TNS -32.3 ns), window ``rd_out`` to
+       ``r9_acked_mask``; TT +87.9 ps, FF +170 ps; hold passes everywhere
+       (worst +8.4 ps at FF)
+   * - clocks
+     - clock slew 81.65 ps at TT against 60 ps at four pins of one long leaf;
+       routed latency 247 ps mean at SS, 192 at TT, 161 at FF; skew 73 ps
+   * - electrical
+     - 203 pins over the slew limit at SS (worst 0.40 ns against 0.32)
+
+Every failure but the clock slew traces to the congested corner beside the
+bitmap memory. The finish script's report order was corrected after this run
+and not rerun. The fast-corner RVT SIMPLE library lacks some XOR, XNOR and
+half-adder arcs that the slow one has (STA-1111), so fast-corner timing
+through those cells may be incomplete.
