@@ -14,8 +14,10 @@ COMMON := flow/config/common.tcl flow/load.tcl
 BANK_RTL := rtl/ack_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
 TOP_RTL := $(BANK_RTL) $(sort $(wildcard rtl/spine/*.sv)) rtl/ack_tracker.sv
 
-.PHONY: synth floorplan place bank-synth bank-floorplan bank-pdn bank-place bank-abstract \
+.PHONY: all synth floorplan place bank-synth bank-floorplan bank-pdn bank-place bank-abstract \
 	top-synth top-floorplan top-pdn top-place check-floorplan FORCE
+
+all: top-final handoff
 
 synth: bank-synth top-synth
 floorplan: bank-floorplan top-floorplan
@@ -66,12 +68,16 @@ $(eval $(call stamp,$(BANK)/place,$(BANK)/pdn.odb flow/place.tcl flow/scan_stitc
 $(BANK)/place.odb: $(BANK)/place.hash
 	$(call run,$@,$(OPENROAD) flow/place.tcl,ack_bank)
 
-# The top places against views of the placed bank, written one corner a session.
-$(eval $(call stamp,$(BANK)/abstract,$(BANK)/place.odb flow/abstract.tcl $(COMMON) flow/config/ack_bank.tcl constraints/ack_bank.sdc constraints/ack_bank.core.sdc))
+# Bank views for the top, written one corner a session: from the routed bank with its extracted parasitics,
+# or from the placed bank when BANK_VIEWS=place (continuous integration, which stops at placement).
+BANK_VIEWS ?= final
+VIEW_SOURCE_place := $(BANK)/place.odb
+VIEW_SOURCE_final := $(BANK)/final.gds
+$(eval $(call stamp,$(BANK)/abstract,$(VIEW_SOURCE_$(BANK_VIEWS)) flow/abstract.tcl $(COMMON) flow/config/ack_bank.tcl constraints/ack_bank.sdc constraints/ack_bank.core.sdc))
 $(BANK)/ack_bank.lef: $(BANK)/abstract.hash
-	$(call run,$(BANK)/abstract_slow.odb,env CORNER=slow $(OPENROAD) flow/abstract.tcl,ack_bank)
-	$(call run,$(BANK)/abstract_typical.odb,env CORNER=typical $(OPENROAD) flow/abstract.tcl,ack_bank)
-	$(call run,$(BANK)/abstract_fast.odb,env CORNER=fast $(OPENROAD) flow/abstract.tcl,ack_bank)
+	$(call run,$(BANK)/abstract_slow.odb,env VIEW_SOURCE=$(BANK_VIEWS) CORNER=slow $(OPENROAD) flow/abstract.tcl,ack_bank)
+	$(call run,$(BANK)/abstract_typical.odb,env VIEW_SOURCE=$(BANK_VIEWS) CORNER=typical $(OPENROAD) flow/abstract.tcl,ack_bank)
+	$(call run,$(BANK)/abstract_fast.odb,env VIEW_SOURCE=$(BANK_VIEWS) CORNER=fast $(OPENROAD) flow/abstract.tcl,ack_bank)
 
 # top
 $(eval $(call stamp,$(TOP)/synth,$(TOP_RTL) flow/synth.tcl flow/config/common.tcl flow/config/ack_tracker.tcl))
@@ -104,7 +110,7 @@ CI_JOBS ?= 12
 ci:
 	signoff run signoff/ack_tracker.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci_top_function
 	signoff run signoff/ack_bank.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci_bank_function
-	$(MAKE) bank-place bank-abstract
+	$(MAKE) bank-place bank-abstract BANK_VIEWS=place
 	python3 scripts/check_floorplan.py $(BANK)/place_report.json
 	@if python3 scripts/check_floorplan.py tests/cases/check_floorplan/bank_pin_west.json > /dev/null; then \
 		echo "check_floorplan passed its bad case"; exit 1; fi
@@ -112,27 +118,55 @@ ci:
 	$(MAKE) top-synth
 	signoff run signoff/ack_tracker.toml --early $(TOP)/synth.v -j $(CI_JOBS) --out build/signoff/ci_top_early
 
-# bank back end
-.PHONY: bank-cts bank-route bank-final
+# back end of both levels
+.PHONY: bank-cts bank-groute bank-route bank-final top-cts top-groute top-route top-final
 bank-cts: $(BANK)/cts.odb
+bank-groute: $(BANK)/groute.odb
 bank-route: $(BANK)/route.odb
 bank-final: $(BANK)/final.gds
+top-cts: $(TOP)/cts.odb
+top-groute: $(TOP)/groute.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.gds
 
-BACKEND := flow/config/common.tcl flow/config/ack_bank.tcl constraints/ack_bank.sdc constraints/ack_bank.core.sdc
+BANK_BACKEND := flow/load_corners.tcl flow/config/common.tcl flow/config/ack_bank.tcl constraints/ack_bank.sdc constraints/ack_bank.core.sdc
+TOP_BACKEND := flow/load_corners.tcl flow/config/common.tcl flow/config/ack_tracker.tcl constraints/ack_tracker.sdc constraints/ack_tracker.core.sdc $(BANK)/ack_bank.lef
 
-$(eval $(call stamp,$(BANK)/cts,$(BANK)/place.odb flow/cts.tcl $(BACKEND)))
+$(eval $(call stamp,$(BANK)/cts,$(BANK)/place.odb flow/cts.tcl $(BANK_BACKEND)))
 $(BANK)/cts.odb: $(BANK)/cts.hash
 	$(call run,$@,$(OPENROAD) flow/cts.tcl,ack_bank)
 
-$(eval $(call stamp,$(BANK)/route,$(BANK)/cts.odb flow/route.tcl $(BACKEND)))
+$(eval $(call stamp,$(BANK)/groute,$(BANK)/cts.odb flow/groute.tcl $(BANK_BACKEND)))
+$(BANK)/groute.odb: $(BANK)/groute.hash
+	$(call run,$@,$(OPENROAD) flow/groute.tcl,ack_bank)
+
+$(eval $(call stamp,$(BANK)/route,$(BANK)/groute.odb flow/route.tcl $(BANK_BACKEND)))
 $(BANK)/route.odb: $(BANK)/route.hash
 	$(call run,$@,$(OPENROAD) flow/route.tcl,ack_bank)
 
 # The memories have no layout in the kit, so they stay empty cells in the GDS.
-$(eval $(call stamp,$(BANK)/final,$(BANK)/route.odb flow/finish.tcl flow/stream.py $(BACKEND)))
+$(eval $(call stamp,$(BANK)/final,$(BANK)/route.odb flow/finish.tcl flow/stream.py $(BANK_BACKEND)))
 $(BANK)/final.gds: $(BANK)/final.hash
 	$(call run,$(BANK)/final.odb,$(OPENROAD) flow/finish.tcl,ack_bank)
 	$(call run,$(BANK)/stream.gds,klayout -b -r flow/stream.py -rd in_def=$(BANK)/final.def -rd top=ack_bank -rd output=$@,ack_bank)
+
+$(eval $(call stamp,$(TOP)/cts,$(TOP)/place.odb flow/cts.tcl $(TOP_BACKEND)))
+$(TOP)/cts.odb: $(TOP)/cts.hash
+	$(call run,$@,$(OPENROAD) flow/cts.tcl,ack_tracker)
+
+$(eval $(call stamp,$(TOP)/groute,$(TOP)/cts.odb flow/groute.tcl $(TOP_BACKEND)))
+$(TOP)/groute.odb: $(TOP)/groute.hash
+	$(call run,$@,$(OPENROAD) flow/groute.tcl,ack_tracker)
+
+$(eval $(call stamp,$(TOP)/route,$(TOP)/groute.odb flow/route.tcl $(TOP_BACKEND)))
+$(TOP)/route.odb: $(TOP)/route.hash
+	$(call run,$@,$(OPENROAD) flow/route.tcl,ack_tracker)
+
+# The banks' layout comes from their own GDS.
+$(eval $(call stamp,$(TOP)/final,$(TOP)/route.odb $(BANK)/final.gds flow/finish.tcl flow/stream.py $(TOP_BACKEND)))
+$(TOP)/final.gds: $(TOP)/final.hash
+	$(call run,$(TOP)/final.odb,$(OPENROAD) flow/finish.tcl,ack_tracker)
+	$(call run,$(TOP)/stream.gds,klayout -b -r flow/stream.py -rd in_def=$(TOP)/final.def -rd top=ack_tracker -rd blocks=$(BANK)/ack_bank.lef:$(BANK)/final.gds -rd output=$@,ack_tracker)
 
 # four-state reset check of the RTL, and its bad case
 .PHONY: four-state
@@ -140,3 +174,58 @@ four-state:
 	python3 scripts/four_state.py
 	@if python3 scripts/four_state.py --bench tests/cases/four_state/no_core_reset_tb.sv > /dev/null; then \
 		echo "four_state passed tests/cases/four_state/no_core_reset_tb.sv"; exit 1; fi
+
+# pin order and port budgets of the bank for the top, and the bad inputs that must stop them
+.PHONY: handoff
+handoff: $(BANK)/ack_bank.lef
+	python3 scripts/handoff.py --out build/handoff
+	@while IFS='|' read -r -a fields; do \
+		if python3 scripts/handoff.py $${fields[0]} --out build/handoff_bad > build/handoff_bad.log; then \
+			echo "handoff passed the bad case $${fields[0]}"; exit 1; fi; \
+		for expected in "$${fields[@]:1}"; do \
+			grep -qF -- "$$expected" build/handoff_bad.log || \
+				{ echo "handoff stopped on $${fields[0]} without: $$expected"; exit 1; }; \
+		done; \
+	done < tests/cases/handoff/cases.txt
+
+# Sign-off of both levels from their final databases, then the project's own checks. A failing
+# check does not stop the others, and the target fails at the end when any did.
+.PHONY: signoff
+SIGNOFF_JOBS ?= 8
+signoff: $(BANK)/final.gds $(TOP)/final.gds
+	@failed=""; \
+	signoff run signoff/ack_bank.toml -j $(SIGNOFF_JOBS) || failed="$$failed ack_bank"; \
+	signoff run signoff/ack_tracker.toml -j $(SIGNOFF_JOBS) || failed="$$failed ack_tracker"; \
+	for check in flat-timing scan-shift four-state check-floorplan handoff; do \
+		$(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
+
+# scan shift through every chain of both levels, and a chain file that must fail in simulation
+.PHONY: scan-shift scan-shift-bank scan-shift-top
+scan-shift: scan-shift-bank scan-shift-top
+
+scan-shift-bank: $(BANK)/final.gds
+	python3 scripts/scan_shift.py --level ack_bank --netlist $(BANK)/final.v --chains $(BANK)/scan_chains.txt
+	@mkdir -p build/scan_shift
+	@if python3 scripts/scan_shift.py --level ack_bank --netlist $(BANK)/final.v \
+		--chains tests/cases/scan_shift/bank_chain0_long.txt --work build/scan_shift/bank_chain0_long \
+		> build/scan_shift/bank_chain0_long.log; then \
+		echo "scan_shift passed tests/cases/scan_shift/bank_chain0_long.txt"; exit 1; fi
+	@grep -qF "FAIL at scan_out" build/scan_shift/bank_chain0_long.log || \
+		{ echo "scan_shift stopped on tests/cases/scan_shift/bank_chain0_long.txt before its simulation"; exit 1; }
+
+scan-shift-top: $(BANK)/final.gds $(TOP)/final.gds
+	python3 scripts/scan_shift.py --level ack_tracker --netlist $(TOP)/final.v --chains $(TOP)/scan_chains.txt \
+		--bank-netlist $(BANK)/final.v --bank-chains $(BANK)/scan_chains.txt
+
+# flat timing of both levels with the banks' parasitics by instance, and its bad case
+.PHONY: flat-timing
+flat-timing: $(BANK)/final.gds $(TOP)/final.gds
+	@mkdir -p build/flat/bad_case
+	@python3 scripts/flat_timing.py --levels ack_bank --modes func --corners fast \
+		--extra-sdc tests/cases/flat_timing/source_latency_700ps.sdc --out build/flat/bad_case > build/flat/bad_case/run.log; \
+	status=$$?; if [ $$status -ne 1 ] || ! grep -q "^MISS .* insertion" build/flat/bad_case/run.log; then \
+		echo "flat_timing passed tests/cases/flat_timing/source_latency_700ps.sdc"; exit 1; fi
+	python3 scripts/flat_timing.py --out build/flat

@@ -1,20 +1,4 @@
-source flow/config/common.tcl
-source [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/config/$::env(LEVEL).tcl"}]
-set out $::env(OUT)
-set_thread_count $threads
-
-# views at both corners, the memories typical only
-source $platform/liberty_suppressions.tcl
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $sram_lefs] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [concat [corner_libs $corner] $sram_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
+source flow/load_corners.tcl
 
 read_db $out/place.odb
 read_sdc constraints/$top.sdc
@@ -36,7 +20,7 @@ proc centre {box} {
 # Their clock pins are taken off the clock net here and joined to the nearest leaf of the register tree after.
 set memory_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
   set pin [$inst findITerm clk]
   if {[$pin getNet] eq "NULL"} {
     error "cts: [$inst getName] has no clock"
@@ -52,11 +36,30 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # memories on the register tree
-# Each memory gets a buffer of its own beside its clock pin, fed from the net that drives its nearest leaf buffer,
-# so it is clocked as a leaf is. The bitmap's read path into the merge and the r10 registers is the bank's
-# longest and its write side has about 100 ps to spare, so its buffer is fed from one level further up.
-set early_memories {*bitmap*}
+# Each memory gets a buffer of its own, placed beside the driver of the net that feeds the nearest leaf buffer,
+# so that the feed net gains only a short stub and the buffer drives the wire to the memory. The bitmap and
+# window reads start the bank's longest paths (into the r10 and r9 registers), while their writes are timed
+# against the same clock pin, so these two are fed from the nearest buffer two levels below the root instead,
+# to launch about 40 ps ahead of the flops.
+set early_memories {*bitmap* *window*}
+set early_depth 2
+proc tree_depth {inst} {
+  set depth 1
+  set net [[$inst findITerm A] getNet]
+  while {[$net getFirstOutput] ne "NULL"} {
+    incr depth
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  return $depth
+}
+
 set leaves {}
+set branches {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tree_buffer && [tree_depth $inst] == $early_depth} {
+    dict set branches [[$inst findITerm Y] getNet] [centre [$inst getBBox]]
+  }
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
@@ -82,18 +85,28 @@ foreach pin $memory_clocks {
     }
   }
   if {[string match $early_memories [$memory getName]]} {
-    set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+    set nearest inf
+    dict for {net place} $branches {
+      lassign $place branch_x branch_y
+      set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set feed $net
+      }
+    }
   }
+  set feed_driver [[$feed getFirstOutput] getInst]
+  lassign [centre [$feed_driver getBBox]] driver_x driver_y
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] clkbuf_memory_$index]
-  set outward [expr {$x > [lindex [centre [$memory getBBox]] 0] ? 1 : -1}]
-  $buffer setLocation [expr {$x + $outward * 2 * $dbu}] [expr {$y - $dbu}]
+  $buffer setLocation $driver_x [expr {$driver_y + [[$feed_driver getMaster] getHeight]}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clknet_memory_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  puts [format "cts: %s clock by %s from %s" [$memory getName] [$buffer getName] [$feed getName]]
+  puts [format "cts: %s clock by %s from %s, %.1f um from its pin" [$memory getName] [$buffer getName] [$feed getName] \
+    [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]]
   incr index
 }
 

@@ -1,20 +1,4 @@
-source flow/config/common.tcl
-source [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/config/$::env(LEVEL).tcl"}]
-set out $::env(OUT)
-set_thread_count $threads
-
-# views at both corners, the memories typical only
-source $platform/liberty_suppressions.tcl
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $sram_lefs] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [concat [corner_libs $corner] $sram_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
+source flow/load_corners.tcl
 
 read_db $out/route.odb
 set ::clock_tree_built 1

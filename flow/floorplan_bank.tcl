@@ -136,8 +136,8 @@ foreach name $order {
 }
 puts [format "pins: %d on %s at %.3f um pitch" [llength $order] $pin_layer $pitch]
 
-# taps, clear of the memories by the halo
-tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+# rows and taps, clear of the memories' pin sides by the keep-out
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $pin_keepout -halo_width_y $macro_halo
 
 # report
 set used 0.0

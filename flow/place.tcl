@@ -12,8 +12,9 @@ source flow/scan_stitch.tcl
 # port buffers
 buffer_ports -buffer_cell [lindex $buffer_cell 0]
 
-# timing-driven placement
-global_placement -timing_driven -density $place_density
+# timing- and routability-driven placement, against the capacity that global routing will see
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
 # electrical repair

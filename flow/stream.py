@@ -14,6 +14,10 @@ lef_dir = os.path.join(platform, "lef")
 options.lefdef_config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + sorted(
     glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef"))
 ) + [os.path.join(lef_dir, name) for name in ("fakeram7_64x256.lef", "fakeram7_128x64.lef")]
+
+# hardened blocks as pairs of LEF:GDS, separated by commas
+block_views = [pair.split(":") for pair in blocks.split(",")] if "blocks" in globals() and blocks else []
+options.lefdef_config.lef_files += [lef for lef, gds in block_views]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
@@ -30,6 +34,8 @@ cell_gds = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_2201
 for path in cell_gds:
     if not path.endswith("_SRAM_220121a.gds"):
         layout.read(path)
+for lef, gds in block_views:
+    layout.read(gds)
 
 result = pya.Layout()
 result.dbu = layout.dbu

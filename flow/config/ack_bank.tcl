@@ -12,6 +12,8 @@ set aspect_ratio 1.6
 set repair_allowance 0.12
 set core_margin 0.540
 set macro_halo 1.0
+# Rows stop this far from a memory's sides, so that its 256-pin buses on every M4 track can turn onto M3 and M5.
+set pin_keepout 5.0
 set macro_channel 2.0
 set pin_channel 18.0
 set pin_layer M4
@@ -36,4 +38,4 @@ set strap_offset 1.5
 set scan_chains 2
 
 # placement
-set place_density 0.70
+set place_density 0.60

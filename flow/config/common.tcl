@@ -57,3 +57,7 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
+
+# routing
+# Global routing holds back a quarter of every layer, the platform's setting, so that detailed routing has room.
+set route_adjustment 0.25
