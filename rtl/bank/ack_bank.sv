@@ -93,6 +93,8 @@ module ack_bank import ack_pkg::*; (
   logic                r9_mismatch;
   logic                r9_sent_below;
   logic [WINDOW-1:0]   r9_acked_mask;
+  logic                r9_acked_enable;
+  logic                r9_acked_full;
   logic                r9_zone_valid;
   logic                r9_zone_all;
   logic [7:0]          r9_zone_end;
@@ -127,6 +129,8 @@ module ack_bank import ack_pkg::*; (
     .mismatch       (r9_mismatch),
     .sent_below     (r9_sent_below),
     .acked_mask     (r9_acked_mask),
+    .acked_enable   (r9_acked_enable),
+    .acked_full     (r9_acked_full),
     .zone_valid     (r9_zone_valid),
     .zone_all       (r9_zone_all),
     .zone_end       (r9_zone_end),
@@ -226,7 +230,9 @@ module ack_bank import ack_pkg::*; (
   bitmap_update u_bitmap (
     .clk            (clk),
     .clear_row      (clear_row),
-    .acked          (r9_acked_mask),
+    .acked_mask     (r9_acked_mask),
+    .acked_enable   (r9_acked_enable),
+    .acked_full     (r9_acked_full),
     .zone_valid     (r9_zone_valid),
     .zone_all       (r9_zone_all),
     .zone_end       (r9_zone_end),

@@ -32,6 +32,8 @@ module bank_window import ack_pkg::*; (
   output logic                    mismatch,
   output logic                    sent_below,
   output logic [WINDOW-1:0]       acked_mask,
+  output logic                    acked_enable,
+  output logic                    acked_full,
   output logic                    zone_valid,
   output logic                    zone_all,
   output logic [7:0]              zone_end,
@@ -302,7 +304,11 @@ module bank_window import ack_pkg::*; (
       event_kind <= EVENT_OTHER_SPACE;
     else
       event_kind <= EVENT_ACK;
-    acked_mask <= (span_mask & passed & {WINDOW{acked_valid}}) | {WINDOW{acked_all}};
+    // The qualifiers are applied by the next stage, because their fanout to every position
+    // would follow the comparisons after the window read.
+    acked_mask <= span_mask & passed;
+    acked_enable <= acked_valid;
+    acked_full <= acked_all;
     upper <= upper_next;
     zone_all <= zone_past;
     zone_end <= la_increases ? limit_frame[7:0] : zone_end_stored;

@@ -3,7 +3,9 @@ module bitmap_update import ack_pkg::*; (
 
   // masks and positions from the window stage
   input  logic                  clear_row,
-  input  logic [WINDOW-1:0]     acked,
+  input  logic [WINDOW-1:0]     acked_mask,
+  input  logic                  acked_enable,
+  input  logic                  acked_full,
   input  logic                  zone_valid,
   input  logic                  zone_all,
   input  logic [7:0]            zone_end,
@@ -45,27 +47,21 @@ module bitmap_update import ack_pkg::*; (
     return result;
   endfunction
 
-  // inclusive prefix OR in groups of 16, so every output is two short OR trees deep
+  // inclusive prefix OR as a Sklansky tree, so every output is eight OR levels from the row
   function automatic logic [WINDOW-1:0] prefix_or(input logic [WINDOW-1:0] bits);
-    logic [15:0]       group_any;
-    logic [15:0]       group_before;
     logic [WINDOW-1:0] result;
-    for (int g = 0; g < 16; g++)
-      group_any[g] = |bits[g*16 +: 16];
-    for (int g = 0; g < 16; g++) begin
-      group_before[g] = 1'b0;
-      for (int h = 0; h < g; h++)
-        group_before[g] = group_before[g] | group_any[h];
-    end
-    for (int i = 0; i < WINDOW; i++) begin
-      result[i] = group_before[i / 16];
-      for (int k = (i / 16) * 16; k <= i; k++)
-        result[i] = result[i] | bits[k];
-    end
+    result = bits;
+    for (int level = 0; level < $clog2(WINDOW); level++)
+      for (int i = 0; i < WINDOW; i++)
+        if (((i >> level) & 1) == 1)
+          result[i] = result[i] | result[((i >> level) << level) - 1];
     return result;
   endfunction
 
   // masks from registers, ready before the row arrives
+  logic [WINDOW-1:0] acked;
+
+  assign acked = (acked_mask & {WINDOW{acked_enable}}) | {WINDOW{acked_full}};
   logic [WINDOW-1:0] zone;
   logic [WINDOW-1:0] position_bit;
   logic [WINDOW-1:0] set_bit;
