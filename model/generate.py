@@ -7,9 +7,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tracker_model import (  # noqa: E402
-    AckFrame, varint, COUNTERS, EVENT_REPORT0, KIND_ACK, MASK32, NOTICE_OPEN, NOTICE_RECEIVED, NOTICE_REPORT,
-    NOTICE_SENT, RANGES, REG_ACK_DELAY_EXPONENT, REG_ID, REG_LOSS_THRESHOLD, REG_STATUS, REG_TICK_CYCLES,
-    REG_TICK_SHIFT, REG_TIME, Tracker, cut_beats, notice_word, pack_event,
+    AckFrame, varint, BEAT_BYTES, COUNTERS, EVENT_REPORT0, KIND_ACK, MASK32, NOTICE_OPEN, NOTICE_RECEIVED,
+    NOTICE_REPORT, NOTICE_SENT, RANGES, REG_ACK_DELAY_EXPONENT, REG_ID, REG_LOSS_THRESHOLD, REG_STATUS,
+    REG_TICK_CYCLES, REG_TICK_SHIFT, REG_TIME, Tracker, Update, cut_beats, notice_word, pack_event,
 )
 
 COMMAND = "python3 model/generate.py"
@@ -196,6 +196,264 @@ def fresh_connections(run, conns, count, space=0):
             run.notice(NOTICE_SENT, conn, space, pn)
 
 
+# decoder sweeps
+
+LARGEST_SPAN = {1: (0, 1 << 6), 2: (1 << 6, 1 << 8), 4: (1 << 14, 1 << 16), 8: (1 << 30, 1 << 32)}
+
+
+def field_sizes(rng, count, total, fixed):
+    """Varint sizes of `count` fields that add up to `total` bytes, with the sizes in `fixed` kept."""
+    free = [i for i in range(count) if i not in fixed]
+    spare = total - sum(fixed.values()) - len(free)
+    if spare < 0 or spare > 7 * len(free):
+        return None
+    for _ in range(200):
+        sizes = dict.fromkeys(free, 1)
+        left = spare
+        while left:
+            # doubling a field of n bytes adds n bytes
+            steps = [i for i in free if sizes[i] < 8 and sizes[i] <= left]
+            if not steps:
+                break
+            i = rng.choice(steps)
+            left -= sizes[i]
+            sizes[i] *= 2
+        if not left:
+            sizes.update(fixed)
+            return [sizes[i] for i in range(count)]
+    return None
+
+
+def window_frame(rng, sizes, values):
+    """Type 0x02 frame from field sizes and values (largest, delay, count, first range, gap, length, ...).
+
+    A value of None is drawn: the largest acknowledged from the range its size is the shortest
+    encoding for, any other field from 0 to 2. Returns the bytes, the values and each field's start.
+    """
+    values = list(values) + [None] * (len(sizes) - len(values))
+    if values[0] is None:
+        values[0] = rng.randrange(*LARGEST_SPAN[sizes[0]])
+    values[2] = (len(sizes) - 4) // 2
+    values = [rng.randrange(3) if value is None else value for value in values]
+    data = bytearray([0x02])
+    starts = []
+    for value, size in zip(values, sizes):
+        starts.append(len(data))
+        data += varint(value, size)
+    return bytes(data), values, starts
+
+
+def frame_ranges(values):
+    """(lo, hi) of every range, modulo 2^32."""
+    hi = values[0] & MASK32
+    lo = (hi - values[3]) & MASK32
+    ranges = [(lo, hi)]
+    for gap, length in zip(values[4::2], values[5::2]):
+        hi = (lo - gap - 2) & MASK32
+        lo = (hi - length) & MASK32
+        ranges.append((lo, hi))
+    return ranges
+
+
+class WindowProbe:
+    """The model's ACK rules applied to one window of outstanding packets, apart from the run's model."""
+
+    def __init__(self, threshold):
+        self.model = Tracker()
+        self.model.threshold = threshold
+
+    def apply(self, largest, ranges, outstanding, last):
+        base = (largest - 255) & MASK32
+        self.model.owner[0] = 0
+        self.model.window[0][0] = [base, largest & MASK32]
+        self.model.bitmap[0] = sum(1 << ((base + offset) & 0xFF) for offset in outstanding)
+        record = self.model.apply_ack(Update(KIND_ACK, 0, 0, largest, 0, ranges, last=last))[0]
+        return record, self.model.bitmap[0]
+
+    def acked(self, largest, ranges):
+        base = (largest - 255) & MASK32
+        _, left = self.apply(largest, ranges, range(256), 0)
+        return {offset for offset in range(256) if not left >> ((base + offset) & 0xFF) & 1}
+
+    def outcome(self, largest, ranges, outstanding):
+        record, _ = self.apply(largest, ranges, outstanding, 1)
+        return record["newly"], record["lost_first"], record["lost_mask"], record["pending"]
+
+    def packets(self, rng, largest, ranges, variants=()):
+        """Outstanding offsets that tell the frame's ranges from each variant's.
+
+        A few packets of the frame's own ranges are outstanding, and packets acknowledged by only
+        one side are added until every variant gives another count or loss than the frame.
+        The largest acknowledged itself stays unsent, so no RTT sample is taken.
+        """
+        own = self.acked(largest, ranges) - {255}
+        chosen = set(rng.sample(sorted(own), min(3, len(own))))
+        others = [self.acked(largest, variant) - {255} for variant in variants]
+        for _ in range(40):
+            alike = [other for variant, other in zip(variants, others)
+                     if self.outcome(largest, ranges, chosen) == self.outcome(largest, variant, chosen)]
+            if not alike:
+                return chosen
+            choices = sorted((own ^ alike[0]) - chosen)
+            if not choices:
+                raise ValueError("a variant acknowledges the same packets as the frame")
+            chosen.add(rng.choice(choices))
+        raise ValueError("no outstanding set tells the variants apart")
+
+
+def window_batches(run, items, rows):
+    """Opens a connection for each frame, sends its packets, then sends the frame.
+
+    Each batch has a frame a bank for each decoder, on rows[decoder] alternately. A batch's
+    notices go out with the frames of the batch before, which use the other row.
+    """
+    queues = [[item for item in items if item["decoder"] == decoder] for decoder in range(2)]
+    batches = []
+    while any(queues):
+        batch = []
+        for bank in range(8):
+            for decoder in range(2):
+                if queues[decoder]:
+                    batch.append((conn_of(bank, rows[decoder][len(batches) % 2]), queues[decoder].pop(0)))
+        batches.append(batch)
+    for number in range(len(batches) + 1):
+        if number < len(batches):
+            for conn, item in batches[number]:
+                top = item["largest"] & MASK32
+                run.open(conn, 0, (top + 1) & MASK32)
+                run.send(conn, [(top - 255 + offset) & MASK32 for offset in sorted(item["packets"])])
+        if number:
+            for conn, item in batches[number - 1]:
+                beats = cut_beats(item["data"], conn, 0, run.filler)
+                end = len(item["data"]) % BEAT_BYTES
+                if end and item.get("pad") is not None:
+                    # the byte after the frame starts with the chosen length code
+                    data = bytearray(beats[-1]["data"].to_bytes(BEAT_BYTES, "little"))
+                    data[end] = item["pad"] << 6 | data[end] & 0x3F
+                    beats[-1]["data"] = int.from_bytes(data, "little")
+                run.beats(item["decoder"], beats, item.get("gaps", ()))
+        run.run()
+
+
+def frame_end_items(run, probe, truncated=False):
+    """Frames of one and two beats ending at every byte of their last beat.
+
+    The final field has each size in turn. Truncated frames stop inside it, one to seven bytes short.
+    """
+    rng = run.rng
+    items = []
+    for decoder in range(2):
+        for beats in (1, 2):
+            for end in range(1, BEAT_BYTES + 1):
+                for index, last_size in enumerate((1, 2, 4, 8)):
+                    if truncated and last_size == 1:
+                        continue
+                    short = 1 + (end + index) % (last_size - 1) if truncated else 0
+                    total = BEAT_BYTES * (beats - 1) + end + short
+                    # fields: largest, delay, count, first range and (gap, length) pairs
+                    options = [pairs for pairs in range(40)
+                               if 4 + 2 * pairs + last_size - 1 <= total - 1 <= 8 * (3 + 2 * pairs) + last_size]
+                    if not options:
+                        continue
+                    pairs = rng.choice(options[:12])
+                    count = 4 + 2 * pairs
+                    sizes = field_sizes(rng, count, total - 1, {count - 1: last_size})
+                    if sizes is None:
+                        continue
+                    data, values, _ = window_frame(rng, sizes, [])
+                    ranges = frame_ranges(values)
+                    items.append({
+                        "decoder": decoder,
+                        "data": data[:len(data) - short],
+                        "largest": values[0],
+                        "packets": probe.packets(rng, values[0], ranges),
+                        "pad": 1 + (end + index + decoder) % 3,
+                        "gaps": (rng.randrange(3),),
+                    })
+    return items
+
+
+def long_field_item(rng, probe, decoder, sizes, size):
+    """A frame whose fields have `sizes` and then a long gap or length of `size` bytes.
+
+    A 2-byte field holds 64 or more, and a 4- or 8-byte one holds 2^16 or more, which lies below
+    the window. The packets sent tell the value apart from the one that the field's last bytes
+    give when read with another length.
+    """
+    index = len(sizes)
+    low = rng.randrange(1, 40)
+    value = 64 + low if size == 2 else rng.randrange(1, 1 << 14) << 16 | low
+    misread = [value & 0x3F, 0x4000 | value] if size == 2 else [low]
+
+    # a gap's length, then up to two more pairs
+    tail = [1] if index % 2 == 0 else []
+    tail += [1, 1] * rng.randrange(3)
+    data, values, starts = window_frame(rng, sizes + [size] + tail, [None] * index + [value])
+    variants = []
+    for other in misread:
+        changed = list(values)
+        changed[index] = other
+        variants.append(frame_ranges(changed))
+    item = {
+        "decoder": decoder,
+        "data": data,
+        "largest": values[0],
+        "packets": probe.packets(rng, values[0], frame_ranges(values), variants),
+        "gaps": (rng.randrange(3),),
+    }
+    return item, starts[index]
+
+
+def long_field_items(run, probe):
+    """Long gaps and lengths starting at every byte of the first two beats.
+
+    The field is the first range or one of the gap and length fields after it, so that it takes
+    every place of an update's ranges in the first and later passes over a beat.
+    """
+    rng = run.rng
+    items = []
+    for decoder in range(2):
+        for beat in range(2):
+            for index in (range(8) if beat == 0 else range(2, 10)):
+                for position in range(BEAT_BYTES):
+                    start = BEAT_BYTES * beat + position
+                    sizes = field_sizes(rng, 3 + index, start - 1, {})
+                    if sizes is None:
+                        continue
+                    size = (2, 4, 8)[(position + index + decoder) % 3]
+                    item, found = long_field_item(rng, probe, decoder, sizes, size)
+                    assert found == start
+                    items.append(item)
+    return items
+
+
+def beat_start_items(run, probe):
+    """Long gaps and lengths in the first eight bytes of a second beat.
+
+    Up to seven 1-byte fields come before the long one. The field before them is a length or a
+    gap, and it ends on the last byte of the first beat or runs one to seven bytes into the
+    second, so the long field meets every place of an update's ranges near the beat start.
+    """
+    rng = run.rng
+    items = []
+    for decoder in range(2):
+        for position in range(8):
+            for entry in range(position + 1):
+                for boundary in (2, 3):
+                    if entry:
+                        across = rng.choice([size for size in (2, 4, 8) if size > entry])
+                    else:
+                        across = rng.choice((1, 2, 4, 8))
+                    begin = BEAT_BYTES + entry - across
+                    sizes = field_sizes(rng, 3 + boundary, begin - 1, {})
+                    sizes += [across] + [1] * (position - entry)
+                    for size in (2, (4, 8)[(position + entry + decoder) % 2]):
+                        item, found = long_field_item(rng, probe, decoder, sizes, size)
+                        assert found == BEAT_BYTES + position
+                        items.append(item)
+    return items
+
+
 # runs
 
 def build_parse():
@@ -360,6 +618,16 @@ def build_parse():
             data += varint(length, (8, 4, 4, 8, 2, 4)[(variant + 2 * k + 1) % 6])
         run.frame(decoder, conn, 0, bytes(data), gaps=(variant % 3,))
     run.run()
+
+    run.case("frame_end_every_byte")
+    probe = WindowProbe(run.model.threshold)
+    window_batches(run, frame_end_items(run, probe), ((3, 4), (5, 6)))
+
+    run.case("long_field_every_place")
+    window_batches(run, long_field_items(run, probe), ((7, 8), (9, 10)))
+
+    run.case("long_field_after_beat_start")
+    window_batches(run, beat_start_items(run, probe), ((11, 12), (13, 14)))
 
     run.case("counters")
     run.counters()
@@ -1196,6 +1464,10 @@ def build_malformed():
     run.beats(1, middle[1:])
     run.frame(1, conns[3], 0, ack([(38, 39)]))
     run.run()
+
+    run.case("ends_inside_field_every_byte")
+    probe = WindowProbe(run.model.threshold)
+    window_batches(run, frame_end_items(run, probe, truncated=True), ((53, 54), (55, 56)))
 
     run.case("counters")
     run.counters()
