@@ -1,0 +1,234 @@
+==============================
+Bornholm-ACK integration notes
+==============================
+
+Bornholm-ACK is delivered as the top level ``ack_tracker``, which contains the
+spine logic and eight instances of one hardened partition, ``ack_bank``. The
+bank is built first, and the top is placed, timed and routed against the
+bank's abstract and timing views. These notes give what an integrator needs
+to place, clock, test and power the banks at the top. The function and the
+ports are specified in the Bornholm-ACK specification and the Bornholm-ACK
+interface specification, and these notes refer to them rather than repeat
+them.
+
+Hand-off views
+==============
+
+Every view is written by make from a clean checkout. None of them is
+committed. The bank's views are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 16 28
+
+   * - View
+     - File
+     - Make target
+     - Written by
+   * - Layout (GDS)
+     - ``build/ack_bank/final.gds``
+     - ``bank-final``
+     - KLayout from the routed DEF. The memories have no layout in the kit,
+       so they are empty cells.
+   * - Abstract (LEF)
+     - ``build/ack_bank/ack_bank.lef``
+     - ``bank-abstract``
+     - ``write_abstract_lef`` in the slow-corner session, with the occupied
+       layers bloated.
+   * - Timing (Liberty)
+     - ``build/ack_bank/ack_bank_slow.lib``, ``ack_bank_typical.lib``,
+       ``ack_bank_fast.lib``
+     - ``bank-abstract``
+     - ``write_timing_model``, one corner a session.
+   * - Netlist
+     - ``build/ack_bank/final.v``
+     - ``bank-final``
+     - ``write_verilog`` after filling, with the fill cells left out.
+   * - Parasitics (SPEF)
+     - ``build/ack_bank/final.spef``
+     - ``bank-final``
+     - ``extract_parasitics`` with the kit's extraction rules.
+   * - Constraints (SDC)
+     - ``constraints/ack_bank.func.sdc``, ``constraints/ack_bank.shift.sdc``
+     - none (source files)
+     - By hand, one file a mode.
+   * - Pin order and budgets
+     - ``build/handoff/ack_bank_pins.csv``, ``ack_bank_budgets.csv``,
+       ``ack_bank_handoff.rst``
+     - ``handoff``
+     - ``scripts/handoff.py`` from the views above.
+
+The abstract and the timing views are written from the routed bank with its
+extracted parasitics. With ``BANK_VIEWS=place``, as continuous integration
+runs, they are written from the placed bank with estimated parasitics and
+ideal clocks instead. Such views have zero clock-tree arcs, and every figure
+taken from them is an estimate.
+
+The timing views carry no driving cell on ``clk``, because
+``write_timing_model`` would add it to every arc. The bank's implementation
+constraints (``constraints/ack_bank.sdc``), which the flow and the views use,
+add a multicycle path on ``scan_en`` to the functional constraints, as
+described under Scan. Every bank SDC sources the sign-off command's SDC
+library for ``at_mean_arrival``, so that library must be installed where the
+constraints are read.
+
+For the top, ``make top-final`` writes ``final.gds``, ``final.v`` and
+``final.spef`` under ``build/ack_tracker``, and the mode constraints are
+``constraints/ack_tracker.func.sdc`` and ``constraints/ack_tracker.shift.sdc``.
+No abstract or timing view of the top is written.
+
+Bank placement
+==============
+
+Bank ``b`` is instance ``g_bank[b].u_bank``. It is placed in row ``b / 2``,
+counted from the south, with even banks in the left column unflipped (R0)
+and odd banks in the right column mirrored about the vertical axis (MY).
+Every bank's pins therefore face the spine, and the pin order along y is the
+same in both columns. The row pitch is rounded up to the 48 nm M4 pitch so
+that the bank pins land on the top's M4 tracks. The channels between rows
+carry soft placement blockages and no logic.
+
+The bank routes on M1 to M5 and has its signal pins on M4. The top routes on
+M1 to M7, crosses the banks on M6 and M7, and keeps M8 and M9 for power. The
+bank outline is fixed at RTL freeze, and its figures and derivation are in the
+Floorplan section of the Bornholm-ACK specification.
+
+Pin order and budgets
+=====================
+
+``make handoff`` runs ``scripts/handoff.py`` on the bank's abstract, its
+three timing views, the mode constraints, the sign-off configuration and the
+bank RTL. It writes three files to ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``ack_bank_pins.csv``
+     - Every signal pin in order along the edge from south to north, with its
+       direction, layer, y, and x and side in the R0 and MY placements
+       (x in MY is the bank width less x in R0).
+   * - ``ack_bank_budgets.csv``
+     - Per port, mode and corner, the input or output delay, what the bank
+       leaves of the period, the bank's setup and hold arcs or clock-to-output
+       delay, its clock latency, and the setup and hold margins that follow.
+       Buses whose bits share a budget are one row with the minimum and
+       maximum over the bits and the worst bit named.
+   * - ``ack_bank_handoff.rst``
+     - A summary of both, with the hash of every input.
+
+The script stops, and writes nothing, when an input is missing or can't be
+parsed, when a pin lies off the spine-facing edge or off M4, when two pins
+overlap, when the pins and the RTL ports differ in name or direction, when a
+connected port has no arc in a timing view, or when a budget in the
+constraints differs from the sign-off configuration. The inputs that must stop
+it are listed in ``tests/cases/handoff/cases.txt`` and are run by the same
+target.
+
+The budgets the bank is built to are the same for every bank port in a mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - Bank ports
+     - Direction
+     - ``func`` (943 ps)
+     - ``shift`` (10 ns)
+   * - ``rst``, ``up_valid``, ``up_data``, ``scan_in``
+     - in
+     - 472 ps max, 0 min
+     - 2.5 ns max, 0 min
+   * - ``ev_valid``, ``ev_slot``, ``ev_data``, ``st_ready``,
+       ``st_overflow``, ``st_mismatch``, ``scan_out``
+     - out
+     - 472 ps max, 0 min
+     - 2.5 ns max, 0 min
+   * - ``scan_en``, ``test_mode``
+     - in
+     - held at 0
+     - held at 1
+
+Each budget is the delay outside the bank, measured from the mean clock
+arrival of the bank's registers. It covers the spine side of the path from a
+T6 register to the bank's B7 input register, and from the bank's B12 output
+register to a T13 register, and the Port budgets section of the Bornholm-ACK
+specification derives it. The minimum of 0 means that a path arriving with
+no delay at all after the shared clock edge must still meet the bank's hold
+arc. The hold margins in the budget file are read against that case. The
+bank does not use the first flag of the update record (``up_data[3]``) or
+``test_mode``, so they load nothing and have no arc in the views.
+
+Clocks
+======
+
+The bank has one clock pin, ``clk``, which is the core clock of 943 ps. The
+core clock enters the top at the south centre. ``clk_axi`` is made in the
+spine by a divide-by-two of ``clk`` behind the test bypass mux, and is
+defined on the mux output. It reaches only the AXI4-Lite slave and never a
+bank. In ``shift`` the bypass takes ``clk`` through and ``clk_axi`` is not
+defined.
+
+Insertion delay is at most 595 ps at every flop and memory clock pin, and at
+most 714 ps at flops behind the divider, counted flat from the ``clk`` port.
+The bank's tree is built first. Its latency is carried in the timing views as
+the minimum and maximum clock-tree arcs of ``clk``, and the hand-off summary
+lists them per corner. The top tree is then balanced so that it reaches each
+bank clock pin early by that internal latency, and bank and spine registers
+see the edge together. Hold between spine and banks is closed with data delay
+on the spine side, never with extra clock delay, as the Clock tree section of
+the Bornholm-ACK specification sets out.
+
+Resets
+======
+
+Every register resets synchronously. At the top, ``rst_n`` and
+``s_axi_aresetn`` each pass through their own two-flop synchroniser. The bank
+input ``rst`` is active high and comes from the core synchroniser. The bank
+registers it once more before use, and it is timed like the bank's other
+inputs. After a core reset each bank writes every memory row with its initial
+value and then raises ``st_ready``. The top holds its ready outputs low until
+every bank has done so. What each reset does at the top ports is given in the
+Clocks and resets section of the Bornholm-ACK interface specification.
+
+Scan
+====
+
+Every flop is a scan flop. A bank has two chains, from ``scan_in[k]`` to
+``scan_out[k]``. The RTL ties the bank's scan outputs low, and the flow
+stitches the chains after synthesis. The top has sixteen chains, and top chain
+``i`` runs through a spine segment and then through chain ``i mod 2`` of bank
+``i / 2``. The top scan pins sit on the west edge.
+
+In ``shift`` the clock is 10 ns, ``scan_en`` and ``test_mode`` are held high,
+``test_mode`` bypasses the divider so that the whole design shifts on
+``clk``, and the clock gates are opened by their test enable, which is tied
+to ``scan_en``. Both modes hold ``scan_en`` constant. The implementation
+constraints of both levels still time its paths on the core clock, with a
+multicycle of 8 for setup and 7 for hold, because it switches only while the
+clock runs at the shift period. The chain lengths are in the Scan section of
+the Bornholm-ACK specification.
+
+Power
+=====
+
+The bank grid has M1 and M2 rails and M5 straps, and the M5 straps are the
+bank's supply pins ``VDD`` and ``VSS``. They cross the M4 supply pins of the
+memories. The top grid has the same M1 and M2 rails and M5 straps in the
+spine, and an M8 and M9 mesh of 1.6 um stripes at a 20 um pitch above them.
+Via stacks run from the mesh down to every bank M5 strap, including those in
+the inner 16 um of each column next to the spine. The top's supply pins are
+on M9.
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. The bank takes 0.5% and the top 2.5%, and the bank's share
+stands in its sign-off limits. For IR analysis the memories are taken at the
+estimates of 4 mW per 64x256 macro and 2 mW per 128x64 macro, which the bank's
+sign-off limits also hold.
+
+.. note::
+
+   The bump pitch on M9 that meets the top's 2.5% is stated here once the
+   top's static IR analysis has run.
