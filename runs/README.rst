@@ -123,6 +123,27 @@ other runs read "not routed". Area is the die area.
      - 26,783 router markers, 2,311 DRC markers
      - 17,379 (166.75 x 104.22)
 
+   * - 11
+     - ``ack_bank``, c3f5070 with the RTL of run 10
+     - detailed route (clean)
+     - 29,721
+     - -84.0 (global route)
+     - -33.8
+     - +8.8 (FF)
+     - 0
+     - 0 router violations
+     - 17,379 (166.75 x 104.22)
+   * - 12
+     - ``ack_bank``, f5faa30
+     - detailed route
+     - 29,348
+     - -117.3 (global route)
+     - -24.2
+     - +8.8 (FF)
+     - 0
+     - 0 router violations
+     - 17,289 (166.32 x 103.95)
+
 Records:
 
 - ``first_synthesis.rst``: runs 1 to 3, the first cell counts and the choice
@@ -130,6 +151,7 @@ Records:
 - ``bank_placement.rst``: runs 1 and 4, the bank's read-modify-write paths.
 - ``top_placement.rst``: runs 2, 5, 7, 8 and 9, the decoder paths at the top.
 - ``bank_backend.rst``: run 10, the bank's clock tree and first routing.
+- ``bank_routing.rst``: runs 11 and 12, the bank made routable.
 - ``bench.rst``: the testbench, coverage and mutant results, and the open
   survivors.
 

@@ -57,3 +57,17 @@ These survive the last runs and are open:
 - ``ack_bank.sv:207`` (received-range read without the owner check) and
   ``ack_bank.sv:179`` (window read for every kind) add reads whose data no
   output uses, because updates reach a bank at least two cycles apart.
+
+New decoder cases (``frame_end_every_byte``, ``long_field_every_place``,
+``long_field_after_beat_start`` in the parse run, ``ends_inside_field_every_byte``
+in the malformed run) kill ``decoder_table.sv:39`` and ``decoder_fields.sv:116``;
+the top's draw is now 29 of 30 and 18 of 20. ``frame_decoder.sv:555`` still
+survives. It writes ``bias`` only on passes followed by another pass over the
+same beat, and ``bias`` is read only on a beat's first pass in D1, so the two
+values agree wherever it is read. This is an argument, not a proof.
+
+An open weakness: the interface specification says that range arithmetic is
+modulo 2^32 and also that saturating gaps and lengths at 65,535 never changes
+the acknowledged set. That is false for 8-byte gaps or lengths of about
+2^31 - 257 or more, where the reference model (modulo) and the RTL (saturated)
+disagree. No test covers it until the specification decides.
