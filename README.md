@@ -50,14 +50,18 @@ The design is not signed off. Closed so far:
 
 Open, each listed in `signoff/pending` with its figure:
 
-- a clean routing of the bank: its first clock tree, routing and GDS (run 10)
-  failed routing, DRC and LVS at a congested corner beside the bitmap memory,
-  and the top has no clock tree or routing yet;
-- every sign-off check that needs clean layouts (slack with extracted
+- setup at the slow corner in the bank: the bank now routes with no router
+  violation (runs 11 and 12, `runs/bank_routing.rst`), but the bitmap read into
+  the loss search is 117 ps short at global route (run 12), and run 12 has not
+  been finished or signed off;
+- the top's clock tree and routing, which wait for views of the routed bank;
+- every sign-off check that needs final layouts (slack with extracted
   parasitics, clocks, IR drop, gate-level simulation, equivalence, crossings);
-- the project's own scripts for flat timing, insertion delay and the scan
-  shift through every chain (the four-state reset check, `make four-state`,
-  exists and passes);
+- the project's own scripts for flat timing with insertion delay
+  (`make flat-timing`), the scan shift through every chain (`make scan-shift`)
+  and the hand-off pin order and budgets (`make handoff`) are written, each
+  with its bad cases, but not yet run on final netlists; the four-state reset
+  check (`make four-state`) passes;
 - RTL freeze, after which the bank outline joins the limits.
 
 ## Building and testing
