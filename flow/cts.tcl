@@ -40,7 +40,7 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
 # so that the feed net gains only a short stub and the buffer drives the wire to the memory. The bitmap and
 # window reads start the bank's longest paths (into the r10 and r9 registers), while their writes are timed
 # against the same clock pin, so these two are fed from the nearest buffer two levels below the root instead,
-# to launch about 40 ps ahead of the flops.
+# to launch near the flops' mean arrival rather than at the late end of their spread.
 set early_memories {*bitmap* *window*}
 set early_depth 2
 proc tree_depth {inst} {
@@ -84,7 +84,13 @@ foreach pin $memory_clocks {
       set feed [lindex $leaf 0]
     }
   }
-  if {[string match $early_memories [$memory getName]]} {
+  set early 0
+  foreach pattern $early_memories {
+    if {[string match $pattern [$memory getName]]} {
+      set early 1
+    }
+  }
+  if {$early} {
     set nearest inf
     dict for {net place} $branches {
       lassign $place branch_x branch_y
