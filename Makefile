@@ -229,3 +229,8 @@ flat-timing: $(BANK)/final.gds $(TOP)/final.gds
 	status=$$?; if [ $$status -ne 1 ] || ! grep -q "^MISS .* insertion" build/flat/bad_case/run.log; then \
 		echo "flat_timing passed tests/cases/flat_timing/source_latency_700ps.sdc"; exit 1; fi
 	python3 scripts/flat_timing.py --out build/flat
+
+# supply bump sites of the top, written into its sign-off configuration
+.PHONY: bump-sites
+bump-sites: $(TOP)/pdn.odb
+	LEVEL=ack_tracker OUT=$(TOP)/ $(OPENROAD) flow/bump_sites.tcl

@@ -13,17 +13,19 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+# Straps 1.6 um wide need 1.0 um to a parallel neighbour on M8 and M9.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.2 -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+# The default cut arrays in the stacks stand closer than the V6 and V7 spacing, so their pitch is set.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08}
 # The kit's default cuts between M8 and M9 stand too close for the deck, so the cut pitch is set.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # stacks from the mesh onto every bank strap, the inner columns included
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells ack_bank -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid banks -layers {M5 M8}
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.08 0.08}
 
 pdngen
 check_power_grid -net VDD

@@ -40,3 +40,6 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 reason = "asynchronous resets from outside pins, each into its own two-flop synchroniser"
+
+# bump sites: written by flow/bump_sites.tcl from the top's grid, do not edit
+# bump sites end
