@@ -58,6 +58,15 @@ module bitmap_update import ack_pkg::*; (
     return result;
   endfunction
 
+  // lowest set bit of 16 as a one-hot
+  function automatic logic [15:0] lowest_one_hot(input logic [15:0] bits);
+    logic [15:0] below;
+    below[0] = 1'b0;
+    for (int k = 1; k < 16; k++)
+      below[k] = below[k-1] | bits[k-1];
+    return bits & ~below;
+  endfunction
+
   // masks from registers, ready before the row arrives
   logic [WINDOW-1:0] acked;
 
@@ -75,27 +84,24 @@ module bitmap_update import ack_pkg::*; (
 
   // Outstanding packets in window order. The row is split at the base position, so the part
   // at or above it comes first and the wrapped part below it second, and each gets its own
-  // prefix OR. The zone starts at the base, so the first outstanding packet is the first
-  // lost one whenever it lies in the zone, and the zone is applied after the scan.
+  // prefix OR.
   logic [WINDOW-1:0] remaining;
+  logic [WINDOW-1:0] remaining_upper;
+  logic [WINDOW-1:0] remaining_lower;
   logic [WINDOW-1:0] seen_upper;
   logic [WINDOW-1:0] seen_lower;
   logic              any_upper;
-  logic [WINDOW-1:0] preceding;
   logic [WINDOW-1:0] earlier;
 
   assign remaining = row_in & ~acked;
-  assign seen_upper = prefix_or(remaining & upper);
-  assign seen_lower = prefix_or(remaining & ~upper);
-  assign any_upper = seen_upper[WINDOW-1];
+  assign remaining_upper = remaining & upper;
+  assign remaining_lower = remaining & ~upper;
+  assign seen_upper = prefix_or(remaining_upper);
+  assign seen_lower = prefix_or(remaining_lower);
 
-  // an outstanding packet one and SPAN positions back in window order
+  // an outstanding packet SPAN positions back in window order
   always_comb begin
     for (int i = 0; i < WINDOW; i++) begin
-      if (i >= 1)
-        preceding[i] = upper[i] ? seen_upper[i - 1] : (any_upper || seen_lower[i - 1]);
-      else
-        preceding[i] = upper[i] ? 1'b0 : any_upper;
       if (i >= SPAN)
         earlier[i] = upper[i] ? seen_upper[i - SPAN] : (any_upper || seen_lower[i - SPAN]);
       else
@@ -105,11 +111,60 @@ module bitmap_update import ack_pkg::*; (
 
   logic [WINDOW-1:0] declared;
   logic [WINDOW-1:0] deferred;
-  logic [WINDOW-1:0] first_lost;
 
   assign declared = remaining & zone & ~earlier;
   assign deferred = remaining & zone & earlier;
-  assign first_lost = remaining & zone & ~preceding;
+
+  // The zone starts at the base, so the first outstanding packet is the first lost one
+  // whenever it lies in the zone. It is found as a group and a member within the group,
+  // each half of the row on its own, because a search through the 256-bit prefix OR was
+  // the longest path from the memory.
+  logic [15:0] group_upper;
+  logic [15:0] group_lower;
+  logic [15:0] first_group_upper;
+  logic [15:0] first_group_lower;
+  logic [15:0] member_upper [16];
+  logic [15:0] member_lower [16];
+  logic [15:0] zone_upper;
+  logic [15:0] zone_lower;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_upper[g] = |remaining_upper[g*16 +: 16];
+      group_lower[g] = |remaining_lower[g*16 +: 16];
+      member_upper[g] = lowest_one_hot(remaining_upper[g*16 +: 16]);
+      member_lower[g] = lowest_one_hot(remaining_lower[g*16 +: 16]);
+      zone_upper[g] = |(member_upper[g] & zone[g*16 +: 16]);
+      zone_lower[g] = |(member_lower[g] & zone[g*16 +: 16]);
+    end
+  end
+
+  assign any_upper = group_upper != 16'd0;
+  assign first_group_upper = lowest_one_hot(group_upper);
+  assign first_group_lower = lowest_one_hot(group_lower);
+
+  logic [15:0] first_member_upper;
+  logic [15:0] first_member_lower;
+  logic        first_in_zone_upper;
+  logic        first_in_zone_lower;
+  logic        first_in_zone;
+  logic [15:0] first_group;
+  logic [15:0] first_member;
+
+  always_comb begin
+    first_member_upper = '0;
+    first_member_lower = '0;
+    for (int g = 0; g < 16; g++) begin
+      first_member_upper = first_member_upper | (member_upper[g] & {16{first_group_upper[g]}});
+      first_member_lower = first_member_lower | (member_lower[g] & {16{first_group_lower[g]}});
+    end
+  end
+
+  assign first_in_zone_upper = |(first_group_upper & zone_upper);
+  assign first_in_zone_lower = |(first_group_lower & zone_lower);
+  assign first_in_zone = any_upper ? first_in_zone_upper : first_in_zone_lower;
+  assign first_group = (any_upper ? first_group_upper : first_group_lower) & {16{first_in_zone}};
+  assign first_member = (any_upper ? first_member_upper : first_member_lower) & {16{first_in_zone}};
 
   // merged row
   assign row_out = ({WINDOW{!clear_row}} & remaining & (earlier | ~zone)) | set_bit;
@@ -119,17 +174,10 @@ module bitmap_update import ack_pkg::*; (
     newly <= row_in & acked;
     newly_wrapped <= |(row_in & acked & ~upper);
     lost <= declared;
-    for (int g = 0; g < 16; g++) begin
-      lost_group[g] <= |first_lost[g*16 +: 16];
+    lost_group <= first_group;
+    lost_member <= first_member;
+    for (int g = 0; g < 16; g++)
       pending_groups[g] <= |deferred[g*16 +: 16];
-    end
-    for (int m = 0; m < 16; m++) begin
-      logic member_hit;
-      member_hit = 1'b0;
-      for (int g = 0; g < 16; g++)
-        member_hit = member_hit | first_lost[g*16 + m];
-      lost_member[m] <= member_hit;
-    end
     la_hit <= |(row_in & la_select);
   end
 
