@@ -28,6 +28,15 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $top
 
+# Modules named in separate_mapping keep their boundary through mapping, so that ABC maps each on its own.
+# Mapped with the rest, the memories' read cones count as starting at zero and are mapped for area.
+foreach module [expr {[info exists separate_mapping] ? $separate_mapping : {}}] {
+  if {[llength [tee -q -s result.string select -list "$module\$*"]] == 0} {
+    error "synthesis: no module $module to map on its own"
+  }
+  setattr -mod -set keep_hierarchy 1 "$module\$*"
+}
+
 # generic synthesis
 # The stock adder map (FAx1, HAxp5) is left out because its ripple adders miss the period at the slow corner.
 synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

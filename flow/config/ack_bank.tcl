@@ -4,6 +4,7 @@ set top ack_bank
 set rtl_files [concat rtl/ack_pkg.sv [lsort [glob -nocomplain rtl/lib/*.sv]] [lsort [glob -nocomplain rtl/bank/*.sv]]]
 set black_boxes {}
 set clock_period 943
+set separate_mapping {bank_window bitmap_update received_ranges}
 
 # floorplan
 set target_utilisation 0.53
