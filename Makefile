@@ -119,16 +119,14 @@ ci:
 	signoff run signoff/ack_tracker.toml --early $(TOP)/synth.v -j $(CI_JOBS) --out build/signoff/ci_top_early
 
 # back end of both levels
-.PHONY: bank-cts bank-groute bank-route bank-eco bank-final top-cts top-groute top-route top-eco top-final
+.PHONY: bank-cts bank-groute bank-route bank-final top-cts top-groute top-route top-final
 bank-cts: $(BANK)/cts.odb
 bank-groute: $(BANK)/groute.odb
 bank-route: $(BANK)/route.odb
-bank-eco: $(BANK)/eco.odb
 bank-final: $(BANK)/final.gds
 top-cts: $(TOP)/cts.odb
 top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/route.odb
-top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.gds
 
 BANK_BACKEND := flow/load_corners.tcl flow/config/common.tcl flow/config/ack_bank.tcl constraints/ack_bank.sdc constraints/ack_bank.core.sdc
@@ -146,13 +144,8 @@ $(eval $(call stamp,$(BANK)/route,$(BANK)/groute.odb flow/route.tcl $(BANK_BACKE
 $(BANK)/route.odb: $(BANK)/route.hash
 	$(call run,$@,$(OPENROAD) flow/route.tcl,ack_bank)
 
-# timing repair on the routed bank, with its extracted parasitics
-$(eval $(call stamp,$(BANK)/eco,$(BANK)/route.odb flow/eco.tcl $(BANK_BACKEND)))
-$(BANK)/eco.odb: $(BANK)/eco.hash
-	$(call run,$@,$(OPENROAD) flow/eco.tcl,ack_bank)
-
 # The memories have no layout in the kit, so they stay empty cells in the GDS.
-$(eval $(call stamp,$(BANK)/final,$(BANK)/eco.odb flow/finish.tcl flow/stream.py $(BANK_BACKEND)))
+$(eval $(call stamp,$(BANK)/final,$(BANK)/route.odb flow/finish.tcl flow/stream.py $(BANK_BACKEND)))
 $(BANK)/final.gds: $(BANK)/final.hash
 	$(call run,$(BANK)/final.odb,$(OPENROAD) flow/finish.tcl,ack_bank)
 	$(call run,$(BANK)/stream.gds,klayout -b -r flow/stream.py -rd in_def=$(BANK)/final.def -rd top=ack_bank -rd output=$@,ack_bank)
@@ -169,12 +162,8 @@ $(eval $(call stamp,$(TOP)/route,$(TOP)/groute.odb flow/route.tcl $(TOP_BACKEND)
 $(TOP)/route.odb: $(TOP)/route.hash
 	$(call run,$@,$(OPENROAD) flow/route.tcl,ack_tracker)
 
-$(eval $(call stamp,$(TOP)/eco,$(TOP)/route.odb flow/eco.tcl $(TOP_BACKEND)))
-$(TOP)/eco.odb: $(TOP)/eco.hash
-	$(call run,$@,$(OPENROAD) flow/eco.tcl,ack_tracker)
-
 # The banks' layout comes from their own GDS.
-$(eval $(call stamp,$(TOP)/final,$(TOP)/eco.odb $(BANK)/final.gds flow/finish.tcl flow/stream.py $(TOP_BACKEND)))
+$(eval $(call stamp,$(TOP)/final,$(TOP)/route.odb $(BANK)/final.gds flow/finish.tcl flow/stream.py $(TOP_BACKEND)))
 $(TOP)/final.gds: $(TOP)/final.hash
 	$(call run,$(TOP)/final.odb,$(OPENROAD) flow/finish.tcl,ack_tracker)
 	$(call run,$(TOP)/stream.gds,klayout -b -r flow/stream.py -rd in_def=$(TOP)/final.def -rd top=ack_tracker -rd blocks=$(BANK)/ack_bank.lef:$(BANK)/final.gds -rd output=$@,ack_tracker)

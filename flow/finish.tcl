@@ -1,6 +1,6 @@
 source flow/load_corners.tcl
 
-read_db $out/eco.odb
+read_db $out/route.odb
 set ::clock_tree_built 1
 read_sdc constraints/$top.sdc
 
