@@ -6,7 +6,7 @@ set bump_pad 16.0
 
 # Supply bumps stand on a square grid of bump_pitch for each rail, the ground grid offset by half a pitch
 # in both directions. Each bump is a pad of bump_pad over the mesh, and it feeds every point of its rail's
-# M9 straps under the pad, taken every micron along them.
+# M9 straps under the pad, taken every 2 um along them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -41,7 +41,7 @@ foreach {net_name offset} [list VDD 0.0 VSS 0.5] {
       foreach strap $straps {
         lassign $strap strap_x strap_low strap_high
         if {$strap_x < $low_x || $strap_x > $high_x} continue
-        for {set point_y [expr {ceil($low_y)}]} {$point_y <= $high_y} {set point_y [expr {$point_y + 1.0}]} {
+        for {set point_y [expr {ceil($low_y)}]} {$point_y <= $high_y} {set point_y [expr {$point_y + 2.0}]} {
           if {$point_y < $strap_low || $point_y > $strap_high} continue
           lappend points [format {["%s", %.3f, %.3f]} $top_supply_layer $strap_x $point_y]
           set fed 1

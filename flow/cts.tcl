@@ -47,8 +47,10 @@ proc tree_depth {inst} {
   set depth 1
   set net [[$inst findITerm A] getNet]
   while {[$net getFirstOutput] ne "NULL"} {
+    set input [[[$net getFirstOutput] getInst] findITerm A]
+    if {$input eq "NULL"} break
     incr depth
-    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    set net [$input getNet]
   }
   return $depth
 }
@@ -66,7 +68,7 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $tree_buffer} {
     dict set leaves [$net getName] [list [[[$driver getInst] findITerm A] getNet] [centre [[$driver getInst] getBBox]]]
   }
 }
