@@ -30,10 +30,75 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $memory_clocks] memory clock pins held off the tree"
 
+# The banks' clock pins are fed by a trunk of their own, built after the register tree, because the tree
+# builder balanced them against the spine with delay chains that took flops past a nanosecond.
+set block_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $sram_masters} continue
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    error "cts: [$inst getName] has no clock"
+  }
+  lappend block_clocks $pin
+  $pin disconnect
+}
+puts "cts: [llength $block_clocks] bank clock pins held off the tree"
+
 # register tree
 set tree_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# bank trunk
+# A binary tree of equal branches up the middle of the spine: a buffer at the clock pin, a repeater halfway to
+# the middle, one buffer for the lower and one for the upper two pairs, and a tap at each pair's height that
+# drives the pins of its two banks, which face each other across the spine at the same height.
+set trunk_master [[ord::get_db] findMaster $tree_buffer]
+proc trunk_buffer {name x y input} {
+  global block dbu trunk_master
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+if {[llength $block_clocks] > 0} {
+  set port_net [[$block findBTerm clk] getNet]
+  set pairs {}
+  set pin_x 0.0
+  foreach pin $block_clocks {
+    lassign [centre [$pin getBBox]] x y
+    set pin_x [expr {$pin_x + double($x) / $dbu}]
+    dict lappend pairs [expr {round(double($y) / $dbu)}] $pin
+  }
+  if {[dict size $pairs] != 4} {
+    error "cts: bank clock pins stand at [dict size $pairs] heights, not at four pairs"
+  }
+  set spine_x [expr {$pin_x / [llength $block_clocks]}]
+  set heights [lsort -real [dict keys $pairs]]
+  set middle [expr {([lindex $heights 0] + [lindex $heights 1] + [lindex $heights 2] + [lindex $heights 3]) / 4.0}]
+  lassign [centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] port_x port_y
+
+  set root [trunk_buffer trunk_root [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu + 2.0}] $port_net]
+  set repeat [trunk_buffer trunk_repeat $spine_x [expr {$middle / 2.0}] $root]
+  set centre_net [trunk_buffer trunk_middle $spine_x $middle $repeat]
+  set lower [trunk_buffer trunk_lower $spine_x [expr {([lindex $heights 0] + [lindex $heights 1]) / 2.0}] $centre_net]
+  set upper [trunk_buffer trunk_upper $spine_x [expr {([lindex $heights 2] + [lindex $heights 3]) / 2.0}] $centre_net]
+  set index 0
+  foreach height $heights {
+    set tap [trunk_buffer trunk_tap_$index $spine_x $height [expr {$index < 2 ? $lower : $upper}]]
+    foreach pin [dict get $pairs $height] {
+      $pin connect $tap
+    }
+    incr index
+  }
+  puts [format "cts: bank trunk up the spine at x %.2f um, taps at %s um" $spine_x $heights]
+}
 
 # memories on the register tree
 # Each memory gets a buffer of its own, placed beside the driver of the net that feeds the nearest leaf buffer,
@@ -127,6 +192,142 @@ set ::clock_tree_built 1
 read_sdc constraints/$top.sdc
 estimate_parasitics -placement
 
+# spine delayed to the banks
+# Bank and spine flops must be clocked together, so the spine's tree is moved behind a chain of buffers until
+# its mean arrival at the slow corner meets the banks' pins plus the mean of the banks' own tree, as their
+# slow view gives it.
+proc mean_arrival {pins corner {clock clk}} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    dict for {key time} [::clock_arrival::edges $vertex rise max] {
+      if {[lindex $key 0] eq $clock && [lindex $key 1] eq $corner} {
+        set total [expr {$total + [sta::time_sta_ui $time]}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "cts: no clock arrival at the slow corner"
+  }
+  return [expr {$total / $count}]
+}
+
+if {[llength $block_clocks] > 0} {
+  set handle [open [dict get [lindex $block_views 0] slow]]
+  set view [read $handle]
+  close $handle
+  set inside {}
+  foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"" $view -> time]} {
+      error "cts: the bank's slow view has no $kind clock tree path"
+    }
+    lappend inside $time
+  }
+  set bank_inside [expr {([lindex $inside 0] + [lindex $inside 1]) / 2.0}]
+
+  set bank_pins {}
+  set spine_pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} {
+      lappend bank_pins $pin
+    } else {
+      lappend spine_pins $pin
+    }
+  }
+  if {[llength $bank_pins] != [llength $block_clocks]} {
+    error "cts: [llength $bank_pins] bank clock pins timed, [llength $block_clocks] on the trunk"
+  }
+  set target [expr {[mean_arrival $bank_pins slow] + $bank_inside}]
+  set port_net [[$block findBTerm clk] getNet]
+  set spine_roots {}
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getInst] getName] ne "trunk_root"} {
+      lappend spine_roots $iterm
+    }
+  }
+  lassign [centre [[[lindex $spine_roots 0] getInst] getBBox]] root_x root_y
+  set stages 0
+  set spine [mean_arrival $spine_pins slow]
+  puts [format "cts: banks' flops at %.1f ps on average (pins %.1f, inside %.1f), spine %.1f ps" $target \
+    [expr {$target - $bank_inside}] $bank_inside $spine]
+  set delay_master [[ord::get_db] findMaster [lindex $buffer_cell 0]]
+  while {$spine < $target - 10.0 && $stages < 40} {
+    set inst [odb::dbInst_create $block $delay_master spine_delay_$stages]
+    $inst setLocation $root_x [expr {$root_y + ($stages + 1) * round($row_height * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_spine_delay_$stages]
+    $net setSigType CLOCK
+    foreach iterm $spine_roots {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm Y] connect $net
+    set spine_roots [list [$inst findITerm A]]
+    estimate_parasitics -placement
+    set spine [mean_arrival $spine_pins slow]
+    incr stages
+  }
+  puts [format "cts: %d buffers ahead of the spine's tree, spine at %.1f ps against %.1f" $stages $spine $target]
+
+  # The AXI clock's tree hangs behind the divider flop, so that flop is moved to the tree net whose arrival
+  # brings the AXI registers to the spine's mean, or they would be clocked as late again as its tree is deep.
+  set net [[[$block findInst u_clock_mux.u_mux] findITerm B1] getNet]
+  set divider [[$net getFirstOutput] getInst]
+  while {![[$divider getMaster] isSequential]} {
+    set divider [[[[$divider findITerm A] getNet] getFirstOutput] getInst]
+  }
+  set divider_clock [$divider findITerm CLK]
+  set divider_pin [sta::find_pin "[$divider getName]/CLK"]
+  set axi_pins {}
+  foreach pin $spine_pins {
+    if {[dict exists [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] [list clk_axi slow rise]]} {
+      lappend axi_pins $pin
+    }
+  }
+  puts "cts: divider [$divider getName], [llength $axi_pins] AXI registers"
+  set axi_depth [expr {[mean_arrival $axi_pins slow clk_axi] - [mean_arrival [list $divider_pin] slow]}]
+  # the divider gets a buffer of its own beside the feed net's driver, about 60 ps with its wire
+  set wanted [expr {$spine - $axi_depth - 60.0}]
+  set best ""
+  set best_time -inf
+  foreach candidate [$block getNets] {
+    if {[$candidate getSigType] ne "CLOCK" || [$candidate getFirstOutput] eq "NULL"} continue
+    set driver [[$candidate getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ni [list $tree_buffer [lindex $buffer_cell 0]]} continue
+    if {[catch {mean_arrival [list [sta::find_pin "[$driver getName]/Y"]] slow} time]} continue
+    if {$time <= $wanted && $time > $best_time} {
+      set best $candidate
+      set best_time $time
+    }
+  }
+  if {$best ne ""} {
+    set feed_driver [[$best getFirstOutput] getInst]
+    lassign [centre [$feed_driver getBBox]] driver_x driver_y
+    set buffer [odb::dbInst_create $block $trunk_master clkbuf_divider]
+    $buffer setLocation $driver_x [expr {$driver_y + [[$feed_driver getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_divider]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $divider_clock disconnect
+    $divider_clock connect $net
+    estimate_parasitics -placement
+    lassign [centre [$divider getBBox]] divider_x divider_y
+    puts [format "cts: divider at %.1f, %.1f um, fed from %.1f, %.1f um" [expr {double($divider_x) / $dbu}] \
+      [expr {double($divider_y) / $dbu}] [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]]
+  }
+  puts [format "cts: divider on %s (%.1f ps wanted %.1f), AXI registers at %.1f ps, spine at %.1f ps" \
+    [expr {$best eq "" ? "its leaf" : [$best getName]}] $best_time $wanted [mean_arrival $axi_pins slow clk_axi] \
+    [mean_arrival $spine_pins slow]]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # figures before repair
 proc clock_latency {pins} {
   set found {}
@@ -192,3 +393,7 @@ write_db $out/cts.odb
 timing_figures cts
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/cts_hold.rpt
+foreach clock [sta::all_clocks] {
+  report_checks -path_delay max -path_group [$clock name] -group_path_count 2 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $out/cts_setup_[$clock name].rpt
+}

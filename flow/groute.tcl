@@ -43,6 +43,9 @@ slack_figures "global route"
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 10 -verbose
+# Setup repair removes buffers where that helps its path, which left nets of 20 loads with 0.8 ns
+# slews at sign-off, so slew and capacitance are repaired after it.
+repair_design -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion
@@ -65,6 +68,7 @@ foreach corner {slow fast} {
 }
 close $handle
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/groute_setup.rpt
+report_check_types -max_slew -max_capacitance -violators > $out/groute_electrical.rpt
 
 # Detailed routing starts only from a global route without overflow.
 if {$overflow > 0} {

@@ -54,9 +54,18 @@ module event_merge (
     evt_data[1] <= chain_data[4][1];
   end
 
+  // Gate-level runs start every flop at random, and the reset takes two cycles through its
+  // synchroniser, so the checks wait until a reset has been seen.
+  logic checks_enabled = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_enabled <= 1'b1;
+  end
+
   // slots are allocated at grant, so no output ever has two drivers
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_enabled) begin
       for (int k = 0; k < 2; k++) begin
         logic [7:0] drivers;
         logic [3:0] pairs;

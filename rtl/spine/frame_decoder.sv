@@ -97,6 +97,15 @@ module frame_decoder import ack_pkg::*; (
   assign d1_load = d2_consume ? load_if[1] : load_if[0];
   assign head_take = d2_consume ? take_if[1] : take_if[0];
 
+  // Gate-level runs start every flop at random, and the reset takes two cycles through its
+  // synchroniser, so the checks wait until a reset has been seen.
+  logic checks_enabled = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_enabled <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
@@ -109,7 +118,7 @@ module frame_decoder import ack_pkg::*; (
       frame_pulse <= 1'b0;
       malformed_pulse <= 1'b0;
     end else begin
-      assert (!(accept && skid_valid));
+      assert (!(accept && skid_valid) || !checks_enabled);
       skid_valid <= d2_consume ? skid_if[1] : skid_if[0];
       head_valid <= d2_consume ? head_if[1] : head_if[0];
       d1_valid <= d2_consume ? d1_if[1] : d1_if[0];
@@ -551,7 +560,7 @@ module frame_decoder import ack_pkg::*; (
     end
 
   always_ff @(posedge pass_clk) begin
-    assert (!(d1_valid && d2_repeat && !d1_first));
+    assert (!(d1_valid && d2_repeat && !d1_first) || !checks_enabled);
     if (d1_valid && !d2_consume && normal) begin
       origin <= origin - 7'(SLOTS);
       targets <= targets_more;

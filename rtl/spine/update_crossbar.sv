@@ -165,9 +165,18 @@ module update_crossbar
     x5_record[NOTICE][UP_SLOT] <= report && report_slot;
   end
 
+  // Gate-level runs start every flop at random, and the reset takes two cycles through its
+  // synchroniser, so the checks wait until a reset has been seen.
+  logic checks_enabled = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_enabled <= 1'b1;
+  end
+
   // invariants
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_enabled) begin
       for (int b = 0; b < 8; b++) begin
         assert ((grant[b] & (grant[b] - 3'd1)) == 3'b000);
         assert (!(busy[b] && grant[b] != 3'b000));
