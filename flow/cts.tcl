@@ -393,7 +393,8 @@ write_db $out/cts.odb
 timing_figures cts
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/cts_hold.rpt
-foreach clock [sta::all_clocks] {
-  report_checks -path_delay max -path_group [$clock name] -group_path_count 2 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $out/cts_setup_[$clock name].rpt
+foreach clock [all_clocks] {
+  set name [get_property $clock name]
+  report_checks -path_delay max -path_group $name -group_path_count 2 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $out/cts_setup_$name.rpt
 }

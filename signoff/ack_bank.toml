@@ -47,3 +47,13 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank has no clock gate, clock mux or reset bypass, so test mode selects nothing inside it; the port keeps one scan interface for every partition"
+
+[[allow]]
+what = "unread_input"
+names = ["up_data[3]"]
+reason = "the update's first flag serves the crossbar's frame hold in the spine; a bank acts on the last flag alone"

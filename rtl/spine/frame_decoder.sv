@@ -97,14 +97,17 @@ module frame_decoder import ack_pkg::*; (
   assign d1_load = d2_consume ? load_if[1] : load_if[0];
   assign head_take = d2_consume ? take_if[1] : take_if[0];
 
-  // Gate-level runs start every flop at random, and the reset takes two cycles through its
-  // synchroniser, so the checks wait until a reset has been seen.
-  logic checks_enabled = 1'b0;
+  // Gate-level runs start every flop at random, and the reset's synchroniser gives random
+  // values for two cycles, so the checks wait until reset has been seen in three cycles running.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_enabled;
 
   always @(posedge clk) begin
-    if (rst)
-      checks_enabled <= 1'b1;
+    if (reset_cycles != 2'd3)
+      reset_cycles <= rst ? reset_cycles + 2'd1 : 2'd0;
   end
+
+  assign checks_enabled = reset_cycles == 2'd3;
 
   always_ff @(posedge clk) begin
     if (rst) begin

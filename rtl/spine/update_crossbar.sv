@@ -165,14 +165,17 @@ module update_crossbar
     x5_record[NOTICE][UP_SLOT] <= report && report_slot;
   end
 
-  // Gate-level runs start every flop at random, and the reset takes two cycles through its
-  // synchroniser, so the checks wait until a reset has been seen.
-  logic checks_enabled = 1'b0;
+  // Gate-level runs start every flop at random, and the reset's synchroniser gives random
+  // values for two cycles, so the checks wait until reset has been seen in three cycles running.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_enabled;
 
   always @(posedge clk) begin
-    if (rst)
-      checks_enabled <= 1'b1;
+    if (reset_cycles != 2'd3)
+      reset_cycles <= rst ? reset_cycles + 2'd1 : 2'd0;
   end
+
+  assign checks_enabled = reset_cycles == 2'd3;
 
   // invariants
   always @(posedge clk) begin
