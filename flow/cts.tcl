@@ -45,6 +45,24 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $block_clocks] bank clock pins held off the tree"
 
+# The clock mux's test bypass input was balanced as a sink, with a chain of 20 delay buffers that also
+# became the AXI clock's latency. It is taken off the tree and joins the divider's clock after.
+set clock_mux_pattern u_clock_mux.u_mux
+set bypass_pins {}
+set clock_port_net [[$block findBTerm clk] getNet]
+foreach inst [$block getInsts] {
+  if {![string match $clock_mux_pattern [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $clock_port_net} {
+      lappend bypass_pins $iterm
+      $iterm disconnect
+    }
+  }
+  if {[llength $bypass_pins] != 1} {
+    error "cts: [llength $bypass_pins] inputs of [$inst getName] on the clock"
+  }
+}
+
 # register tree
 set tree_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
@@ -290,18 +308,25 @@ if {[llength $block_clocks] > 0} {
   }
   puts "cts: divider [$divider getName], [llength $axi_pins] AXI registers"
   set axi_depth [expr {[mean_arrival $axi_pins slow clk_axi] - [mean_arrival [list $divider_pin] slow]}]
-  # the divider gets a buffer of its own beside the feed net's driver, about 60 ps with its wire
-  set wanted [expr {$spine - $axi_depth - 60.0}]
+  # The divider gets a buffer of its own beside the feed net's driver. The feed is chosen by its arrival and
+  # by the wire from there to the divider, taken at 0.4 ps a micron.
+  set wanted [expr {$spine - $axi_depth - 25.0}]
+  lassign [centre [$divider getBBox]] divider_x divider_y
   set best ""
   set best_time -inf
+  set best_score inf
   foreach candidate [$block getNets] {
     if {[$candidate getSigType] ne "CLOCK" || [$candidate getFirstOutput] eq "NULL"} continue
     set driver [[$candidate getFirstOutput] getInst]
     if {[[$driver getMaster] getName] ni [list $tree_buffer [lindex $buffer_cell 0]]} continue
     if {[catch {mean_arrival [list [sta::find_pin "[$driver getName]/Y"]] slow} time]} continue
-    if {$time <= $wanted && $time > $best_time} {
+    lassign [centre [$driver getBBox]] x y
+    set wire [expr {0.4 * (abs($x - $divider_x) + abs($y - $divider_y)) / double($dbu)}]
+    set score [expr {abs($wanted - $time - $wire)}]
+    if {$score < $best_score} {
       set best $candidate
       set best_time $time
+      set best_score $score
     }
   }
   if {$best ne ""} {
@@ -316,16 +341,29 @@ if {[llength $block_clocks] > 0} {
     [$buffer findITerm Y] connect $net
     $divider_clock disconnect
     $divider_clock connect $net
+    foreach pin $bypass_pins {
+      $pin connect $net
+    }
     estimate_parasitics -placement
-    lassign [centre [$divider getBBox]] divider_x divider_y
     puts [format "cts: divider at %.1f, %.1f um, fed from %.1f, %.1f um" [expr {double($divider_x) / $dbu}] \
       [expr {double($divider_y) / $dbu}] [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]]
+  }
+  foreach pin $bypass_pins {
+    if {[$pin getNet] eq "NULL"} {
+      $pin connect [$divider_clock getNet]
+    }
   }
   puts [format "cts: divider on %s (%.1f ps wanted %.1f), AXI registers at %.1f ps, spine at %.1f ps" \
     [expr {$best eq "" ? "its leaf" : [$best getName]}] $best_time $wanted [mean_arrival $axi_pins slow clk_axi] \
     [mean_arrival $spine_pins slow]]
   detailed_placement
   estimate_parasitics -placement
+}
+
+foreach pin $bypass_pins {
+  if {[$pin getNet] eq "NULL"} {
+    error "cts: the clock mux input [[$pin getInst] getName]/[[$pin getMTerm] getName] was left without its clock"
+  }
 }
 
 # figures before repair
