@@ -143,6 +143,56 @@ other runs read "not routed". Area is the die area.
      - 0
      - 0 router violations
      - 17,289 (166.32 x 103.95)
+   * - 13
+     - ``ack_bank``, 708578b rebuilt
+     - global route
+     - 29,348
+     - -117.3 (global route)
+     - -24.2
+     - +8.8 (FF)
+     - 0
+     - not routed
+     - 17,289 (166.32 x 103.95)
+   * - 14
+     - ``ack_bank``, 7a198df
+     - placement
+     - 30,689
+     - -71.4
+     - -7.8
+     - +11.2
+     - not routed
+     - not routed
+     - 17,605 (168.05 x 104.76)
+   * - 15
+     - ``ack_bank``, 06a840c
+     - final (extracted)
+     - 34,389
+     - -111.2
+     - -17.8
+     - +5.4 (FF)
+     - 0
+     - 0 router violations
+     - 18,291 (171.07 x 106.92)
+   * - 16
+     - ``ack_bank``, run 15 with a merge region
+     - placement
+     - 34,389
+     - -227.9
+     - -47.5
+     - +12.3
+     - not routed
+     - not routed
+     - 18,291 (171.07 x 106.92)
+   * - 17
+     - ``ack_bank``, 13ee7b9
+     - final (extracted)
+     - 34,389
+     - -120.6
+     - -15.2
+     - +3.1 (FF)
+     - 0
+     - 0 router violations
+     - 18,291 (171.07 x 106.92)
 
 Records:
 
@@ -152,6 +202,8 @@ Records:
 - ``top_placement.rst``: runs 2, 5, 7, 8 and 9, the decoder paths at the top.
 - ``bank_backend.rst``: run 10, the bank's clock tree and first routing.
 - ``bank_routing.rst``: runs 11 and 12, the bank made routable.
+- ``bank_read_paths.rst``: runs 13 to 17, the bitmap read paths, mapping
+  the memory read cones on their own, and the bank as handed to the top.
 - ``bench.rst``: the testbench, coverage and mutant results, and the open
   survivors.
 
