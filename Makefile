@@ -206,15 +206,18 @@ signoff: $(BANK)/final.gds $(TOP)/final.gds
 .PHONY: scan-shift scan-shift-bank scan-shift-top
 scan-shift: scan-shift-bank scan-shift-top
 
+# The bad case claims one flop more in chain 0 and one fewer in chain 1, so that the total still
+# matches the netlist and only the shift itself can find it.
 scan-shift-bank: $(BANK)/final.gds
 	python3 scripts/scan_shift.py --level ack_bank --netlist $(BANK)/final.v --chains $(BANK)/scan_chains.txt
 	@mkdir -p build/scan_shift
+	@awk '$$2 == 0 {$$3 += 1} $$2 == 1 {$$3 -= 1} {print}' $(BANK)/scan_chains.txt > build/scan_shift/bank_chain0_long.txt
 	@if python3 scripts/scan_shift.py --level ack_bank --netlist $(BANK)/final.v \
-		--chains tests/cases/scan_shift/bank_chain0_long.txt --work build/scan_shift/bank_chain0_long \
+		--chains build/scan_shift/bank_chain0_long.txt --work build/scan_shift/bank_chain0_long \
 		> build/scan_shift/bank_chain0_long.log; then \
-		echo "scan_shift passed tests/cases/scan_shift/bank_chain0_long.txt"; exit 1; fi
+		echo "scan_shift passed a chain 0 one flop too long"; exit 1; fi
 	@grep -qF "FAIL at scan_out" build/scan_shift/bank_chain0_long.log || \
-		{ echo "scan_shift stopped on tests/cases/scan_shift/bank_chain0_long.txt before its simulation"; exit 1; }
+		{ echo "scan_shift stopped on a chain 0 one flop too long before its simulation"; exit 1; }
 
 scan-shift-top: $(BANK)/final.gds $(TOP)/final.gds
 	python3 scripts/scan_shift.py --level ack_tracker --netlist $(TOP)/final.v --chains $(TOP)/scan_chains.txt \
