@@ -71,3 +71,48 @@ modulo 2^32 and also that saturating gaps and lengths at 65,535 never changes
 the acknowledged set. That is false for 8-byte gaps or lengths of about
 2^31 - 257 or more, where the reference model (modulo) and the RTL (saturated)
 disagree. No test covers it until the specification decides.
+
+Gate-level runs
+===============
+
+The bank's sign-off (run 17) ran the bench on its synthesis and final
+netlists from three random starts and from all ones. Every run first stopped
+on the crossbar and event checks in the spine at the first clock edge,
+because the reset synchroniser gives random values for two cycles and the
+checks judged state that reset had not yet reached. The checks now wait until
+reset has been seen in three cycles running. After that 22 of the 24 runs
+pass. ``test=axi_reset`` still fails from seed 2, seed 3 and all ones, on the
+synthesis and the final netlist alike::
+
+    BENCH FAIL at cycle 715 (after_axi_reset): evt0 mismatch
+        seen     ... first_lost 250 mask 000001
+        expected ... first_lost 250 mask 000003
+
+The netlist is not the cause. The RTL itself fails in the same way when
+Verilator starts it from all ones or from seed 3, and passes from zeros, which
+is how the bench runs on RTL. Module-level proofs of ``bitmap_update``,
+``bank_window`` and ``received_ranges`` against their netlists found them
+equal. Giving only the divider's three registers a zero start makes the
+all-ones run pass. Two faults meet here:
+
+- The clock divider is cleared only in the first cycle of a core reset
+  (``running = !rst || rst_previous``). From a power-up with ``rst`` and
+  ``rst_previous`` both high it is never cleared, ``divided`` and ``phase``
+  keep whatever they held, and ``axi_phase`` marks the wrong core cycle. This
+  is a design fault. Making ``phase`` follow ``divided`` one cycle later
+  corrects it from any start.
+- With the synchroniser's first flop high at power-up, the reset is seen one
+  cycle early and ``clk_axi`` settles one core cycle off. The case
+  ``after_axi_reset`` sends its frame right behind the loss-threshold write,
+  with no margin for that cycle, so the frame meets the old threshold. This
+  is a fault of the case.
+
+Both stay open in this record and in the pending file. The divider change
+needs a new synthesis and layout of the top, so RTL freeze waits for it. The
+comparison of registers against the RTL in the bank's sign-off also reports
+``r10_lost_member`` as different and ``u_window_ram`` ``wd_in[32]`` as
+unmatched; the module-level proofs above do not confirm either, and the
+difference is not explained yet.
+
+The RTL bench runs from zeros only. Runs from all ones and random starts would
+have found the divider fault before gate level, and belong in the bench.

@@ -5,10 +5,10 @@ instances that together serve 2,048 offloaded connections. This instance
 tracks 512 connections in eight mirrored `ack_bank` partitions of 64
 connections each, around a spine that holds two ACK frame decoders, a 3x8
 update crossbar, the notice port, the event outputs and the AXI4-Lite
-registers. It is built in ASAP7 at 1.06 GHz, from SystemVerilog RTL to
-placement so far, with the team's own Yosys and OpenROAD flow.
+registers. It is built in ASAP7 at 1.06 GHz, from SystemVerilog RTL to GDS,
+with the team's own Yosys and OpenROAD flow.
 
-![Top level after placement: eight banks in two mirrored columns around the spine](runs/ack_tracker_place.png)
+![Routed top level: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -18,51 +18,54 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 ## Targets and results
 
 Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
-28 ps setup uncertainty and ideal clocks, as the placement stage reports them.
-Runs are numbered as in [runs/](runs/README.rst).
+28 ps setup uncertainty and extracted parasitics, from the bank's sign-off
+run (run 17) and the flow's own report on the routed top (run 18). Runs are
+numbered as in [runs/](runs/README.rst). Paths through the memories rest on
+their typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps (1.06 GHz) | bank WNS -37.3 ps, top WNS -3.6 ps, after placement | runs 6 and 9 |
-| AXI4-Lite clock | 1,886 ps, divided and synchronous | no failing path at top placement | run 9 |
+| Core clock | 943 ps (1.06 GHz) | bank WNS -120.6 ps (sign-off), top WNS -91.4 ps (flow) | runs 17 and 18 |
+| AXI4-Lite clock | 1,886 ps, divided and synchronous | AXI registers about 107 ps after the spine's mean at the tree | run 18 |
+| Hold | 8 ps uncertainty, SS and FF | bank +3.1 ps (FF); top -70.0 ps (SS) and -52.9 ps (FF) | runs 17 and 18 |
 | Fixed latency | at most 14 cycles, equal for every bank | 14 cycles for all 8 banks and both decoders | bench `test=latency` |
 | Decoder throughput | one update a cycle | 1,000 updates per 1,000 cycles | bench `test=workload` |
-| Partition utilisation | 53% | 53% at floorplan, 51.4% with taps after placement | run 6 |
-| Partition aspect | 1.6:1 | 1.600 (166.75 x 104.22 um) | run 6 |
-| Channels between partitions | at most 12 um | 6.02 um | run 9 |
-| SLVT share | at most 35% of cells | bank 13.8%, spine 9.8% after placement | runs 6 and 9 |
-| Cells | bank about 26,000, spine about 17,000 | 26,835 and 37,764 logic cells | sign-off size check |
-| Hold | 8 ps uncertainty, SS and FF | +11.2 ps bank, +15.8 ps top, SS only, before the clock tree | runs 6 and 9 |
-| Clock insertion delay | at most 595 ps (714 ps behind the divider) | bank alone 166 to 228 ps at its flops (SS, estimated at the tree); no top tree yet | run 10 |
-| Static IR drop | at most 3% (0.5% bank, 2.5% top) | not measured | none |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF FAIL on its first, unclean routing (layout, timing and deck checks); top: not routed | run 10 |
+| Partition utilisation | 53% | 52.8% with taps, routed | run 17 |
+| Partition aspect | 1.6:1 | 1.600 (171.07 x 106.92 um) | run 17 |
+| Channels between partitions | at most 12 um | 6.02 um | run 18 |
+| SLVT share | at most 35% of cells | bank 16.9%, top 12.5% of the final netlists | runs 17 and 18 |
+| Cells | bank about 26,000, spine about 17,000 | bank 34,389 after synthesis | run 17 |
+| Clock insertion delay | at most 595 ps (714 ps behind the divider) | bank flops 214 to 323 ps alone; at the top, bank pins 358 to 412 ps, so bank flops reach about 690 ps | runs 17 and 18 |
+| Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.584% (VDD) | run 17 |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF FAIL, with slack, slew, IR, gate-level and RTL comparison open | run 17 |
 
 ## Status
 
-The design is not signed off. Closed so far:
+The design is not signed off. Both levels are routed with no router violation
+and streamed to GDS (runs 17 and 18). Closed so far:
 
 - the specification, the interface and the review of the plan;
 - the full-size RTL at `RANGES` = 2 and its self-checking bench (12 runs, all
-  passing; coverage 100% of lines and 98.3% of branches; the mutant bars met at
-  both levels);
-- synthesis and placement of both levels on their designed floorplans, each
-  within 5% of the period before the clock tree.
+  passing; coverage 100% of lines and of branches at the bank's sign-off; the
+  mutant bars met at both levels);
+- at the bank's sign-off: placement, grid, routing, DRC, LVS, equivalence,
+  crossings, clocks, constraints and mutants pass;
+- the own checks: the four-state reset check, the hand-off pin order and
+  budgets, the floorplan check and the bank's scan shift pass.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- setup at the slow corner in the bank: the bank now routes with no router
-  violation (runs 11 and 12, `runs/bank_routing.rst`), but the bitmap read into
-  the loss search is 117 ps short at global route (run 12), and run 12 has not
-  been finished or signed off;
-- the top's clock tree and routing, which wait for views of the routed bank;
-- every sign-off check that needs final layouts (slack with extracted
-  parasitics, clocks, IR drop, gate-level simulation, equivalence, crossings);
-- the project's own scripts for flat timing with insertion delay
-  (`make flat-timing`), the scan shift through every chain (`make scan-shift`)
-  and the hand-off pin order and budgets (`make handoff`) are written, each
-  with its bad cases, but not yet run on final netlists; the four-state reset
-  check (`make four-state`) passes;
-- RTL freeze, after which the bank outline joins the limits.
+- setup at SS in the bank (-120.6 ps after three changes to the bitmap read
+  path, `runs/bank_read_paths.rst`) and at the top, and hold at the top;
+- the top's clock tree (`runs/top_clock_tree.rst`): the banks' flops exceed
+  the 595 ps insertion limit, and the AXI registers arrive late;
+- the clock divider is cleared only when it sees the first cycle of a core
+  reset, so from some power-up states `axi_phase` comes up in the wrong core
+  cycle; gate-level runs from such starts fail `test=axi_reset`;
+- slew at the bank's memory read nets, the bank's IR share, and every check
+  of the top's sign-off run;
+- RTL freeze, which waits for the divider fix, after which the bank outline
+  joins the limits.
 
 ## Building and testing
 
@@ -84,8 +87,12 @@ constraints of both levels against their limits with `signoff run --early`.
 
 Other targets: `make synth`, `make floorplan`, `make place` (both levels),
 `make bank-place`, `make bank-abstract`, `make top-place` for one level, the
-bank's back end `make bank-cts`, `make bank-route`, `make bank-final`, and the
-four-state reset check `make four-state`. A stage
+back end of each level (`make bank-cts`, `bank-groute`, `bank-route`,
+`bank-final` and the same for `top-`), `make all` to the top's GDS,
+`make signoff` for both sign-off runs and the own checks, the supply bump
+sites `make bump-sites`, and the own checks `make four-state`,
+`make handoff`, `make check-floorplan`, `make scan-shift` and
+`make flat-timing`. A stage
 reruns when the content of its inputs changes. `build/` holds every result.
 
 The bench cases in `tests/cases/` are generated by `python3 model/generate.py`
