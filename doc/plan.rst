@@ -735,12 +735,14 @@ bank of about 156.4 x 97.7 um. The outline is fixed at RTL freeze.
 
 The flow derives the outline again from each synthesis. It takes the
 synthesised cell area, adds 12% for scan flops, port and repair buffers, the
-clock tree and hold buffers, adds the macros and taps, and divides by 53%. At ``RANGES`` = 2 (29,721 cells) this gives a bank of 166.75 x 104.22 um,
-17,379 um2, and the placed bank reads 51.4% with taps before the clock tree
-(run 6).
-The top is then 377.57 x 439.56 um (run 9): two columns of 166.75 um around a
-44.06 um spine, four rows of 104.22 um with 6.02 um channels, and 2.30 um rows
-of margin at the south and north edges for the pin buffers.
+clock tree and hold buffers, adds the macros and taps, and divides by 53%.
+With the memory read cones mapped on their own (34,389 cells) this gives a
+bank of 171.07 x 106.92 um, 18,291 um2, which reads 52.8% with taps once
+routed (run 17). The top is then 386.21 x 450.09 um, 173,831 um2 (run 18):
+two columns of 171.07 um around a 44.06 um spine, four rows of 106.92 um with
+6.02 um channels, and 2.16 um of margin at the south and north edges. These
+figures become the outline at RTL freeze, which waits for the clock divider
+fix described in the run records.
 
 The left column holds four banks placed unflipped (R0) and the right column
 four placed mirrored about the vertical axis (MY). Each bank's pin edge
@@ -785,12 +787,20 @@ spine flops arrive within 30 ps of each other, because hold between the spine
 and the banks must close with data delay, not clock delay. Macro clock pins
 join the register tree.
 
-The trunk to the top pair takes about 265 ps. Of the remaining 330 ps, 30 ps is
-kept for matching, which leaves about 300 ps for a bank tree with about 3,600
-flops and four macro clock pins. The bank trees are built first and their
-latency is read from the bank's views, and the top tree is balanced to them.
-Hold is repaired in data paths on the spine side. The bank tree latency is set
-after the first bank clock-tree run.
+The bank's own tree, built first, reaches its flops at 214 to 323 ps at SS
+(run 17), and its views give 146 to 282 ps from the ``clk`` pin. The top feeds
+the eight bank pins by a trunk of its own: a buffer at the clock pin, a
+repeater halfway up the spine, a buffer at the middle, one for the lower and
+one for the upper two pairs, and a tap at each pair that drives the two banks
+facing each other. The tree builder's own tree then serves the spine, behind
+a chain of buffers that moves its mean arrival to that of the banks' flops.
+The clock divider is fed from the tree net whose arrival brings the AXI
+registers to the same mean, and the clock mux's test bypass input shares the
+divider's clock. Hold is repaired in data paths.
+
+In run 18 the trunk reaches the bank pins at 358 to 412 ps at SS, so bank
+flops reach 718.5 ps in flat timing, over the 595 ps limit. The trunk must be
+made shallower and the bank tree's spread smaller before the limit is met.
 
 Layers and power
 ================

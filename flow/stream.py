@@ -37,6 +37,19 @@ for path in cell_gds:
 for lef, gds in block_views:
     layout.read(gds)
 
+# The DEF reader puts a mirrored hardened block with its origin, not its lower-left corner, at the
+# DEF location, so each block instance is moved until its box starts there, as DEF places it.
+block_names = {os.path.splitext(os.path.basename(lef))[0] for lef, gds in block_views}
+for instance in list(top_cell.each_inst()):
+    if instance.cell.name not in block_names:
+        continue
+    trans = instance.dcplx_trans
+    box = instance.dbbox()
+    shift = pya.DVector(trans.disp.x - box.left, trans.disp.y - box.bottom)
+    if shift.length() > 0:
+        instance.dcplx_trans = pya.DCplxTrans(shift) * trans
+        print(f"stream: {instance.cell.name} at {trans.disp} moved by {shift} to start at its DEF location")
+
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(top_cell)

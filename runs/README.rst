@@ -193,6 +193,16 @@ other runs read "not routed". Area is the die area.
      - 0
      - 0 router violations
      - 18,291 (171.07 x 106.92)
+   * - 18
+     - ``ack_tracker``, 0653411
+     - final (extracted)
+     - see sign-off
+     - -91.4 (flow), -151.7 (flat)
+     - -6.2 (flow)
+     - -70.0 (SS), -52.9 (FF)
+     - 0
+     - 0 router violations
+     - 173,831 (386.21 x 450.09)
 
 Records:
 
@@ -204,8 +214,11 @@ Records:
 - ``bank_routing.rst``: runs 11 and 12, the bank made routable.
 - ``bank_read_paths.rst``: runs 13 to 17, the bitmap read paths, mapping
   the memory read cones on their own, and the bank as handed to the top.
+- ``top_clock_tree.rst``: run 18, the top's clock tree, its routing and the
+  flat timing of both levels.
 - ``bench.rst``: the testbench, coverage and mutant results, and the open
   survivors.
 
 Pictures of the placed levels: ``ack_bank_place.png`` (run 6) and
-``ack_tracker_place.png`` (run 9).
+``ack_tracker_place.png`` (run 9). Pictures of the routed levels:
+``ack_bank_final.png`` (run 17) and ``ack_tracker_final.png`` (run 18).

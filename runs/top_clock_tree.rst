@@ -69,3 +69,53 @@ hold at SS, and -167.8 ps of hold at FF, with flop latencies of 196.7 to
 697.1 ps at SS. The AXI registers arrive about 107 ps after the spine's mean,
 and the insertion delay at the banks' flops, pin plus own tree, reaches about
 644 ps, over the 595 ps that the specification allows.
+
+Routing and flat timing
+=======================
+
+Global routing of run 18 had no overflow (-80.8 ps of setup and -30.0 ps of
+hold at SS after its repair), and detailed routing ended with no violation in
+28 minutes on 8 threads. The flow's report on the extracted top gives -91.4 ps
+of setup at SS (TNS -6.2 ns) and -70.0 ps and -52.9 ps of hold at SS and FF.
+
+Flat timing (``make flat-timing``), with every bank's netlist and SPEF by
+instance, gives these figures in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Insertion at flops (ps)
+   * - bank alone, SS
+     - -120.6
+     - -15.2
+     - +16.4
+     - 214.4 to 322.8
+   * - bank alone, FF
+     - +69.0
+     - 0
+     - +3.1
+     - 132.4 to 227.8
+   * - top, flat, SS
+     - -151.7
+     - -138.8
+     - +14.9
+     - 157.8 to 718.5 (21,172 of 26,692 over 595)
+   * - top, flat, FF
+     - +69.0
+     - 0
+     - -31.5
+     - 116.6 to 493.0
+
+The memories' clock pins reach 708.6 ps at SS and the AXI registers 524.9 to
+622.8 ps, within their 714 ps. In shift mode the flat sessions cannot be
+trusted, because OpenSTA passes no clock through the decoders' clock gates
+with their test enable held at 1 and leaves 3,690 registers unclocked.
+
+The insertion limit is missed because the banks' own trees spread from 214 to
+323 ps and the trunk reaches their pins at 358 to 412 ps. A shallower trunk,
+with fewer and stronger stages, and a bank tree with less spread are the next
+steps.
