@@ -228,7 +228,11 @@ stands in its sign-off limits. For IR analysis the memories are taken at the
 estimates of 4 mW per 64x256 macro and 2 mW per 128x64 macro, which the bank's
 sign-off limits also hold.
 
-.. note::
-
-   The bump pitch on M9 that meets the top's 2.5% is stated here once the
-   top's static IR analysis has run.
+The top's sign-off feeds each rail at supply bumps on M9, written into its
+configuration by ``make bump-sites`` from the built grid: a square grid for
+each rail at a 50 um pitch, the ground grid offset by half a pitch, each bump
+a 16 um pad that feeds its rail's M9 straps beneath it. At that pitch the top
+drops 5.12% on VDD and 5.56% on VSS (run 18), worst over the banks of the
+third and fourth rows, so 50 um does not meet the 2.5% share. The pitch that
+does is not yet derived, and the M8 and M9 mesh may need a finer pitch as
+well.
