@@ -25,9 +25,9 @@ their typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps (1.06 GHz) | bank WNS -120.6 ps (sign-off), top WNS -91.4 ps (flow) | runs 17 and 18 |
+| Core clock | 943 ps (1.06 GHz) | bank WNS -120.6 ps, top WNS -93.3 ps (sign-off), -151.7 ps in flat timing | runs 17 and 18 |
 | AXI4-Lite clock | 1,886 ps, divided and synchronous | AXI registers about 107 ps after the spine's mean at the tree | run 18 |
-| Hold | 8 ps uncertainty, SS and FF | bank +3.1 ps (FF); top -70.0 ps (SS) and -52.9 ps (FF) | runs 17 and 18 |
+| Hold | 8 ps uncertainty, SS and FF | bank +3.1 ps (FF); top -10.2 ps (SS) and -25.8 ps (FF) at sign-off, -31.5 ps (FF) in flat timing | runs 17 and 18 |
 | Fixed latency | at most 14 cycles, equal for every bank | 14 cycles for all 8 banks and both decoders | bench `test=latency` |
 | Decoder throughput | one update a cycle | 1,000 updates per 1,000 cycles | bench `test=workload` |
 | Partition utilisation | 53% | 52.8% with taps, routed | run 17 |
@@ -36,8 +36,8 @@ their typical-only views and are estimates.
 | SLVT share | at most 35% of cells | bank 16.9%, top 12.5% of the final netlists | runs 17 and 18 |
 | Cells | bank about 26,000, spine about 17,000 | bank 34,389 after synthesis | run 17 |
 | Clock insertion delay | at most 595 ps (714 ps behind the divider) | bank flops 214 to 323 ps alone; at the top, bank pins 358 to 412 ps, so bank flops reach about 690 ps | runs 17 and 18 |
-| Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.584% (VDD) | run 17 |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF FAIL, with slack, slew, IR, gate-level and RTL comparison open | run 17 |
+| Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.584%, top 5.56% with bumps at a 50 um pitch | runs 17 and 18 |
+| Sign-off | SIGNOFF PASS at both levels | bank: slack, slew, IR, gate-level and RTL comparison open; top: slack, slew, clocks, IR, gate-level, structure and comparisons open, placement, grid, routing, LVS and power pass | runs 17 and 18 |
 
 ## Status
 
@@ -50,8 +50,11 @@ and streamed to GDS (runs 17 and 18). Closed so far:
   mutant bars met at both levels);
 - at the bank's sign-off: placement, grid, routing, DRC, LVS, equivalence,
   crossings, clocks, constraints and mutants pass;
+- at the top's sign-off: placement, grid, macros, routing, LVS, power,
+  crossings, corners, constraints and mutants pass;
 - the own checks: the four-state reset check, the hand-off pin order and
-  budgets, the floorplan check and the bank's scan shift pass.
+  budgets, the floorplan check and the scan shift through every chain of
+  both levels pass.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -62,8 +65,9 @@ Open, each listed in `signoff/pending` with its figure:
 - the clock divider is cleared only when it sees the first cycle of a core
   reset, so from some power-up states `axi_phase` comes up in the wrong core
   cycle; gate-level runs from such starts fail `test=axi_reset`;
-- slew at the bank's memory read nets, the bank's IR share, and every check
-  of the top's sign-off run;
+- slew at both levels, the IR shares (the top's bump pitch is not yet
+  derived), the top's port-register skew, and the DRC deck on the top's
+  corrected GDS;
 - RTL freeze, which waits for the divider fix, after which the bank outline
   joins the limits.
 
