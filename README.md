@@ -66,8 +66,8 @@ Open, each listed in `signoff/pending` with its figure:
   reset, so from some power-up states `axi_phase` comes up in the wrong core
   cycle; gate-level runs from such starts fail `test=axi_reset`;
 - slew at both levels, the IR shares (the top's bump pitch is not yet
-  derived), the top's port-register skew, and the DRC deck on the top's
-  corrected GDS;
+  derived), the top's port-register skew, and M6 width markers in the top's via
+  stacks from M5 to M8;
 - RTL freeze, which waits for the divider fix, after which the bank outline
   joins the limits.
 
