@@ -77,213 +77,213 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
 # The tree builder scales x and y by the sinks' own width and height, so in the spine's tall, narrow
 # regions a last branch fed leaves up to 180 um below it, through wire repeaters, 50 to 70 ps after the
 # tree's median, and the diameter check let a leaf of ten sinks span up to 119 um. A late leaf buffer is
-# fed instead from the nearest last branch of its own tree whose leaves are on time, and the sinks of a
+# fed instead from the net of its own tree whose arrival brings it nearest the median, and the sinks of a
 # wide leaf move to the nearest leaves of that tree with room. Buffers left without loads are removed.
-set leaf_late 20.0
-set leaf_span 40.0
-set leaf_reach 30.0
-set leaf_loads 14
-set branch_loads 12
-set_propagated_clock [all_clocks]
+if {[info exists leaf_late]} {
+  set leaf_reach 30.0
+  set leaf_loads 14
+  set branch_loads 12
+  set_propagated_clock [all_clocks]
 
-proc tree_root {net} {
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} break
-    set net [[$inst findITerm A] getNet]
-  }
-  return [$net getName]
-}
-
-proc pin_arrival {pin} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [$pin vertices] 0]
-  dict for {key time} [::clock_arrival::edges $vertex rise max] {
-    if {[lindex $key 1] eq "slow"} {
-      return [sta::time_sta_ui $time]
+  proc tree_root {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} break
+      set net [[$inst findITerm A] getNet]
     }
+    return [$net getName]
   }
-  error "no arrival at [sta::get_full_name $pin]"
-}
 
-proc find_leaves {} {
-  global block dbu tree_buffer
-  estimate_parasitics -placement
-  set found {}
+  proc pin_arrival {pin} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    dict for {key time} [::clock_arrival::edges $vertex rise max] {
+      if {[lindex $key 1] eq "slow"} {
+        return [sta::time_sta_ui $time]
+      }
+    }
+    error "no arrival at [sta::get_full_name $pin]"
+  }
+
+  proc find_leaves {} {
+    global block dbu tree_buffer
+    estimate_parasitics -placement
+    set found {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $tree_buffer} continue
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set sinks {}
+          break
+        }
+        lappend sinks $iterm
+      }
+      if {[llength $sinks] == 0} continue
+      set inst [$driver getInst]
+      if {[catch {pin_arrival [sta::find_pin "[$inst getName]/Y"]} arrival]} continue
+      set xs {}
+      set ys {}
+      foreach iterm $sinks {
+        lassign [centre [[$iterm getInst] getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+      set parent [[$inst findITerm A] getNet]
+      dict set found $net [dict create root [tree_root $parent] parent $parent arrival $arrival span $span \
+        loads [llength $sinks] place [centre [$inst getBBox]] buffer $inst]
+    }
+    set medians {}
+    dict for {net leaf} $found {
+      dict lappend medians [dict get $leaf root] [dict get $leaf arrival]
+    }
+    dict for {root times} $medians {
+      set times [lsort -real $times]
+      dict set medians $root [lindex $times [expr {[llength $times] / 2}]]
+    }
+    dict for {net leaf} $found {
+      dict set found $net late [expr {[dict get $leaf arrival] - [dict get $medians [dict get $leaf root]]}]
+    }
+    return $found
+  }
+
+  proc remove_unloaded {net} {
+    set removed 0
+    while {[llength [$net getITerms]] == 1 && [$net getBTerms] eq ""} {
+      set inst [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} break
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set net $input
+    }
+    return $removed
+  }
+
+  proc leaf_summary {leaves label} {
+    set late 0
+    set wide 0
+    set worst 0.0
+    set earliest 0.0
+    dict for {net leaf} $leaves {
+      if {[dict get $leaf late] > $::leaf_late} {
+        incr late
+      }
+      if {[dict get $leaf span] > $::leaf_span} {
+        incr wide
+      }
+      set worst [expr {max($worst, [dict get $leaf late])}]
+      set earliest [expr {min($earliest, [dict get $leaf late])}]
+    }
+    puts [format "cts: %s: %d leaves, %d over %.0f ps after their tree's median (%+.1f to %+.1f ps), %d wider than %.0f um" \
+      $label [dict size $leaves] $late $::leaf_late $earliest $worst $wide $::leaf_span]
+  }
+
+  set leaves [find_leaves]
+  leaf_summary $leaves "leaves as built"
+  # Each tree net is a candidate feed: a branch near the leaf directly, or any net of the tree through a
+  # buffer of its own beside that net's driver. Wires are taken at 0.4 ps a micron and the buffer at 20 ps.
+  set feeds {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+    if {[$net getSigType] ne "CLOCK" || [dict exists $leaves $net]} continue
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $tree_buffer} continue
-    set sinks {}
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} continue
+    if {[catch {pin_arrival [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]} time]} continue
+    dict set feeds $net [list [tree_root $net] $time {*}[centre [$inst getBBox]]]
+  }
+  set tree_master [[ord::get_db] findMaster $tree_buffer]
+  set refed 0
+  set buffered 0
+  set removed 0
+  set index 0
+  dict for {net leaf} $leaves {
+    if {[dict get $leaf late] <= $leaf_late} continue
+    set buffer [dict get $leaf buffer]
+    set input [$buffer findITerm A]
+    set own [expr {[dict get $leaf arrival] - [pin_arrival [sta::find_pin "[$buffer getName]/A"]]}]
+    set wanted [expr {[dict get $leaf arrival] - [dict get $leaf late]}]
+    lassign [dict get $leaf place] x y
+    set best ""
+    set best_error [dict get $leaf late]
+    set best_direct 0
+    dict for {feed place} $feeds {
+      lassign $place root time feed_x feed_y
+      if {$root ne [dict get $leaf root] || $feed eq [dict get $leaf parent]} continue
+      set distance [expr {double(abs($feed_x - $x) + abs($feed_y - $y)) / $dbu}]
+      set direct [expr {$distance < $leaf_reach && [llength [$feed getITerms]] <= $branch_loads}]
+      set estimate [expr {$time + 0.4 * $distance + $own + ($direct ? 0.0 : 20.0)}]
+      if {abs($estimate - $wanted) < abs($best_error) - 5.0} {
+        set best $feed
+        set best_error [expr {$estimate - $wanted}]
+        set best_direct $direct
+      }
+    }
+    if {$best eq ""} continue
+    set parent [$input getNet]
+    $input disconnect
+    if {$best_direct} {
+      $input connect $best
+      incr refed
+    } else {
+      lassign [dict get $feeds $best] root time feed_x feed_y
+      set feed_buffer [odb::dbInst_create $block $tree_master clkbuf_leaf_feed_$index]
+      $feed_buffer setLocation $feed_x $feed_y
+      $feed_buffer setPlacementStatus PLACED
+      set feed_net [odb::dbNet_create $block clknet_leaf_feed_$index]
+      $feed_net setSigType CLOCK
+      [$feed_buffer findITerm A] connect $best
+      [$feed_buffer findITerm Y] connect $feed_net
+      $input connect $feed_net
+      incr buffered
+      incr index
+    }
+    incr removed [remove_unloaded $parent]
+  }
+  set leaves [find_leaves]
+  leaf_summary $leaves [format "%d late leaves fed from a nearer branch, %d through a buffer of their own, %d buffers removed" $refed $buffered $removed]
+
+  set moved 0
+  set kept 0
+  set removed 0
+  dict for {net leaf} $leaves {
+    if {[dict get $leaf span] <= $leaf_span} continue
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set sinks {}
-        break
-      }
-      lappend sinks $iterm
-    }
-    if {[llength $sinks] == 0} continue
-    set inst [$driver getInst]
-    if {[catch {pin_arrival [sta::find_pin "[$inst getName]/Y"]} arrival]} continue
-    set xs {}
-    set ys {}
-    foreach iterm $sinks {
       lassign [centre [[$iterm getInst] getBBox]] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-    set parent [[$inst findITerm A] getNet]
-    dict set found $net [dict create root [tree_root $parent] parent $parent arrival $arrival span $span \
-      loads [llength $sinks] place [centre [$inst getBBox]] buffer $inst]
-  }
-  set medians {}
-  dict for {net leaf} $found {
-    dict lappend medians [dict get $leaf root] [dict get $leaf arrival]
-  }
-  dict for {root times} $medians {
-    set times [lsort -real $times]
-    dict set medians $root [lindex $times [expr {[llength $times] / 2}]]
-  }
-  dict for {net leaf} $found {
-    dict set found $net late [expr {[dict get $leaf arrival] - [dict get $medians [dict get $leaf root]]}]
-  }
-  return $found
-}
-
-proc remove_unloaded {net} {
-  set removed 0
-  while {[llength [$net getITerms]] == 1 && [$net getBTerms] eq ""} {
-    set inst [[$net getFirstOutput] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} break
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
-    set net $input
-  }
-  return $removed
-}
-
-proc leaf_summary {leaves label} {
-  set late 0
-  set wide 0
-  set worst 0.0
-  set earliest 0.0
-  dict for {net leaf} $leaves {
-    if {[dict get $leaf late] > $::leaf_late} {
-      incr late
-    }
-    if {[dict get $leaf span] > $::leaf_span} {
-      incr wide
-    }
-    set worst [expr {max($worst, [dict get $leaf late])}]
-    set earliest [expr {min($earliest, [dict get $leaf late])}]
-  }
-  puts [format "cts: %s: %d leaves, %d over %.0f ps after their tree's median (%+.1f to %+.1f ps), %d wider than %.0f um" \
-    $label [dict size $leaves] $late $::leaf_late $earliest $worst $wide $::leaf_span]
-}
-
-set leaves [find_leaves]
-leaf_summary $leaves "leaves as built"
-# Each tree net is a candidate feed: a branch near the leaf directly, or any net of the tree through a
-# buffer of its own beside that net's driver. Wires are taken at 0.4 ps a micron and the buffer at 20 ps.
-set feeds {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [dict exists $leaves $net]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {![string match BUF* $master] && ![string match ICG* $master]} continue
-  if {[catch {pin_arrival [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]} time]} continue
-  dict set feeds $net [list [tree_root $net] $time {*}[centre [$inst getBBox]]]
-}
-set tree_master [[ord::get_db] findMaster $tree_buffer]
-set refed 0
-set buffered 0
-set removed 0
-set index 0
-dict for {net leaf} $leaves {
-  if {[dict get $leaf late] <= $leaf_late} continue
-  set buffer [dict get $leaf buffer]
-  set input [$buffer findITerm A]
-  set own [expr {[dict get $leaf arrival] - [pin_arrival [sta::find_pin "[$buffer getName]/A"]]}]
-  set wanted [expr {[dict get $leaf arrival] - [dict get $leaf late]}]
-  lassign [dict get $leaf place] x y
-  set best ""
-  set best_error [dict get $leaf late]
-  set best_direct 0
-  dict for {feed place} $feeds {
-    lassign $place root time feed_x feed_y
-    if {$root ne [dict get $leaf root] || $feed eq [dict get $leaf parent]} continue
-    set distance [expr {double(abs($feed_x - $x) + abs($feed_y - $y)) / $dbu}]
-    set direct [expr {$distance < $leaf_reach && [llength [$feed getITerms]] <= $branch_loads}]
-    set estimate [expr {$time + 0.4 * $distance + $own + ($direct ? 0.0 : 20.0)}]
-    if {abs($estimate - $wanted) < abs($best_error) - 5.0} {
-      set best $feed
-      set best_error [expr {$estimate - $wanted}]
-      set best_direct $direct
-    }
-  }
-  if {$best eq ""} continue
-  set parent [$input getNet]
-  $input disconnect
-  if {$best_direct} {
-    $input connect $best
-    incr refed
-  } else {
-    lassign [dict get $feeds $best] root time feed_x feed_y
-    set feed_buffer [odb::dbInst_create $block $tree_master clkbuf_leaf_feed_$index]
-    $feed_buffer setLocation $feed_x $feed_y
-    $feed_buffer setPlacementStatus PLACED
-    set feed_net [odb::dbNet_create $block clknet_leaf_feed_$index]
-    $feed_net setSigType CLOCK
-    [$feed_buffer findITerm A] connect $best
-    [$feed_buffer findITerm Y] connect $feed_net
-    $input connect $feed_net
-    incr buffered
-    incr index
-  }
-  incr removed [remove_unloaded $parent]
-}
-set leaves [find_leaves]
-leaf_summary $leaves [format "%d late leaves fed from a nearer branch, %d through a buffer of their own, %d buffers removed" $refed $buffered $removed]
-
-set moved 0
-set kept 0
-set removed 0
-dict for {net leaf} $leaves {
-  if {[dict get $leaf span] <= $leaf_span} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [centre [[$iterm getInst] getBBox]] x y
-    set best ""
-    set nearest [expr {$leaf_reach * $dbu}]
-    dict for {other candidate} $leaves {
-      if {[dict get $candidate root] ne [dict get $leaf root] || [dict get $candidate span] > $leaf_span
-          || [dict get $candidate late] > $leaf_late || [dict get $candidate loads] >= $leaf_loads} continue
-      lassign [dict get $candidate place] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        set best $other
+      set best ""
+      set nearest [expr {$leaf_reach * $dbu}]
+      dict for {other candidate} $leaves {
+        if {[dict get $candidate root] ne [dict get $leaf root] || [dict get $candidate span] > $leaf_span
+            || [dict get $candidate late] > $leaf_late || [dict get $candidate loads] >= $leaf_loads} continue
+        lassign [dict get $candidate place] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set best $other
+        }
       }
+      if {$best eq ""} {
+        incr kept
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      dict set leaves $best loads [expr {[dict get $leaves $best loads] + 1}]
+      incr moved
     }
-    if {$best eq ""} {
-      incr kept
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $best
-    dict set leaves $best loads [expr {[dict get $leaves $best loads] + 1}]
-    incr moved
+    incr removed [remove_unloaded $net]
   }
-  incr removed [remove_unloaded $net]
+  set leaves [find_leaves]
+  leaf_summary $leaves [format "%d sinks of wide leaves moved, %d kept, %d buffers removed" $moved $kept $removed]
 }
-set leaves [find_leaves]
-leaf_summary $leaves [format "%d sinks of wide leaves moved, %d kept, %d buffers removed" $moved $kept $removed]
 
 # bank trunk
 # A binary tree of equal branches up the middle of the spine: a buffer at the clock pin, a repeater halfway to

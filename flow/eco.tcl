@@ -115,66 +115,73 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_re
 # where the global route's estimate had shown the repair nothing to do (run 39). Each net over 85% of
 # that limit gets a buffer halfway between its driver and its loads, unless that point lies inside a bank.
 # Nets to the top's ports are left to the port buffers.
-set slew_target 272
-set slew_report $out/eco_slew.rpt
-set_max_transition $slew_target [current_design]
-report_check_types -max_slew -violators > $slew_report
-set slew_nets {}
-set handle [open $slew_report]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)$} [string trim $line] -> pin_name]} {
-    set net [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getNet]
-    dict set slew_nets [$net getName] $net
-  }
-}
-close $handle
-set blocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend blocks [$inst getBBox]
-  }
-}
-set slew_buffer BUFx4_ASAP7_75t_L
-set dbu [$block getDbUnitsPerMicron]
-proc centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set index 0
-set skipped {}
-dict for {name net} $slew_nets {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
-    lappend skipped $name
-    continue
-  }
-  set loads {}
-  set load_x 0.0
-  set load_y 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    lassign [centre [$iterm getBBox]] x y
-    set load_x [expr {$load_x + $x}]
-    set load_y [expr {$load_y + $y}]
-  }
-  lassign [centre [$driver getBBox]] driver_x driver_y
-  set x [expr {round(($driver_x + $load_x / [llength $loads]) / 2.0)}]
-  set y [expr {round(($driver_y + $load_y / [llength $loads]) / 2.0)}]
-  set inside 0
-  foreach box $blocks {
-    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-      set inside 1
+if {[info exists eco_slew_target]} {
+  set slew_report $out/eco_slew.rpt
+  set_max_transition $eco_slew_target [current_design]
+  report_check_types -max_slew -violators > $slew_report
+  set slew_nets {}
+  set slew_ports {}
+  set handle [open $slew_report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)$} [string trim $line] -> pin_name]} {
+      set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+      if {$iterm eq "NULL"} {
+        lappend slew_ports $pin_name
+        continue
+      }
+      set net [$iterm getNet]
+      dict set slew_nets [$net getName] $net
     }
   }
-  if {$inside} {
-    lappend skipped $name
-    continue
+  close $handle
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
   }
-  insert_buffer -buffer_cell $slew_buffer -net $name -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_slew_$index -net_name eco_slew_net_$index
-  incr index
+  set slew_buffer BUFx4_ASAP7_75t_L
+  set dbu [$block getDbUnitsPerMicron]
+  proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set index 0
+  set skipped {}
+  dict for {name net} $slew_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+      lappend skipped $name
+      continue
+    }
+    set loads {}
+    set load_x 0.0
+    set load_y 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lassign [centre [$iterm getBBox]] x y
+      set load_x [expr {$load_x + $x}]
+      set load_y [expr {$load_y + $y}]
+    }
+    lassign [centre [$driver getBBox]] driver_x driver_y
+    set x [expr {round(($driver_x + $load_x / [llength $loads]) / 2.0)}]
+    set y [expr {round(($driver_y + $load_y / [llength $loads]) / 2.0)}]
+    set inside 0
+    foreach box $blocks {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      lappend skipped $name
+      continue
+    }
+    insert_buffer -buffer_cell $slew_buffer -net $name -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    incr index
+  }
+  puts "eco: $index buffers on nets over $eco_slew_target ps of slew, [llength $skipped] nets left: $skipped, ports left: $slew_ports"
 }
-puts "eco: $index buffers on nets over $slew_target ps of slew, [llength $skipped] left: $skipped"
 
 foreach object $held_sinks {
   $object setDoNotTouch 0

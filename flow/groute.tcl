@@ -42,9 +42,11 @@ slack_figures "global route"
 
 # repair on global-route parasitics, rerouting only what changed
 global_route -start_incremental
-# Buffer removal is left out: with the leaves balanced (run 43), a removed buffer that the repair put back
-# left the incremental router's edge usage below zero, and it stopped (GRT-0229, usage 65531).
-repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
+set setup_options {}
+if {[info exists groute_keep_buffers] && $groute_keep_buffers} {
+  lappend setup_options -skip_buffer_removal
+}
+repair_timing -setup -setup_margin 5 {*}$setup_options -verbose
 # Setup repair removes buffers where that helps its path, which left nets of 20 loads with 0.8 ns
 # slews at sign-off, so slew and capacitance are repaired after it, 30% inside the limits, since
 # extraction gave up to 40% more slew than the global route's estimate (run 21, top). Hold comes last, because the

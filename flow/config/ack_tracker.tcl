@@ -20,6 +20,15 @@ set early_memories {}
 # lowest pair's reached 643.6 ps at SS before routing, against 594.8 ps with these clusters (run 34).
 set sink_cluster_size 10
 set sink_cluster_diameter 20
+# Leaves more than 20 ps after their tree's median are fed again and leaves wider than 40 um give their
+# sinks to nearer leaves, since the tree builder left the port registers up to 76 ps after their mean (run 43).
+set leaf_late 20.0
+set leaf_span 40.0
+
+# global route
+# Setup repair keeps its buffers: with the leaves balanced, a removed buffer that the repair put back
+# left the incremental router's edge usage below zero, and it stopped (GRT-0229, usage 65531, run 43).
+set groute_keep_buffers 1
 
 # routing
 set min_layer M2
@@ -48,3 +57,5 @@ set spine_correlation 94.7
 
 # ECO
 set eco_repair 1
+# 85% of the cells' 320 ps slew limit at SS
+set eco_slew_target 272
