@@ -408,7 +408,7 @@ area.
      - 18,291 (171.07 x 106.92)
    * - 39
      - ``ack_tracker``, b7adf7c on bank run 38
-     - ECO and final, sign-off of slack, clocks and electrical, flat timing
+     - ECO and final, full sign-off (open: slack, clocks, electrical, IR), flat timing
      - 42,480
      - -32.5 (sign-off)
      - -0.51
@@ -481,6 +481,9 @@ Records:
 - ``second_rebuild.rst``: runs 38 to 42, both levels rebuilt from an empty
   build folder, the AXI inputs' shift hold in the flow, and three changes to
   the bank's and the top's tree and grid tried beside them.
+- ``top_leaves.rst``: run 39's full sign-off and run 43, the top's clock
+  leaves balanced after the tree builder and buffers on the long nets into
+  the banks.
 
 Pictures of the placed levels: ``ack_bank_place.png`` (run 6) and
 ``ack_tracker_place.png`` (run 9). Pictures of the routed levels:
