@@ -110,12 +110,20 @@ set hold_margin 5
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -verbose
 
+foreach object $held_sinks {
+  $object setDoNotTouch 0
+}
+
 # slew on the extracted wires
 # Long nets into the banks' pins came out of routing up to 32% over the cells' 320 ps slew limit at SS,
 # where the global route's estimate had shown the repair nothing to do (run 39). Each net over 85% of
 # that limit gets a buffer halfway between its driver and its loads, unless that point lies inside a bank.
-# Nets to the top's ports are left to the port buffers.
+# Nets to the top's ports are left to the port buffers. The held cells are released for the step, since
+# insert_buffer refuses a net whose loads are held (RSZ-3006 on the banks' test_mode pins, run 43).
 if {[info exists eco_slew_target]} {
+  foreach object $held_tree {
+    $object setDoNotTouch 0
+  }
   set slew_report $out/eco_slew.rpt
   set_max_transition $eco_slew_target [current_design]
   report_check_types -max_slew -violators > $slew_report
@@ -147,6 +155,7 @@ if {[info exists eco_slew_target]} {
   }
   set index 0
   set skipped {}
+  set failed {}
   dict for {name net} $slew_nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
@@ -176,16 +185,20 @@ if {[info exists eco_slew_target]} {
       lappend skipped $name
       continue
     }
-    insert_buffer -buffer_cell $slew_buffer -net $name -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    if {[catch {insert_buffer -buffer_cell $slew_buffer -net $name -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index} message]} {
+      lappend failed "$name ($message)"
+      continue
+    }
     incr index
   }
   puts "eco: $index buffers on nets over $eco_slew_target ps of slew, [llength $skipped] nets left: $skipped, ports left: $slew_ports"
+  puts "eco: [llength $failed] nets where the buffer could not be inserted: $failed"
+  foreach object $held_tree {
+    $object setDoNotTouch 1
+  }
 }
 
-foreach object $held_sinks {
-  $object setDoNotTouch 0
-}
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 foreach object $held_tree {
   $object setDoNotTouch 0
