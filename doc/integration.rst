@@ -232,7 +232,7 @@ see the edge together. Hold between spine and banks is closed with data delay
 on the spine side, never with extra clock delay, as the Clock tree section of
 the Bornholm-ACK specification sets out.
 
-Flat timing of top run 39 with bank run 38, on the top's final database,
+Flat timing of top run 43 with bank run 38, on the top's final database,
 measures these arrivals in ``func``:
 
 .. list-table::
@@ -246,22 +246,22 @@ measures these arrivals in ``func``:
      - FF latest (ps)
    * - flops on ``clk``
      - 33,788
-     - 125.8
-     - 504.7
-     - 85.9
-     - 344.4
+     - 125.6
+     - 469.3
+     - 85.5
+     - 339.0
    * - memory clock pins
      - 32
-     - 395.1
-     - 480.9
-     - 277.7
-     - 348.7
+     - 395.2
+     - 489.2
+     - 277.8
+     - 355.9
    * - flops behind the divider
      - 89
-     - 406.8
-     - 487.6
-     - 229.0
-     - 281.1
+     - 403.3
+     - 483.5
+     - 227.9
+     - 280.0
 
 The tree step balances the spine against the banks with a correlation
 measured on run 35, because its estimate put the wide trunk 47.6 ps late and
@@ -322,11 +322,11 @@ one square grid at a 28 um pitch, centred on the die, with power and ground
 alternating along every row and every column, so both rails reach every edge.
 That gives 112 bumps per rail, each a 16 um pad over its rail's nearest M9
 strap. The flat analysis of both levels together (``make ir-flat``) is the
-figure that the 3% limit is judged on. With top run 36 and bank run 33 it
-reads 3.291% on VDD and 2.910% on VSS, at the window memories of banks 4
-and 5, where each memory draws its whole current at one node and the figure
-is an estimate. Every standard cell of both levels is within 3% (VDD 2.747%,
-VSS 2.006% at the bank cells, 1.369% and 1.311% at the top's cells). Centred 40 um grids
+figure that the 3% limit is judged on. With top run 39 and bank run 38 it
+reads 3.290% on VDD and 2.910% on VSS, at the window memories of banks 5
+and 4, where each memory draws its whole current at one node and the figure
+is an estimate. Every standard cell of both levels is within 3% (VDD 2.752%,
+VSS 1.990% at the bank cells, 1.302% and 1.319% at the top's cells). Centred 40 um grids
 with whole columns of one rail left 38 um of the east edge without a power
 bump and read 3.674% on VDD (``runs/ir_flat.rst``). The bank's own drop is
 0.46% on VSS and 0.31% on VDD (run 38), within its 0.5% share. Its worst node

@@ -446,6 +446,16 @@ area.
      - 0
      - not routed
      - 18,291 (171.07 x 106.92)
+   * - 43
+     - ``ack_tracker``, run 39's placement with balanced leaves, on bank run 38
+     - ECO and final, sign-off of slack, clocks, electrical, IR, LVS, routing and placement, flat timing
+     - 42,480
+     - -11.0 (sign-off)
+     - -0.15
+     - +3.8 (FF, flat)
+     - 0
+     - 0 router violations, 1 sign-off marker
+     - 173,831 (386.21 x 450.09)
 
 Records:
 
@@ -487,4 +497,4 @@ Records:
 
 Pictures of the placed levels: ``ack_bank_place.png`` (run 6) and
 ``ack_tracker_place.png`` (run 9). Pictures of the routed levels:
-``ack_bank_final.png`` (run 33) and ``ack_tracker_final.png`` (run 39).
+``ack_bank_final.png`` (run 33) and ``ack_tracker_final.png`` (run 43).

@@ -141,4 +141,63 @@ is in a bank) and 17 port nets to the port buffers.
 Result
 ======
 
-Detailed routing, the ECO stage and the sign-off of run 43 follow.
+Detailed routing ended with no violation and -63.7 ps of setup on the
+flow's extraction, the worst path a clock gate's enable in the second
+decoder. The ECO stage's first attempt stopped in the slew step, because the
+banks were still held from the setup repair when a buffer went onto their
+``test_mode`` net::
+
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net net17606
+
+The step now runs after the clock sinks are released, with the tree's cells
+released for it too. The second attempt put 144 buffers on nets over 272 ps,
+left seven nets and 22 port nets, repaired hold with six buffers and routed
+every net again with no violation::
+
+    setup_wns_slow_ps -63.7 -11.0
+    hold_wns_slow_ps -0.7 6.2
+    hold_wns_fast_ps -4.3 3.8
+
+Run 43's final database was signed off for slack, clocks, electrical, IR,
+LVS, routing and placement (``signoff run --only``, so no verdict). DRC and
+the function checks were not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run 39
+     - Run 43
+   * - setup WNS / TNS at SS
+     - -32.5 ps / -0.51 ns (65 endpoints)
+     - -11.0 ps / -0.15 ns (37 endpoints)
+   * - hold
+     - met at every corner
+     - met at every corner
+   * - port-register skew at SS / TT / FF
+     - 78.8 / 67.6 / 63.8 ps (12 registers over)
+     - 55.0 / 57.6 / 58.8 ps (1 register over)
+   * - clock slew at TT
+     - 72.2 ps at 4 pins
+     - within 60 ps
+   * - pins over the slew limit at SS
+     - 21 (423.3 ps)
+     - 2 (347.7 ps)
+   * - routing rules
+     - passed
+     - 1 M3 corner-spacing marker
+   * - IR at the banks' single nodes
+     - 5.47% / 5.52%
+     - 5.47% / 5.52%
+
+The one late port register left is ``u_decoder0.skid_valid`` (432.7 ps
+against a mean of 377.7 ps at SS). The worst setup path is now inside the
+first decoder (``d1_entry[0]`` to ``d2_gap[21]``). The routing marker lies
+between ``net17856`` and ``net23921`` at (180.099, 182.997) um, where the
+detailed router had reported none, and it is listed as a miss.
+
+Flat timing of both levels (top run 43, bank run 38) still misses only the
+bank's setup (-82.1 ps), with hold at +20.0 ps (SS) and +3.8 ps (FF) in both
+modes, every flop between 125.6 and 469.3 ps and every memory between 395.2
+and 489.2 ps at SS. Scan shift passed through all 16 top chains (1,749 s),
+and the SLVT shares are 17.7% (bank) and 10.3% (top).

@@ -19,28 +19,29 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
 28 ps setup uncertainty and extracted parasitics, from the sign-off runs of
-the bank (run 38) and the top (run 39), both at commit b7adf7c, and from flat
-timing of both. The top's sign-off of run 39 covered slack, clocks and
-electrical rules only, and its other figures are those of run 36 (commit
-1325226). Runs are numbered as in [runs/](runs/README.rst).
+the bank (run 38, commit b7adf7c) and the top (run 43, commit 9c6b993 on
+run 39's placement), and from flat timing of both. The top's sign-off of run
+43 covered slack, clocks, electrical rules, IR, LVS, routing and placement,
+and its other checks are those of run 39's full sign-off (commit b7adf7c).
+Runs are numbered as in [runs/](runs/README.rst).
 Paths through the memories rest on their typical-only views and are
 estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps (1.06 GHz) | bank WNS -82.1 ps (TNS -4.93 ns), top WNS -32.5 ps (TNS -0.51 ns); flat timing -82.1 ps (the bank's path) | runs 38 and 39 |
-| AXI4-Lite clock | 1,886 ps, divided and synchronous | divided from the core clock; AXI registers at 406.8 to 487.6 ps (flat) | run 39 |
-| Hold | 8 ps uncertainty, SS and FF | bank +7.8 ps (FF); top met at SS, TT and FF in both modes; flat +19.5 ps (SS) and +0.6 ps (FF) in both modes | runs 38 and 39 |
+| Core clock | 943 ps (1.06 GHz) | bank WNS -82.1 ps (TNS -4.93 ns), top WNS -11.0 ps (TNS -0.15 ns); flat timing -82.1 ps (the bank's path) | runs 38 and 43 |
+| AXI4-Lite clock | 1,886 ps, divided and synchronous | divided from the core clock; AXI registers at 403.3 to 483.5 ps (flat) | run 43 |
+| Hold | 8 ps uncertainty, SS and FF | bank +7.8 ps (FF); top met at SS, TT and FF in both modes; flat +20.0 ps (SS) and +3.8 ps (FF) in both modes | runs 38 and 43 |
 | Fixed latency | at most 14 cycles, equal for every bank | 14 cycles for all 8 banks and both decoders | bench `test=latency` |
 | Decoder throughput | one update a cycle | 1,000 updates per 1,000 cycles | bench `test=workload` |
 | Partition utilisation | 53% | 55.76% with taps placed (57.16% in the final database), in the outline fixed at freeze, after the loss frontier | run 38 |
 | Partition aspect | 1.6:1 | 1.600 (171.072 x 106.920 um) | run 38 |
 | Channels between partitions | at most 12 um | 6.024 um | run 36 |
-| SLVT share | at most 35% of cells | bank 17.7%, top 10.4% of the final netlists (`make slvt-share`'s script) | runs 38 and 39 |
+| SLVT share | at most 35% of cells | bank 17.7%, top 10.3% of the final netlists (`make slvt-share`'s script) | runs 38 and 43 |
 | Cells | bank about 26,000, spine about 17,000 | bank 41,107, spine 42,480 after synthesis | runs 33 and 36 |
-| Clock insertion delay | at most 595 ps (714 ps behind the divider) | flat: flops 125.8 to 504.7 ps, memories 395.1 to 480.9 ps, AXI registers 406.8 to 487.6 ps | run 39 |
-| Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.46% (VSS) and 0.31% (VDD); flat analysis of both levels 3.291% (VDD) and 2.910% (VSS) at window memory nodes, every cell within 3%, bumps on a 28 um checkerboard (with bank run 33); sign-off reads 5.53% at the banks' single nodes | runs 38 and 36 |
-| Sign-off | SIGNOFF PASS at both levels | not signed off: see the status below | runs 38 and 36 |
+| Clock insertion delay | at most 595 ps (714 ps behind the divider) | flat: flops 125.6 to 469.3 ps, memories 395.2 to 489.2 ps, AXI registers 403.3 to 483.5 ps | run 43 |
+| Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.46% (VSS) and 0.31% (VDD); flat analysis of both levels 3.290% (VDD) and 2.910% (VSS) at window memory nodes, every cell within 3%, bumps on a 28 um checkerboard; sign-off reads 5.52% at the banks' single nodes | runs 38, 39 and 43 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off: see the status below | runs 38, 39 and 43 |
 
 ## Status
 
@@ -53,11 +54,14 @@ one gate, as [doc/plan.rst](doc/plan.rst) sets out.
 
 Both levels were last rebuilt from an empty build folder at commit b7adf7c.
 The bank (run 38) was routed with no router violation, streamed to GDS and
-signed off with only its setup open (`SIGNOFF OPEN`). The top (run 39) is
-built on it, routed with no violation, taken through its ECO stage and
-streamed to GDS. Its sign-off was run for slack, clocks and electrical rules
-only, and flat timing of both levels now misses only the bank's setup
-(`runs/second_rebuild.rst`).
+signed off with only its setup open (`SIGNOFF OPEN`). The top (run 39) was
+built on it and signed off in full (`SIGNOFF OPEN`: slack, clocks,
+electrical and IR open, DRC and LVS passed). Run 43 rebuilt the top from run
+39's placement with its clock leaves balanced after the tree builder and
+buffers on the long nets into the banks (`runs/top_leaves.rst`). Its
+sign-off was run for slack, clocks, electrical rules, IR, LVS, routing and
+placement, not for DRC, and flat timing of both levels still misses only the
+bank's setup.
 
 Closed in this state:
 
@@ -68,19 +72,20 @@ Closed in this state:
   equivalence, the RTL comparison, gate-level simulation, crossings,
   electrical rules, clocks (port-register skew 20.2 ps), static drop (0.46%),
   power, constraints and mutants;
-- at the top's sign-off (run 36): placement, grid, routing, DRC, LVS, the
+- at the top's sign-off (run 39): placement, grid, routing, DRC, LVS, the
   macro views, equivalence, the RTL comparison, gate-level simulation,
   crossings, power, corners, mutants and constraints;
 - the ECO stage at both levels, on the routed database with its extracted
   parasitics (`runs/eco.rst`, `runs/top_eco.rst`);
-- hold at both levels in every mode and corner (top run 39 signed off for
+- hold at both levels in every mode and corner (top run 43 signed off for
   slack), and the insertion limit at every flop and memory in flat timing
-  (run 39);
+  (run 43);
 - the own checks on runs 38 and 39: four-state, bench from every start, the
   received-range proof, scan shift through all 16 top chains and both bank
   chains, SLVT share, hand-off views (17 views, with their bad cases), and
   flat timing in every mode with every register clocked, missing only the
-  bank's setup; the floorplan check on run 38's placement (with the bank's
+  bank's setup; on run 43 scan shift through the 16 top chains, the SLVT
+  share and flat timing again (the hand-off views were not rebuilt); the floorplan check on run 38's placement (with the bank's
   utilisation reported).
 
 Open, each listed in `signoff/pending` with its figure:
@@ -89,13 +94,15 @@ Open, each listed in `signoff/pending` with its figure:
   path families within 7 ps of each other, the loss frontier forwarded from
   the encoder's base and row registers and the window memory's own
   read-modify-write, after the seven attempts listed there; the top's
-  decoder paths (-32.5 ps in run 39);
-- the top's port-register skew (78.8 ps at SS) and clock slew at 4 pins
-  (72.2 ps at TT), set by clock leaves whose ten sinks span 85 to 119 um, run
-  39;
-- 21 slew pins at the top (423.3 ps, run 39);
-- the flat IR analysis of both levels at the memories' single nodes (3.291%
-  on VDD), and the top's IR figure at the banks' single nodes, a fault of the
+  decoder paths (-11.0 ps in run 43, -32.5 ps in run 39);
+- the top's port-register skew, 55.0 ps at SS for one register
+  (`u_decoder0.skid_valid`) in run 43, down from 78.8 ps and 12 registers in
+  run 39; clock slew now meets its limit;
+- 2 slew pins at the top (347.7 ps, run 43; 21 pins in run 39);
+- one M3 corner-spacing marker in the top's routing (run 43), which the
+  detailed router reported clean;
+- the flat IR analysis of both levels at the memories' single nodes (3.290%
+  on VDD, top run 39 with bank run 38), and the top's IR figure at the banks' single nodes, a fault of the
   sign-off's solver;
 - the bank's utilisation in its frozen outline (55.76% placed).
 
