@@ -119,16 +119,18 @@ ci:
 	signoff run signoff/ack_tracker.toml --early $(TOP)/synth.v -j $(CI_JOBS) --out build/signoff/ci_top_early
 
 # back end of both levels
-.PHONY: bank-cts bank-groute bank-route bank-eco bank-final top-cts top-groute top-route top-eco top-final
+.PHONY: bank-cts bank-groute bank-route bank-eco bank-drc bank-final top-cts top-groute top-route top-eco top-drc top-final
 bank-cts: $(BANK)/cts.odb
 bank-groute: $(BANK)/groute.odb
 bank-route: $(BANK)/route.odb
 bank-eco: $(BANK)/eco.odb
+bank-drc: $(BANK)/drc.odb
 bank-final: $(BANK)/final.gds
 top-cts: $(TOP)/cts.odb
 top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
+top-drc: $(TOP)/drc.odb
 top-final: $(TOP)/final.gds
 
 BANK_BACKEND := flow/load_corners.tcl flow/config/common.tcl flow/config/ack_bank.tcl constraints/ack_bank.sdc constraints/ack_bank.core.sdc
@@ -151,8 +153,13 @@ $(eval $(call stamp,$(BANK)/eco,$(BANK)/route.odb flow/eco.tcl $(BANK_BACKEND)))
 $(BANK)/eco.odb: $(BANK)/eco.hash
 	$(call run,$@,$(OPENROAD) flow/eco.tcl,ack_bank)
 
+# routing-rule check of the whole routed bank, and the nets of any marker routed again
+$(eval $(call stamp,$(BANK)/drc,$(BANK)/eco.odb flow/drc_repair.tcl $(BANK_BACKEND)))
+$(BANK)/drc.odb: $(BANK)/drc.hash
+	$(call run,$@,$(OPENROAD) flow/drc_repair.tcl,ack_bank)
+
 # The memories have no layout in the kit, so they stay empty cells in the GDS.
-$(eval $(call stamp,$(BANK)/final,$(BANK)/eco.odb flow/finish.tcl flow/stream.py $(BANK_BACKEND)))
+$(eval $(call stamp,$(BANK)/final,$(BANK)/drc.odb flow/finish.tcl flow/stream.py $(BANK_BACKEND)))
 $(BANK)/final.gds: $(BANK)/final.hash
 	$(call run,$(BANK)/final.odb,$(OPENROAD) flow/finish.tcl,ack_bank)
 	$(call run,$(BANK)/stream.gds,klayout -b -r flow/stream.py -rd in_def=$(BANK)/final.def -rd top=ack_bank -rd output=$@,ack_bank)
@@ -173,8 +180,12 @@ $(eval $(call stamp,$(TOP)/eco,$(TOP)/route.odb flow/eco.tcl $(TOP_BACKEND)))
 $(TOP)/eco.odb: $(TOP)/eco.hash
 	$(call run,$@,$(OPENROAD) flow/eco.tcl,ack_tracker)
 
+$(eval $(call stamp,$(TOP)/drc,$(TOP)/eco.odb flow/drc_repair.tcl $(TOP_BACKEND)))
+$(TOP)/drc.odb: $(TOP)/drc.hash
+	$(call run,$@,$(OPENROAD) flow/drc_repair.tcl,ack_tracker)
+
 # The banks' layout comes from their own GDS.
-$(eval $(call stamp,$(TOP)/final,$(TOP)/eco.odb $(BANK)/final.gds flow/finish.tcl flow/stream.py $(TOP_BACKEND)))
+$(eval $(call stamp,$(TOP)/final,$(TOP)/drc.odb $(BANK)/final.gds flow/finish.tcl flow/stream.py $(TOP_BACKEND)))
 $(TOP)/final.gds: $(TOP)/final.hash
 	$(call run,$(TOP)/final.odb,$(OPENROAD) flow/finish.tcl,ack_tracker)
 	$(call run,$(TOP)/stream.gds,klayout -b -r flow/stream.py -rd in_def=$(TOP)/final.def -rd top=ack_tracker -rd blocks=$(BANK)/ack_bank.lef:$(BANK)/final.gds -rd output=$@,ack_tracker)
@@ -266,14 +277,31 @@ handoff: $(BANK)/ack_bank.lef $(BANK)/final.gds $(TOP)/final.gds $(HANDOFF_SDC)
 		{ echo "views.tcl stopped on constraints without the propagated clock for another reason"; exit 1; }
 
 # Sign-off of both levels from their final databases, then the project's own checks. A failing
-# check does not stop the others, and the target fails at the end when any did.
-.PHONY: signoff
+# check does not stop the others, and the target fails at the end when any did. The bank's sign-off
+# runs beside the top's flow, and the own checks that need no sign-off result beside the top's sign-off,
+# so that the whole takes one working day from an empty build folder.
+.PHONY: signoff signoff-bank signoff-top
 SIGNOFF_JOBS ?= 8
-signoff: $(BANK)/final.gds $(TOP)/final.gds
+SIGNOFF_BANK_JOBS ?= 6
+OWN_CHECKS := flat-timing scan-shift four-state bench-starts rtl-compare slvt-share check-floorplan handoff
+signoff-bank: $(BANK)/final.gds
+	signoff run signoff/ack_bank.toml -j $(SIGNOFF_BANK_JOBS)
+signoff-top: $(TOP)/final.gds
+	signoff run signoff/ack_tracker.toml -j $(SIGNOFF_JOBS)
+signoff:
+	@mkdir -p build/logs
+	$(MAKE) bank-final
 	@failed=""; \
-	signoff run signoff/ack_bank.toml -j $(SIGNOFF_JOBS) || failed="$$failed ack_bank"; \
-	signoff run signoff/ack_tracker.toml -j $(SIGNOFF_JOBS) || failed="$$failed ack_tracker"; \
-	for check in flat-timing scan-shift four-state bench-starts ir-cells ir-flat rtl-compare slvt-share check-floorplan handoff; do \
+	$(MAKE) signoff-bank > build/logs/signoff_bank.log 2>&1 & bank=$$!; \
+	if $(MAKE) top-final; then \
+		$(MAKE) signoff-top > build/logs/signoff_top.log 2>&1 & top=$$!; \
+		for check in $(OWN_CHECKS); do \
+			$(MAKE) $$check || failed="$$failed $$check"; \
+		done; \
+		wait $$top || failed="$$failed ack_tracker"; tail -3 build/logs/signoff_top.log; \
+	else failed="$$failed top-final"; fi; \
+	wait $$bank || failed="$$failed ack_bank"; tail -3 build/logs/signoff_bank.log; \
+	for check in ir-cells ir-flat; do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -1,6 +1,6 @@
 source flow/load_corners.tcl
 
-read_db $out/eco.odb
+read_db $out/drc.odb
 set ::clock_tree_built 1
 
 # fill every row, without decaps, since these come after routing and would meet its wires
