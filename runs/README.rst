@@ -456,6 +456,16 @@ area.
      - 0
      - 0 router violations, 1 sign-off marker
      - 173,831 (386.21 x 450.09)
+   * - 44
+     - both levels, runs 38 and 43 through the routing-rule repair stage, d1e603e
+     - routing-rule repair and final, sign-off of routing (both) and LVS (top)
+     - 41,107 and 42,480
+     - -82.1 and -11.0 (flow's report)
+     - -4.94 and -0.15
+     - +20.4 and +3.1 (SS, flow's report)
+     - 0
+     - 0 router violations, 0 sign-off markers
+     - 18,291 and 173,831
 
 Records:
 
@@ -494,6 +504,11 @@ Records:
 - ``top_leaves.rst``: run 39's full sign-off and run 43, the top's clock
   leaves balanced after the tree builder and buffers on the long nets into
   the banks.
+- ``routing_repair.rst``: run 44, the routing-rule repair stage at both
+  levels, the bank's ECO repair turned off, and the shorter ``make
+  signoff``.
+- ``release.rst``: ``make signoff`` from an empty build folder for release
+  1.0.
 
 Pictures of the placed levels: ``ack_bank_place.png`` (run 6) and
 ``ack_tracker_place.png`` (run 9). Pictures of the routed levels:

@@ -1,0 +1,30 @@
+=========================================
+Release 1.0: make signoff from a clean tree
+=========================================
+
+Release 1.0 is built by one ``make signoff`` of commit d1e603e from a fresh
+clone with an empty build folder and an empty home directory, as CI runs,
+followed by ``signoff run --release`` at both levels. Its bank is run 45 and
+its top run 46. The flow's inputs are those of run 44 (bank run 38 and top
+run 43 through the routing-rule repair stage, ``routing_repair.rst``), whose
+figures it should repeat, since every stage runs on pinned thread counts.
+
+Progress
+========
+
+The run was started at 14:44 UTC on 2026-12-24 in its own clone::
+
+    env -i HOME=... PATH=... FLOW_HOME=... PYTHON_EXE=... make signoff
+
+By 16:30 UTC the bank had finished synthesis (224 s), floorplan (18 s), grid
+(63 s), placement (931 s), clock tree (344 s) and global routing (1,601 s),
+and was in detailed routing. A stop of the machine ends the run;
+``make signoff`` started again in the same clone and build folder goes on
+from the last finished stage, since a stage reruns only when its inputs'
+content changes. The sign-off runs themselves start again from the
+beginning.
+
+Results
+=======
+
+Not yet: the run had not ended when this record was written.

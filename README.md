@@ -8,6 +8,10 @@ update crossbar, the notice port, the event outputs and the AXI4-Lite
 registers. It is built in ASAP7 at 1.06 GHz, from SystemVerilog RTL to GDS,
 with the team's own Yosys and OpenROAD flow.
 
+Neither level is signed off yet. The bank misses setup at SS by 82.1 ps, and
+the top misses setup by 11.0 ps, port-register skew at one register and the
+slew limit at two pins; the rest of the status is below.
+
 ![Routed top level: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
@@ -23,6 +27,9 @@ the bank (run 38, commit b7adf7c) and the top (run 43, commit 9c6b993 on
 run 39's placement), and from flat timing of both. The top's sign-off of run
 43 covered slack, clocks, electrical rules, IR, LVS, routing and placement,
 and its other checks are those of run 39's full sign-off (commit b7adf7c).
+Run 44 took both levels through the routing-rule repair stage (commit
+d1e603e), which left setup, hold and the bank's LEF as they were, and its
+sign-off covered routing at both levels and LVS at the top.
 Runs are numbered as in [runs/](runs/README.rst).
 Paths through the memories rest on their typical-only views and are
 estimates.
@@ -41,7 +48,7 @@ estimates.
 | Cells | bank about 26,000, spine about 17,000 | bank 41,107, spine 42,480 after synthesis | runs 33 and 36 |
 | Clock insertion delay | at most 595 ps (714 ps behind the divider) | flat: flops 125.6 to 469.3 ps, memories 395.2 to 489.2 ps, AXI registers 403.3 to 483.5 ps | run 43 |
 | Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.46% (VSS) and 0.31% (VDD); flat analysis of both levels 3.290% (VDD) and 2.910% (VSS) at window memory nodes, every cell within 3%, bumps on a 28 um checkerboard; sign-off reads 5.52% at the banks' single nodes | runs 38, 39 and 43 |
-| Sign-off | SIGNOFF PASS at both levels | not signed off: see the status below | runs 38, 39 and 43 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off: see the status below | runs 38, 39, 43 and 44 |
 
 ## Status
 
@@ -61,7 +68,12 @@ electrical and IR open, DRC and LVS passed). Run 43 rebuilt the top from run
 buffers on the long nets into the banks (`runs/top_leaves.rst`). Its
 sign-off was run for slack, clocks, electrical rules, IR, LVS, routing and
 placement, not for DRC, and flat timing of both levels still misses only the
-bank's setup.
+bank's setup. Run 44 added a routing-rule repair stage after the ECO stage
+at both levels, which routed again the 19 top nets and 20 bank nets of the
+markers that the router's checker finds under two region grids, among them
+run 43's one sign-off marker (`runs/routing_repair.rst`). The release run,
+`make signoff` from an empty build folder of commit d1e603e, was started
+and had not ended when these figures were written (`runs/release.rst`).
 
 Closed in this state:
 
@@ -80,6 +92,9 @@ Closed in this state:
 - hold at both levels in every mode and corner (top run 43 signed off for
   slack), and the insertion limit at every flop and memory in flat timing
   (run 43);
+- routing at both levels and LVS at the top on run 44 (the top's DRC on run 44
+  was still running when these figures were written);
+- the hand-off views on run 44 (17 views, with their bad cases);
 - the own checks on runs 38 and 39: four-state, bench from every start, the
   received-range proof, scan shift through all 16 top chains and both bank
   chains, SLVT share, hand-off views (17 views, with their bad cases), and
@@ -99,8 +114,6 @@ Open, each listed in `signoff/pending` with its figure:
   (`u_decoder0.skid_valid`) in run 43, down from 78.8 ps and 12 registers in
   run 39; clock slew now meets its limit;
 - 2 slew pins at the top (347.7 ps, run 43; 21 pins in run 39);
-- one M3 corner-spacing marker in the top's routing (run 43), which the
-  detailed router reported clean;
 - the flat IR analysis of both levels at the memories' single nodes (3.290%
   on VDD, top run 39 with bank run 38), and the top's IR figure at the banks' single nodes, a fault of the
   sign-off's solver;
@@ -136,8 +149,15 @@ all-one and random power-up states), `make ir-cells` (the top's drop at
 its standard cells, from the sign-off IR run), `make ir-flat` (the static
 drop of both levels' grids and cells together), `make rtl-compare` (the
 received-range memory's write data proved against the RTL), `make bank-eco`
-and `make top-eco` (the ECO stage) and `make slvt-share`. A stage
+and `make top-eco` (the ECO stage), `make bank-drc` and `make top-drc` (the
+routing-rule repair after it) and `make slvt-share`. A stage
 reruns when the content of its inputs changes. `build/` holds every result.
+
+`make signoff` runs the bank's sign-off beside the top's flow, the own checks
+that need no sign-off result beside the top's sign-off, and the two IR checks
+after both. From an empty build folder its stages add up to about seven
+hours on 15 cores, from the stage times of runs 38, 39 and 43; the release
+run of `runs/release.rst` measures it.
 
 The bench cases in `tests/cases/` are generated by `python3 model/generate.py`
 from the reference model in `model/`, for the `RANGES` that `rtl/ack_pkg.sv`
