@@ -84,3 +84,19 @@ make signoff
 own checks that need no sign-off result beside the top's sign-off, and the
 two IR checks after both. From an empty build folder the bank takes about two
 hours, the top about three and its full sign-off about two more.
+
+IR retried
+==========
+
+The top's IR row was tried again on run 44 (``signoff run --only ir``,
+signoff 1.6d). It passed, but only because the bank's last sign-off report
+(run 38) was written from an older bank database, and the run then gave
+every bank 0 W without a note::
+
+    PASS  ir           2 of 2 items passed, 1113 s
+    drop/VDD: 1.3184 % (at most 2.5), 9.23 mV at clkbuf_leaf_feed_8 (176.742, 216.81)
+    Total power      : 2.40e-02 W      (run 43: 3.17e-01 W)
+
+This covers the top's own cells only, so the 'tool:' row stays. The release
+run signs off the bank before the top, which gives the top's IR run the
+current bank's power.
