@@ -458,7 +458,7 @@ area.
      - 173,831 (386.21 x 450.09)
    * - 44
      - both levels, runs 38 and 43 through the routing-rule repair stage, d1e603e
-     - routing-rule repair and final, sign-off of routing (both) and LVS (top)
+     - routing-rule repair and final, sign-off of routing (both), LVS and DRC (top)
      - 41,107 and 42,480
      - -82.1 and -11.0 (flow's report)
      - -4.94 and -0.15

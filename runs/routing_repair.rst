@@ -64,9 +64,11 @@ Sign-off of the repaired databases (``signoff run --only``, so no verdict)::
     ack_tracker:  FAIL  routing      6 of 7 items passed, 1023 s
                     fail pending/*: nothing fails under the pending row ack_tracker:routing: remove the row
     ack_tracker:  PASS  lvs          7 of 7 items passed, 1421 s
+    ack_tracker:  PASS  drc          3 of 3 items passed, 7346 s
 
-The top's routing passes, and its pending row was removed. The top's DRC on
-run 44 had not ended when this record was written.
+The top's routing passes, and its pending row was removed. DRC passes at the
+top with the ECO stage's 144 slew buffers and the rerouted nets, the first
+DRC run since run 39.
 
 At the bank the repair changed 20 nets and nothing else: setup at SS is
 -82.1 ps as before (TNS -4.94 ns), and the bank's LEF abstract came out

@@ -29,7 +29,7 @@ run 39's placement), and from flat timing of both. The top's sign-off of run
 and its other checks are those of run 39's full sign-off (commit b7adf7c).
 Run 44 took both levels through the routing-rule repair stage (commit
 d1e603e), which left setup, hold and the bank's LEF as they were, and its
-sign-off covered routing at both levels and LVS at the top.
+sign-off covered routing at both levels and LVS and DRC at the top.
 Runs are numbered as in [runs/](runs/README.rst).
 Paths through the memories rest on their typical-only views and are
 estimates.
@@ -92,8 +92,7 @@ Closed in this state:
 - hold at both levels in every mode and corner (top run 43 signed off for
   slack), and the insertion limit at every flop and memory in flat timing
   (run 43);
-- routing at both levels and LVS at the top on run 44 (the top's DRC on run 44
-  was still running when these figures were written);
+- routing at both levels and LVS and DRC at the top on run 44;
 - the hand-off views on run 44 (17 views, with their bad cases);
 - the own checks on runs 38 and 39: four-state, bench from every start, the
   received-range proof, scan shift through all 16 top chains and both bank
