@@ -18,12 +18,14 @@ The run was started at 14:44 UTC on 2026-12-24 in its own clone::
 
 By 16:30 UTC the bank had finished synthesis (224 s), floorplan (18 s), grid
 (63 s), placement (931 s), clock tree (344 s) and global routing (1,601 s),
-and was in detailed routing. By 17:20 UTC the bank had reached its final
-stage (detailed routing 3,621 s with no router violation, the ECO stage
-passing the routed bank on in 22 s, the routing-rule repair with the same
-19 markers and 20 nets as run 44), its sign-off was running beside the top's
-flow, and the top was in placement. The bank's global-route and clock-tree
-figures equal run 38's to the digit. A stop of the machine ends the run;
+and was in detailed routing. By 17:20 UTC the bank was finished: detailed
+routing (3,621 s, no router violation), the ECO stage passing the routed
+bank on (22 s), the routing-rule repair with the same 19 markers and 20 nets
+as run 44 (1,016 s), the final stage and stream (192 s) and the three timing
+views (201 s). Its sign-off was running beside the top's flow, and the top
+was in placement. The bank's global-route and clock-tree
+figures equal run 38's to the digit, and its LEF abstract and final netlist
+equal run 44's byte for byte. A stop of the machine ends the run;
 ``make signoff`` started again in the same clone and build folder goes on
 from the last finished stage, since a stage reruns only when its inputs'
 content changes. The sign-off runs themselves start again from the
