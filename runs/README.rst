@@ -512,4 +512,4 @@ Records:
 
 Pictures of the placed levels: ``ack_bank_place.png`` (run 6) and
 ``ack_tracker_place.png`` (run 9). Pictures of the routed levels:
-``ack_bank_final.png`` (run 33) and ``ack_tracker_final.png`` (run 43).
+``ack_bank_final.png`` and ``ack_tracker_final.png`` (run 44).
