@@ -466,6 +466,16 @@ area.
      - 0
      - 0 router violations, 0 sign-off markers
      - 18,291 and 173,831
+   * - 45
+     - ``ack_bank``, release run, make signoff of d1e603e from an empty build folder
+     - final, full sign-off (SIGNOFF OPEN: slack)
+     - 41,103
+     - -82.1 (sign-off)
+     - -4.94
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 18,291 (171.07 x 106.92)
 
 Records:
 

@@ -34,4 +34,17 @@ beginning.
 Results
 =======
 
-Not yet: the run had not ended when this record was written.
+The bank's sign-off (run 45) ended at 17:27 UTC, after 29 minutes beside the
+top's flow, with only its setup open::
+
+    OPEN  slack        35 of 36 items passed, 570 s
+            fail setup/func/SS: -0.082063 ns (at least 0), u_frontier.u_encoder.base[3]$_DFF_P_/QN to r9_chunk_run[0]$_DFF_P_/D; 194 of 7295 endpoints miss, by 4.944 ns in all
+    PASS  routing      6 of 6 items passed, 1175 s
+    PASS  drc          3 of 3 items passed, 1561 s
+    SIGNOFF OPEN ack_bank (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, among them LVS, equivalence, the RTL comparison,
+gate-level simulation, clocks, electrical rules, IR, the bench (latency 14
+cycles), coverage and mutants. The top (run 46) was at its clock-tree stage
+when this record was written, and its sign-off, the own checks and
+``signoff run --release`` were still to come.
