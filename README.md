@@ -73,7 +73,9 @@ at both levels, which routed again the 19 top nets and 20 bank nets of the
 markers that the router's checker finds under two region grids, among them
 run 43's one sign-off marker (`runs/routing_repair.rst`). The release run,
 `make signoff` from an empty build folder of commit d1e603e, was started
-and had not ended when these figures were written (`runs/release.rst`).
+and had not ended when these figures were written (`runs/release.rst`). Its
+bank (run 45) repeated run 44's bank exactly, and its sign-off is
+`SIGNOFF OPEN` with only setup open (-82.1 ps).
 
 Closed in this state:
 
