@@ -38,8 +38,8 @@ top-place: $(TOP)/place.odb
 define stamp
 $(1).hash: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@tmp=$$@.new.$$$$$$$$; sha256sum $(2) | sha256sum > $$$$tmp; \
+	if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 endef
 
 # run a stage with its log and wall time
