@@ -288,19 +288,22 @@ signoff-bank: $(BANK)/final.gds
 	signoff run signoff/ack_bank.toml -j $(SIGNOFF_BANK_JOBS)
 signoff-top: $(TOP)/final.gds
 	signoff run signoff/ack_tracker.toml -j $(SIGNOFF_JOBS)
+# The top's sign-off takes each bank's power and verdict from the bank's sign-off, so it starts only
+# once that has ended, even where the top's flow has nothing left to build.
 signoff:
 	@mkdir -p build/logs
 	$(MAKE) bank-final
 	@failed=""; \
 	$(MAKE) signoff-bank > build/logs/signoff_bank.log 2>&1 & bank=$$!; \
-	if $(MAKE) top-final; then \
+	top_built=0; $(MAKE) top-final && top_built=1; \
+	wait $$bank || failed="$$failed ack_bank"; tail -3 build/logs/signoff_bank.log; \
+	if [ $$top_built = 1 ]; then \
 		$(MAKE) signoff-top > build/logs/signoff_top.log 2>&1 & top=$$!; \
 		for check in $(OWN_CHECKS); do \
 			$(MAKE) $$check || failed="$$failed $$check"; \
 		done; \
 		wait $$top || failed="$$failed ack_tracker"; tail -3 build/logs/signoff_top.log; \
 	else failed="$$failed top-final"; fi; \
-	wait $$bank || failed="$$failed ack_bank"; tail -3 build/logs/signoff_bank.log; \
 	for check in ir-cells ir-flat; do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
