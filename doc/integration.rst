@@ -11,6 +11,118 @@ ports are specified in the Bornholm-ACK specification and the Bornholm-ACK
 interface specification, and these notes refer to them rather than repeat
 them.
 
+Outline and pins
+================
+
+The block is a rectangle of 386.208 x 450.090 um (173,831 um2) with its
+origin at the lower left. It is placed unrotated. Every signal pin is on the
+die edge, and the pin groups are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span along the edge (um)
+   * - ``rx0_*`` (275)
+     - south
+     - M7
+     - 96.8 to 167.0
+   * - ``ntc_*`` (98)
+     - south
+     - M7
+     - 167.2 to 192.1
+   * - ``clk``, ``rst_n``
+     - south
+     - M7
+     - 193.1 and 194.1
+   * - ``rx1_*`` (275)
+     - south
+     - M7
+     - 195.2 to 265.3
+   * - ``evt0_*`` (129)
+     - north
+     - M7
+     - 160.1 to 192.8
+   * - ``evt1_*`` (129)
+     - north
+     - M7
+     - 193.1 to 225.9
+   * - ``s_axi_*`` (107), ``axi_phase``
+     - west
+     - M6
+     - 206.9 to 234.3
+   * - ``scan_*`` (33), ``test_mode``
+     - west
+     - M6
+     - 234.5 to 243.0
+
+The positions are those of run 47 and are written by the top's floorplan
+script. Signals use M1 to M7 and the supply mesh M8 and M9, so chip wiring
+must go around the block. The receive pipelines
+should sit next to the south edge, the loss engine next to the north edge,
+and the AXI4-Lite master and the scan controller to the west.
+
+Port budgets at the top
+=======================
+
+Every top port is timed against the mean clock arrival of the registers
+that the tracker connects to it, and the budget is the delay the outside
+may take. The tracker's insertion delay of at most 595 ps matches the
+receive pipelines' and the loss engine's trees, so the same edge reaches
+both sides of each port within that budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 22 32
+
+   * - Ports
+     - Direction
+     - Budget outside the tracker
+     - What the other side must meet
+   * - ``rx0_*``, ``rx1_*`` inputs
+     - in
+     - 377 ps of 943
+     - the receive pipeline launches within 377 ps
+   * - ``rx0_ready``, ``rx1_ready``
+     - out
+     - 377 ps
+     - the receive pipeline captures with 377 ps of wire and logic
+   * - ``ntc_valid``, ``ntc_data``
+     - in
+     - 472 ps
+     - the notice source launches within 472 ps
+   * - ``ntc_ready``
+     - out
+     - 472 ps
+     - the notice source captures with 472 ps
+   * - ``evt0_*``, ``evt1_*``
+     - out
+     - 424 ps
+     - the loss engine captures with 424 ps, directly from the E14 registers
+   * - ``s_axi_*``
+     - in and out
+     - 943 ps of the 1,886 ps ``clk_axi``
+     - the master runs on the same divided clock, phased by ``axi_phase``
+   * - ``axi_phase``
+     - out
+     - 472 ps
+     - high in the core cycle that ends at a rising edge of ``clk_axi``
+   * - ``scan_*``, ``test_mode``
+     - in and out
+     - 2.5 ns of the 10 ns shift clock
+     - held constant in ``func``
+
+Hold is budgeted with a minimum outside delay of 0, so the outside may
+change a signal right after the edge. The decoder inputs keep the least
+hold margin, 0.4 ps at FF from ``rx0_data[46]`` in run 47. A receive
+pipeline whose clock reaches its output registers before the mean arrival
+at the tracker's port registers must therefore add that difference as delay
+on its side. The top's sign-off of run 47 times
+every port against these budgets at SS, TT and FF in both modes.
+
 Hand-off views
 ==============
 
@@ -232,7 +344,7 @@ see the edge together. Hold between spine and banks is closed with data delay
 on the spine side, never with extra clock delay, as the Clock tree section of
 the Bornholm-ACK specification sets out.
 
-Flat timing of top run 43 with bank run 38, on the top's final database,
+Flat timing of the release run (top run 47 with bank run 46), on the top's final database,
 measures these arrivals in ``func``:
 
 .. list-table::
@@ -253,7 +365,7 @@ measures these arrivals in ``func``:
    * - memory clock pins
      - 32
      - 395.2
-     - 489.2
+     - 489.1
      - 277.8
      - 355.9
    * - flops behind the divider
@@ -322,14 +434,14 @@ one square grid at a 28 um pitch, centred on the die, with power and ground
 alternating along every row and every column, so both rails reach every edge.
 That gives 112 bumps per rail, each a 16 um pad over its rail's nearest M9
 strap. The flat analysis of both levels together (``make ir-flat``) is the
-figure that the 3% limit is judged on. With top run 39 and bank run 38 it
+figure that the 3% limit is judged on. With top run 47 and bank run 46 it
 reads 3.290% on VDD and 2.910% on VSS, at the window memories of banks 5
 and 4, where each memory draws its whole current at one node and the figure
 is an estimate. Every standard cell of both levels is within 3% (VDD 2.752%,
-VSS 1.990% at the bank cells, 1.302% and 1.319% at the top's cells). Centred 40 um grids
+VSS 1.990% at the bank cells, 1.452% and 1.574% at the top's cells). Centred 40 um grids
 with whole columns of one rail left 38 um of the east edge without a power
 bump and read 3.674% on VDD (``runs/ir_flat.rst``). The bank's own drop is
-0.46% on VSS and 0.31% on VDD (run 38), within its 0.5% share. Its worst node
+0.46% on VSS and 0.31% on VDD (run 46), within its 0.5% share. Its worst node
 is a leaf clock buffer at the end of a rail beside the received-range memory,
 4.2 um past the rail's last via stack.
 
@@ -377,11 +489,29 @@ its own, so every entry below is both.
      - 14
      - 14
 
-The figures were printed by the RTL bench in the sign-off of top run 21
-(commit ab7fdb8), in ``build/signoff/ack_tracker/bench/run.test=latency.log``,
+The figures were printed by the RTL bench in the release sign-off of top run
+47 (commit cddf4a2), in ``build/signoff/ack_tracker/bench/run.test=latency.log``,
 which also gives ``latency_max_cycles`` and ``latency_min_cycles`` as 14. The
-gate-level runs of run 21's final netlist in the same sign-off printed the
+gate-level runs of run 47's final netlist in the same sign-off printed the
 same table from the all-ones start and from three random starts.
+
+Loss engine
+===========
+
+Events are valid for one cycle and have no ready, so the loss engine must
+be able to take an event on each output in every cycle. The first event of
+a frame leaves exactly 14 cycles after its first beat when the crossbar has
+no contention, and whole cycles later when it has. The lost set of an
+event is a 22-bit mask anchored at the chunk start ``S`` (lost first), and
+bit ``i`` stands for packet ``base + S + i``. When the pending flag is set,
+more packets of the loss zone are still outstanding and a later event of
+the same connection will declare them. The chunk start follows the
+connection's loss frontier, the lowest packet still outstanding, so a frame
+that acknowledges packets just above the frontier narrows its chunk, and the
+losses beyond it come with the connection's next ACK. If no further ACK of
+the connection arrives, pending packets leave the window on a later send
+and are counted as window overflows. The rules are given in full in the
+Losses section of the Bornholm-ACK interface specification.
 
 Cells
 =====
@@ -403,36 +533,73 @@ level with the banks as black boxes.
      - Macros
    * - ``ack_bank``, one bank
      - about 26,000
-     - 34,268
-     - 35,165 (estimate)
+     - 41,103
+     - 42,029 (estimate)
      - 4 memories
    * - spine (``ack_tracker``)
      - about 17,000
      - 42,472
-     - 47,160 (estimate)
+     - 47,458 (estimate)
      - 8 banks
    * - whole design, eight banks and the spine
      - about 225,000
-     - 316,616 (runs 21 and 22)
-     - 328,480 (estimate)
+     - 371,296
+     - 383,690 (estimate)
      - 32 memories
 
-After the loss frontier the bank synthesises to 41,107 cells and the spine to
-42,480 (runs 30 and 32), 370,336 in all. The counts in the table are from the
-Yosys statistics of bank run 22 and top run 21, both at commit ab7fdb8 (``build/ack_bank/synth.log`` and
-``build/ack_tracker/synth.log``), with the macros left out. The placed counts
-are from the placement reports of the same runs (``place_report.json`` of
-each level), with the tap cells and macros left out. They include the buffers that placement and its timing
-repair add, and that repair rests on the memories' typical-only views, so
-they are estimates.
+The counts are from the Yosys statistics of the release run's bank (run 46)
+and top (run 47), at commit cddf4a2 (``build/ack_bank/synth_stat.txt`` and
+``build/ack_tracker/synth_stat.txt``), with the macros left out. The placed
+counts are from the placement reports of the same runs
+(``place_report.json`` of each level), with the tap cells and macros left
+out. They include the buffers that placement and its timing repair add, and
+that repair rests on the memories' typical-only views, so they are
+estimates.
 
 ``RANGES`` is 2, the lowest setting the plan allows, and at that setting both
-levels come nearest their estimates. The bank is 32% over its estimate. At
-the first synthesis with ``RANGES`` = 2 it was 29,721 cells, and mapping the
+levels come nearest their estimates. The bank is 58% over its estimate. At
+the first synthesis with ``RANGES`` = 2 it was 29,721 cells. Mapping the
 memory read cones on their own, which took the bank from -71.4 to -7.4 ps at
-placement (runs 14 and 15), added about 3,700. The spine is 2.5 times its
+placement (runs 14 and 15), added about 3,700, and the frozen RTL gave
+34,268 (run 22). The loss frontier that replaced the loss search after
+freeze added 6,835 more. The spine is 2.5 times its
 estimate, and nearly all of the excess is in the two frame decoders, whose
 field extraction moves a field from any of 32 byte positions into any of
 ``2 x RANGES`` slots and keeps per-block start tables and prefix counts to
-decode within a cycle. The whole design is 41% over its estimate. These are
+decode within a cycle. The whole design is 65% over its estimate. These are
 misses of the estimates, not of a limit.
+
+Open items
+==========
+
+Neither level is signed off. The items below are open in the release run
+(bank run 46, top run 47, commit cddf4a2), each with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure
+   * - bank setup at SS
+     - -82.1 ps (TNS -4.94 ns, 194 endpoints), the loss frontier forwarded
+       from the encoder into the next update's chunk start, so the bank
+       runs at SS with a period of about 1.03 ns. The memories' read paths rest on their
+       typical-only views, so the figure is an estimate.
+   * - top setup at SS
+     - -11.0 ps (TNS -0.15 ns, 39 endpoints) inside decoder 0.
+   * - port-register skew at the top
+     - 55.0 ps at SS against 47 ps, at one register (``u_decoder0.skid_valid``).
+   * - slew at the top
+     - 2 pins over 320 ps at SS, worst 347.7 ps.
+   * - static IR drop
+     - 3.290% on VDD in the flat analysis of both levels, at the window
+       memory of bank 5, where the memory draws its whole current at one
+       node, so the figure is an estimate. Every standard cell is within 3%
+       (2.752% on VDD, 1.990% on VSS), and the sign-off's own figure is
+       5.47% at the banks' single supply nodes, a fault of its solver.
+   * - bank utilisation
+     - 55.76% in the outline fixed at RTL freeze, against 53%.
+
+Hold, insertion delay, latency, DRC, LVS and every other sign-off check pass
+at both levels.

@@ -828,7 +828,8 @@ RTL freeze is at commit ed6cf29, and the outline below is fixed from it.
    * - bank outline
      - 171.072 x 106.920 um, 18,291 um2, aspect 1.600
    * - bank utilisation with taps
-     - 52.0% when routed (run 22)
+     - 52.0% when routed with the frozen RTL (run 22), 55.76% placed and
+       57.16% routed after the loss frontier (run 46, commit cddf4a2)
    * - spine width
      - 44.064 um
    * - channels between bank rows
@@ -997,3 +998,43 @@ inside it after the 28 ps uncertainty.
      - 155 (wire 90, OR of the pair 30, setup 35)
 
 In shift mode every bank port has 2.5 ns, as the top's scan ports do.
+
+Measured results
+================
+
+The release run builds both levels with ``make signoff`` of commit cddf4a2
+from an empty build folder, and completes the sign-off at commit 493406a. Its bank is run 46 and its top run 47 in
+the run records. Timing is at SS with extracted parasitics, and paths
+through the memories rest on their typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Limit
+     - Bank (run 46)
+     - Top (run 47)
+   * - setup WNS
+     - 0
+     - -82.1 ps
+     - -11.0 ps (flat -82.1 ps)
+   * - hold WNS, SS and FF
+     - 0
+     - +7.8 ps (FF)
+     - met (flat +3.8 ps at FF)
+   * - insertion delay, flat
+     - 595 ps
+     - 183.6 to 266.2 ps inside the bank
+     - 125.6 to 489.1 ps
+   * - port-register skew
+     - 47 ps
+     - 20.2 ps
+     - 55.0 ps
+   * - static IR drop
+     - 0.5% and 3%
+     - 0.46%
+     - 3.290% flat at a memory node (estimate), cells within 3%
+   * - latency
+     - 14 cycles
+     - 14 cycles for every bank and decoder
+     -

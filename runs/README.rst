@@ -476,6 +476,26 @@ area.
      - 0
      - 0
      - 18,291 (171.07 x 106.92)
+   * - 46
+     - ``ack_bank``, release run, make signoff of cddf4a2 from an empty build folder
+     - final, full sign-off (SIGNOFF OPEN: slack), ``--release`` (SIGNOFF FAIL: slack)
+     - 41,103
+     - -82.1 (sign-off)
+     - -4.94
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 18,291 (171.07 x 106.92)
+   * - 47
+     - ``ack_tracker``, release run on run 46, cddf4a2, signed off by make signoff of 493406a
+     - final, full sign-off and ``--release`` (SIGNOFF OPEN: slack, clocks, electrical, IR, levels; ``--release`` SIGNOFF FAIL), own checks
+     - 42,472
+     - -11.0 (sign-off)
+     - -0.15
+     - +0.4 (FF, from ``rx0_data[46]``)
+     - 0
+     - 0
+     - 173,831 (386.21 x 450.09)
 
 Records:
 
@@ -517,9 +537,9 @@ Records:
 - ``routing_repair.rst``: run 44, the routing-rule repair stage at both
   levels, the bank's ECO repair turned off, and the shorter ``make
   signoff``.
-- ``release.rst``: ``make signoff`` from an empty build folder for release
-  1.0.
+- ``release.rst``: runs 45 to 47, ``make signoff`` from an empty build
+  folder and ``signoff run --release`` for release 1.0.
 
 Pictures of the placed levels: ``ack_bank_place.png`` (run 6) and
 ``ack_tracker_place.png`` (run 9). Pictures of the routed levels:
-``ack_bank_final.png`` and ``ack_tracker_final.png`` (run 44).
+``ack_bank_final.png`` and ``ack_tracker_final.png`` (runs 46 and 47, the same to the byte as run 44's).

@@ -2,15 +2,19 @@
 Release 1.0: make signoff from a clean tree
 =========================================
 
-Release 1.0 is built by one ``make signoff`` of commit d1e603e from a fresh
-clone with an empty build folder and an empty home directory, as CI runs,
-followed by ``signoff run --release`` at both levels. Its bank is run 45 and
-its top run 46. The flow's inputs are those of run 44 (bank run 38 and top
-run 43 through the routing-rule repair stage, ``routing_repair.rst``), whose
-figures it should repeat, since every stage runs on pinned thread counts.
+Release 1.0 is built by one ``make signoff`` from a fresh clone with an
+empty build folder and an empty home directory, as CI runs, followed by
+``signoff run --release`` at both levels. The flow's inputs are those of run
+44 (bank run 38 and top run 43 through the routing-rule repair stage,
+``routing_repair.rst``), whose figures it should repeat, since every stage
+runs on pinned thread counts. A first attempt of commit d1e603e reached the
+bank's sign-off (run 45) and was lost with its machine. The second attempt,
+of commit cddf4a2, gives bank run 46 and top run 47, and its sign-off was completed by ``make
+signoff`` of commit 493406a, which differs from cddf4a2 only in the order of
+the sign-off runs in the Makefile and in ``runs/signoff.csv``.
 
-Progress
-========
+First attempt
+=============
 
 The run was started at 14:44 UTC on 2026-12-24 in its own clone::
 
@@ -31,9 +35,6 @@ from the last finished stage, since a stage reruns only when its inputs'
 content changes. The sign-off runs themselves start again from the
 beginning.
 
-Results
-=======
-
 The bank's sign-off (run 45) ended at 17:27 UTC, after 29 minutes beside the
 top's flow, with only its setup open::
 
@@ -45,6 +46,187 @@ top's flow, with only its setup open::
 
 Every other check passed, among them LVS, equivalence, the RTL comparison,
 gate-level simulation, clocks, electrical rules, IR, the bench (latency 14
-cycles), coverage and mutants. The top (run 46) was at its clock-tree stage
-when this record was written, and its sign-off, the own checks and
-``signoff run --release`` were still to come.
+cycles), coverage and mutants.
+
+The machine stopped while the top was in detailed routing. ``make signoff``
+was started again in the same clone and failed at once::
+
+    mv: cannot stat 'build/ack_bank/pdn.hash.new': No such file or directory
+
+``make signoff`` runs the bank's sign-off and the top's flow as two make
+calls side by side, and both recompute the bank's stamps when they start.
+Both wrote the same temporary file, and the slower one found it gone. Each
+stamp now writes its new hash to a file named with its own process number
+(commit cddf4a2), which leaves every stamp's content as it was. The run went
+on from the top's ECO stage at 20:45 UTC, and the machine was replaced before
+that stage ended. Its build folder was lost with it, so the release was
+started again from an empty build folder.
+
+Second attempt
+==============
+
+The second attempt was started at 21:08 UTC on 2026-12-24 in a fresh clone
+of cddf4a2 on the new machine, whose cores are faster. The bank took 107 s
+for synthesis, 340 s for placement, 172 s for the tree, 594 s for global
+routing, 1,521 s for detailed routing (no router violation), 15 s for the
+ECO stage, 440 s for the routing-rule repair (the same 19 markers and 20
+nets as runs 44 and 45), 82 s for the final stage and stream and 102 s for
+the three timing views, so the top began at 22:06 UTC. Global routing ended
+with no overflow and -77.9 ps of setup, as in run 38, and the final report
+gives -82.1 ps (TNS -4.94 ns) at SS and +7.8 ps of hold at FF, as in run 45.
+
+The top's flow repeated run 44's top: 163 s for synthesis, 504 s for
+placement, 555 s for the tree, 750 s for global routing (no overflow,
+-15.3 ps), 1,647 s for detailed routing, 1,960 s for the ECO stage (-63.7 ps
+before its repair and -11.0 ps after, 144 slew buffers), the routing-rule
+repair with the same 26 markers on 19 nets and 4 left, and the final stage
+and stream, so the top's GDS was written at 23:59 UTC.
+
+The bank's sign-off (run 46) ended at 22:23 UTC, after 16 minutes, with the
+figures of run 45 to the digit and only setup open::
+
+    SIGNOFF OPEN ack_bank (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``signoff run --release`` of the bank, in a folder of its own, followed it::
+
+    FAIL  slack        35 of 36 items passed, 315 s
+    SIGNOFF FAIL ack_bank (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The top's ``signoff run --release`` was started beside ``make signoff`` as
+soon as the top's GDS was written. With both top sign-offs (about 11 GB
+each) and flat timing's four top sessions (5.7 GB each) at once, the kernel
+stopped the sign-off that ``make signoff`` had started::
+
+    Out of memory: Killed process 21981 (python3) total-vm:15100080kB, anon-rss:11194764kB
+    make[1]: *** [Makefile:290: signoff-top] Killed
+
+Two top sign-offs must not run beside flat timing on a 48 GB machine. The
+release sign-off went on. ``make signoff`` went on with the own checks,
+which ended at 00:45 UTC::
+
+    MISS ack_tracker_func_slow setup WNS -82.1 ps, TNS -40724.3 ps, 1663 endpoints
+    scan_shift ack_bank: PASS, 2 chains
+    scan_shift ack_tracker: PASS, 16 chains
+    PASS build/ack_bank/final.v: SLVT 17.7% of 44234 cells (at most 35.0%), LVT 9532, RVT 26863, SLVT 7839
+    PASS build/ack_tracker/final.v: SLVT 10.3% of 59251 cells (at most 35.0%), LVT 18107, RVT 35054, SLVT 6090
+    PASS handoff: 360 pins on the east edge on M4, 78 budget rows over 2 modes and 3 corners, written to build/handoff
+    PASS handoff: 17 views of ack_bank and ack_tracker written to build/handoff at commit cddf4a25e576, checkout clean
+    ir_cells: no voltage file build/signoff/ack_tracker/ir/VDD.voltage.csv
+    signoff: failed: flat-timing ack_tracker ir-cells ir-flat
+
+Four-state, the bench from every start, the RTL comparison and the
+floorplan check passed as well. Flat timing repeats run 43's figures, with
+only the bank's setup missed, and ``ir-cells`` and ``ir-flat`` stopped
+because the top's sign-off had left no IR result.
+
+The top's release sign-off ended at 01:23 UTC, after 84 minutes, 80 of
+them in DRC::
+
+    FAIL  electrical   11 of 13 items passed, 557 s
+    FAIL  slack        29 of 30 items passed, 560 s
+    FAIL  ir           0 of 2 items passed, 768 s
+    FAIL  clocks       10 of 13 items passed, 994 s
+    PASS  drc          3 of 3 items passed, 4804 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    FAIL  record       18 of 19 items passed, 0 s
+            fail setup_slack_ns: -0.010968, recorded as -0.032506 (within 0.0189)
+    SIGNOFF FAIL ack_tracker (not signed off): 23 passed; failed: ir, slack, clocks, electrical, levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Slack, clocks, electrical rules, IR and levels fail on exactly the items of
+their pending rows, with run 43's figures: -11.0 ps of setup, 55.0 ps of
+port-register skew at ``u_decoder0.skid_valid``, two slew pins at 347.7 ps,
+5.47% and 5.52% at the banks' single supply nodes, and the bank not signed
+off. The ``record`` item failed because ``runs/signoff.csv`` still held run
+39's top slack, as no full top sign-off had been run since run 43's repair.
+``signoff run --only slack --record`` wrote the release figures into it.
+
+A fault of ``make signoff`` showed in the resumed run as well. With every
+stage built, the bank's sign-off and the top's started together, so the top's IR
+would have read the bank's sign-off folder while that run had just emptied
+it, and given every bank 0 W as on run 44. The top's sign-off now starts
+once the bank's has ended, which in a run from an empty folder costs
+nothing, since the bank's sign-off ends long before the top's flow. The
+Makefile and the new record are commit 493406a. Neither is an input of any
+stage, so every stage built from cddf4a2 stood, and ``make signoff`` of
+493406a was started again in the same clone at 01:32 UTC.
+
+
+Completing the sign-off
+=======================
+
+``make signoff`` of 493406a found every stage built and ran only the
+sign-off runs and the own checks. The bank's sign-off repeated run 46's
+verdict at 01:49 UTC::
+
+    SIGNOFF OPEN ack_bank (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The top's sign-off (run 47) ended at 02:50 UTC, DRC taking 3,278 s of it
+on 8 cores::
+
+    OPEN  electrical   11 of 13 items passed, 535 s
+    OPEN  slack        29 of 30 items passed, 540 s
+    OPEN  ir           0 of 2 items passed, 801 s
+    PASS  lvs          7 of 7 items passed, 1032 s
+    OPEN  clocks       10 of 13 items passed, 1040 s
+    PASS  drc          3 of 3 items passed, 3278 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN ack_tracker (not signed off): 24 passed; open: ir, slack, clocks, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every open item is the release sign-off's, with the same figures. Hold is
+met at every corner in both modes, by 0.4 ps at FF at the thinnest, from
+the decoder input ``rx0_data[46]``. The own checks beside it gave the same
+results as in the first ``make signoff`` (flat timing missing only the
+bank's setup, the rest passing), the bench from every start passed all 60
+runs, and the RTL comparison proved all 256 write data bits of the
+received-range memory. The top's drop at its own cells, from the sign-off's
+IR run, is within its share::
+
+    PASS VDD 1.654% (at most 2.5%), 11.6 mV at wire28348 (172.6920, 174.6900); 574426 cell terminals, 8 bank nodes left out
+    PASS VSS 1.627% (at most 2.5%), 11.4 mV at clkbuf_leaf_feed_15 (199.4760, 192.2400); 574426 cell terminals, 8 bank nodes left out
+
+The flat IR analysis of both levels repeats run 39's figures at the
+memories and the bank cells, and the top's cells, which now carry the ECO
+stage's buffers, read a little more::
+
+    worst bank memory 3.288% (23.02 mV) at g_bank[5].u_bank/u_window_ram.u_macro (258.562, 305.904)
+    worst top cell 1.452% (10.16 mV) at clkbuf_leaf_feed_8 (176.742, 216.810)
+    MISS VDD 3.290% flat, at most 3% (solver's worst node 3.29%, 23.00 mV)
+    PASS VSS 2.910% flat, at most 3% (solver's worst node 2.91%, 20.40 mV)
+
+``make signoff`` ended at 03:05 UTC::
+
+    signoff: failed: flat-timing ir-flat
+
+Both are listed misses (``flat_timing`` and ``ir_total`` in
+``signoff/pending``), and both levels' sign-offs are ``SIGNOFF OPEN`` on
+their listed items alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Bank (run 46)
+     - Top (run 47)
+   * - ``make signoff`` verdict
+     - SIGNOFF OPEN: slack
+     - SIGNOFF OPEN: slack, clocks, electrical, IR, levels
+   * - ``signoff run --release``
+     - SIGNOFF FAIL: slack
+     - SIGNOFF FAIL: slack, clocks, electrical, IR, levels, record
+   * - setup WNS at SS
+     - -82.1 ps
+     - -11.0 ps (flat -82.1 ps)
+   * - hold WNS
+     - +7.8 ps (FF)
+     - +0.4 ps (FF), flat +3.8 ps
+   * - static IR drop
+     - 0.46%
+     - 3.290% flat (estimate), 5.52% at the sign-off's bank nodes
+   * - own checks
+     - all passed
+     - flat timing and the flat IR analysis missed, the rest passed
+
+Release 1.0 is tagged ``v1.0`` on the commit that records this run. It
+differs from 493406a only in ``runs/``, ``doc/``, the README and the text
+of the pending rows, none of which is an input of a stage, so ``make
+signoff`` of it rebuilds the same results.
