@@ -4,7 +4,7 @@ module decoder_fields import ack_pkg::*; (
   input  logic [11:0] lead_counts,
   input  logic [3:0] first_pair,
   input  logic [4:0] first_half,
-  input  logic [3:0] third_pair,
+  input  logic [4:0] three_pairs,
   input  logic [3:0] last_pair,
   input  logic [7*(2*RANGES+4)-1:0] targets,
   output logic [5:0] start_count,
@@ -54,14 +54,10 @@ module decoder_fields import ack_pkg::*; (
       lead_count[k] = lead_counts[3 * k +: 3];
 
   // block keys meet the targets without forming their sums, by checking two addends against the carries each
-  // target would need (three addends are first reduced to two in carry-save form)
+  // target would need
   logic [6:0] addend [9][2];
 
   always_comb begin
-    logic [6:0] first;
-    logic [6:0] second;
-    logic [6:0] third;
-
     for (int b = 0; b < 9; b++)
       addend[b][1] = '0;
     addend[0][0] = '0;
@@ -72,15 +68,11 @@ module decoder_fields import ack_pkg::*; (
     addend[4][0] = 7'(first_half);
     addend[5][0] = 7'(first_half);
     addend[5][1] = 7'(lead_count[2]);
-    addend[6][0] = 7'(first_half);
-    addend[6][1] = 7'(third_pair);
-    for (int b = 7; b < 9; b++) begin
-      first = 7'(first_half);
-      second = 7'(third_pair);
-      third = b == 7 ? 7'(lead_count[3]) : 7'(last_pair);
-      addend[b][0] = first ^ second ^ third;
-      addend[b][1] = (first & second | first & third | second & third) << 1;
-    end
+    addend[6][0] = 7'(three_pairs);
+    addend[7][0] = 7'(three_pairs);
+    addend[7][1] = 7'(lead_count[3]);
+    addend[8][0] = 7'(three_pairs);
+    addend[8][1] = 7'(last_pair);
   end
 
   always_comb
@@ -88,7 +80,7 @@ module decoder_fields import ack_pkg::*; (
       for (int v = 0; v < KEYS; v++)
         block_hot[b][v] = sum_matches(addend[b][0], addend[b][1], targets[7 * v +: 7]);
 
-  assign start_count = 6'(first_half) + 6'(third_pair) + 6'(last_pair);
+  assign start_count = 6'(three_pairs) + 6'(last_pair);
 
   // one-hot key match per start position, position 32 being the byte after the beat
   always_comb

@@ -62,6 +62,8 @@ module frame_decoder import ack_pkg::*; (
   logic accept;
   logic arriving_valid;
   logic skid_valid;
+  logic [7:0] skid_select;
+  logic skid_next;
   logic head_valid;
   logic d1_valid;
   logic d2_valid;
@@ -96,6 +98,7 @@ module frame_decoder import ack_pkg::*; (
 
   assign d1_load = d2_consume ? load_if[1] : load_if[0];
   assign head_take = d2_consume ? take_if[1] : take_if[0];
+  assign skid_next = d2_consume ? skid_if[1] : skid_if[0];
 
   // Gate-level runs start every flop at random, and the reset's synchroniser gives random
   // values for two cycles, so the checks wait until reset has been seen in three cycles running.
@@ -111,7 +114,6 @@ module frame_decoder import ack_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_valid <= 1'b0;
       head_valid <= 1'b0;
       d1_valid <= 1'b0;
       d2_valid <= 1'b0;
@@ -122,7 +124,6 @@ module frame_decoder import ack_pkg::*; (
       malformed_pulse <= 1'b0;
     end else begin
       assert (!(accept && skid_valid) || !checks_enabled);
-      skid_valid <= d2_consume ? skid_if[1] : skid_if[0];
       head_valid <= d2_consume ? head_if[1] : head_if[0];
       d1_valid <= d2_consume ? d1_if[1] : d1_if[0];
       if (advance) begin
@@ -134,6 +135,25 @@ module frame_decoder import ack_pkg::*; (
       frame_pulse <= accept && rx_first;
       malformed_pulse <= advance && d1_valid && d2_malformed;
     end
+  end
+
+  // skid_valid and its copies
+  // Each copy selects 32 bits of the beat for the head, so that no select net needs a buffer tree. Every copy
+  // is a port register like skid_valid, and keep stops synthesis from merging them back into one.
+  (* keep *)
+  always_ff @(posedge clk)
+    if (rst)
+      skid_valid <= 1'b0;
+    else
+      skid_valid <= skid_next;
+
+  for (genvar b = 0; b < 8; b++) begin : select_copy
+    (* keep *)
+    always_ff @(posedge clk)
+      if (rst)
+        skid_select[b] <= 1'b0;
+      else
+        skid_select[b] <= skid_next;
   end
 
   // stage clock gates
@@ -186,7 +206,17 @@ module frame_decoder import ack_pkg::*; (
   always_ff @(posedge skid_clk)
     skid <= incoming;
 
-  assign arriving = skid_valid ? skid : incoming;
+  always_comb begin
+    arriving.stamp = skid_valid ? skid.stamp : incoming.stamp;
+    arriving.space = skid_valid ? skid.space : incoming.space;
+    arriving.conn = skid_valid ? skid.conn : incoming.conn;
+    arriving.bytes = skid_valid ? skid.bytes : incoming.bytes;
+    arriving.last = skid_valid ? skid.last : incoming.last;
+    arriving.first = skid_valid ? skid.first : incoming.first;
+    for (int b = 0; b < 8; b++)
+      arriving.data[32 * b +: 32] = skid_select[b] ? skid.data[32 * b +: 32] : incoming.data[32 * b +: 32];
+  end
+
   assign arriving_size = (arriving.last && arriving.bytes != '0) ? {1'b0, arriving.bytes} : 6'd32;
 
   always_comb
@@ -255,7 +285,7 @@ module frame_decoder import ack_pkg::*; (
   logic [11:0] d1_lead_counts;
   logic [3:0] d1_first_pair;
   logic [4:0] d1_first_half;
-  logic [3:0] d1_third_pair;
+  logic [4:0] d1_three_pairs;
   logic [3:0] d1_last_pair;
   logic [5:0] d1_size;
   logic [4:0] d1_pad;
@@ -281,7 +311,7 @@ module frame_decoder import ack_pkg::*; (
     d1_lead_counts <= lead_counts;
     d1_first_pair <= pair_counts[3:0];
     d1_first_half <= 5'(pair_counts[3:0]) + 5'(pair_counts[7:4]);
-    d1_third_pair <= pair_counts[11:8];
+    d1_three_pairs <= 5'(pair_counts[3:0]) + 5'(pair_counts[7:4]) + 5'(pair_counts[11:8]);
     d1_last_pair <= pair_counts[15:12];
     d1_size <= head_size;
     d1_pad <= head_pad;
@@ -369,7 +399,8 @@ module frame_decoder import ack_pkg::*; (
   assign fields_large = fields_expected[17:6] != '0;
 
   // the pass decision takes only the sign of each comparison, so the counts are added in carry-save form
-  assign {count_carry, count_sum} = carry_save(8'(d1_first_half), 8'(d1_third_pair), 8'(d1_last_pair));
+  assign count_sum = 8'(d1_three_pairs);
+  assign count_carry = 8'(d1_last_pair);
   assign {beyond_carry, beyond_sum} = carry_save(count_sum, count_carry, beyond_base);
   assign beyond = pass_first ? !negative(beyond_sum, beyond_carry, !d1_straddle) : $signed(pass_avail) > $signed(7'(SLOTS));
 
@@ -408,7 +439,7 @@ module frame_decoder import ack_pkg::*; (
     .lead_counts(d1_lead_counts),
     .first_pair(d1_first_pair),
     .first_half(d1_first_half),
-    .third_pair(d1_third_pair),
+    .three_pairs(d1_three_pairs),
     .last_pair(d1_last_pair),
     .targets,
     .start_count,
@@ -458,17 +489,21 @@ module frame_decoder import ack_pkg::*; (
   logic [15:0] gap [RANGES];
   logic [15:0] length [RANGES];
 
-  always_comb begin
-    logic [1:0] code;
-    logic saturates;
-    logic [15:0] tail;
+  // The carried field has no start in this beat, so its slot has no code or saturation of its own and its
+  // slot tail is part of carried_tail. It is decoded apart from the slots and selected after them.
+  logic [15:0] carried_value;
 
+  assign carried_value = field_value(carry_code, carried_saturates, carried_tail);
+
+  always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
       carried_hit[j] = d1_carried && origin == 7'(j);
-      code = slot_codes[2 * j +: 2] | ({2{carried_hit[j]}} & carry_code);
-      saturates = slot_saturates[j] | (carried_hit[j] & carried_saturates);
-      tail = slot_tails[16 * j +: 16] | ({16{carried_hit[j]}} & carried_tail);
-      value[j] = (saved && j == 0) ? saved_value : field_value(code, saturates, tail);
+      if (saved && j == 0)
+        value[j] = saved_value;
+      else if (carried_hit[j])
+        value[j] = carried_value;
+      else
+        value[j] = field_value(slot_codes[2 * j +: 2], slot_saturates[j], slot_tails[16 * j +: 16]);
     end
 
     for (int i = 0; i < RANGES; i++) begin
