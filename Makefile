@@ -217,12 +217,12 @@ ir-cells:
 IR_FLAT_RUNS ?= build/signoff
 ir-flat:
 	@mkdir -p build/ir_flat
-	@status=0; python3 scripts/ir_flat.py --runs $(IR_FLAT_RUNS) --rails VDD --sources tests/cases/ir_flat/one_bump.toml \
-		--out build/ir_flat/bad_case > build/ir_flat/bad_case.log || status=$$?; \
+	@status=0; python3 scripts/ir_flat.py --runs $(IR_FLAT_RUNS) --rails VDD --figures specification \
+		--sources tests/cases/ir_flat/one_bump.toml --out build/ir_flat/bad_case > build/ir_flat/bad_case.log || status=$$?; \
 	if [ $$status -eq 0 ]; then echo "ir_flat passed tests/cases/ir_flat/one_bump.toml"; exit 1; fi; \
 	if [ $$status -ne 1 ] || ! grep -q "^MISS VDD" build/ir_flat/bad_case.log; then \
 		cat build/ir_flat/bad_case.log; echo "ir_flat stopped on tests/cases/ir_flat/one_bump.toml without a verdict"; exit 1; fi
-	python3 scripts/ir_flat.py --runs $(IR_FLAT_RUNS) --out build/ir_flat/run
+	set -o pipefail; python3 scripts/ir_flat.py --runs $(IR_FLAT_RUNS) --out build/ir_flat/run | tee build/ir_flat/run.log
 
 # the RTL bench from all-zero, all-one and random power-up states, and its bad case
 .PHONY: bench-starts

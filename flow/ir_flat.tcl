@@ -135,6 +135,7 @@ if {[llength $banks] != 8} {
   error "ir_flat: [llength $banks] ack_bank instances in the top, expected 8"
 }
 set bank_power_names {}
+set memory_copies {}
 set copied_cells 0
 set left_fillers 0
 set memories [open $out/memories.txt w]
@@ -185,10 +186,14 @@ foreach bank $banks {
     }
     $copy setPlacementStatus FIRM
     incr copied_cells
+    set cell_key [string map {\\ {}} [$cell getName]]
     if {[$master getType] eq "BLOCK"} {
       puts $memories [$copy getName]
+      if {![dict exists $bank_watts $cell_key]} {
+        error "ir_flat: the bank run gives the memory $cell_key no power"
+      }
+      lappend memory_copies $copy [dict get $bank_watts $cell_key]
     }
-    set cell_key [string map {\\ {}} [$cell getName]]
     if {[dict exists $bank_watts $cell_key]} {
       psm::set_inst_power $copy [sta::cmd_scene] [dict get $bank_watts $cell_key]
       set applied_watts [expr {$applied_watts + [dict get $bank_watts $cell_key]}]
@@ -360,5 +365,25 @@ if {$sources == 0} {
 $pin setPlacementStatus FIRM
 puts "ir_flat: $sources sources on $net_name"
 
-analyze_power_grid -net $net_name -voltage_file $out/$net_name.voltage.csv
-puts "ir_flat: solved $net_name"
+# The sign-off's list gives each memory its Liberty power plus the estimate, and the specification
+# takes the estimate as its whole power, so each figure is solved in turn on the same grid.
+set list_watts $applied_watts
+foreach figure $::env(FIGURES) {
+  set figure_watts $list_watts
+  foreach {copy watts} $memory_copies {
+    if {$figure eq "specification"} {
+      set master [[$copy getMaster] getName]
+      if {![dict exists $::env(MEMORY_WATTS) $master]} {
+        error "ir_flat: the specification gives $master no power"
+      }
+      set figure_watts [expr {$figure_watts - $watts + [dict get $::env(MEMORY_WATTS) $master]}]
+      set watts [dict get $::env(MEMORY_WATTS) $master]
+    } elseif {$figure ne "list"} {
+      error "ir_flat: no power figure $figure"
+    }
+    psm::set_inst_power $copy [sta::cmd_scene] $watts
+  }
+  puts [format "ir_flat: solving %s %s, %d memories, applied %.6e W" $net_name $figure [expr {[llength $memory_copies] / 2}] $figure_watts]
+  analyze_power_grid -net $net_name -voltage_file $out/$net_name.$figure.voltage.csv
+  puts "ir_flat: solved $net_name $figure"
+}
