@@ -259,3 +259,104 @@ Top run 36, its ECO result with the checkerboard in its sign-off, reads the
 same: 3.291% on VDD at bank 5's window memory, 2.910% on VSS at bank 4's,
 2.747% and 2.006% at the bank cells and 1.369% and 1.311% at the top's cells,
 for 316.82 mW in all.
+
+Specification's memory power (top run 47, bank run 46)
+======================================================
+
+The release run read 3.290% on VDD at the window memory of bank 5 and
+2.910% on VSS at that of bank 4. Both figures used the memory power of the
+bank's sign-off list, which adds the estimate in the bank's limits to each
+memory's Liberty power at the workload: 6.98 to 6.99 mW per 64x256 and
+4.99 mW per 128x64 macro, 207.50 mW for the 32 memories. The specification
+gives 4 mW per 64x256 and 2 mW per 128x64 macro as the whole power of a
+memory for IR analysis, 112 mW for the 32.
+
+``scripts/ir_flat.py`` now reads these figures from the ``[power]`` table
+of the limits and solves each rail twice on the same flat grid in one
+session. The first solve sets every memory to the specification's figure
+and gives the verdict against 3%. The second uses the sign-off's list, and
+its figure is printed beside the verdict. Every other instance keeps its
+power from the lists. The script fails without a verdict when a memory
+master has no figure in the limits, when either solve is missing from the
+log, or when the solver's total differs by more than 1% from the power set
+for that solve. The bad case solves only the specification's figure and
+still fails::
+
+    MISS VDD 233.553% flat at the specification's memory power, at most 3% (solver's worst node 233.55%, 1630.00 mV)
+
+With the release build's databases and sign-off lists (``make ir-flat``
+with ``IR_FLAT_RUNS`` set to that build's sign-off folder) both rails
+pass::
+
+    VDD at the specification's memory power (fakeram7_128x64 2 mW, fakeram7_64x256 4 mW in all): 221.33 mW flat (top cells 24.02 mW), terminals: 370760 bank cell, 32 bank memory, 574426 top cell
+      worst bank cell 2.247% (15.73 mV) at g_bank[1].u_bank/clkbuf_leaf_130_clk (261.360, 107.730)
+      worst bank memory 1.554% (10.88 mV) at g_bank[1].u_bank/u_window_ram.u_macro (258.562, 80.016)
+    PASS VDD 2.250% flat at the specification's memory power, at most 3% (solver's worst node 2.25%, 15.70 mV); 3.290% at the sign-off's list
+    PASS VSS 1.561% flat at the specification's memory power, at most 3% (solver's worst node 1.56%, 10.90 mV); 2.910% at the sign-off's list
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - VDD, specification
+     - VDD, sign-off list
+     - VSS, specification
+     - VSS, sign-off list
+   * - power in all
+     - 221.33 mW
+     - 316.84 mW
+     - 221.33 mW
+     - 316.84 mW
+   * - worst node
+     - 2.250%
+     - 3.290%
+     - 1.561%
+     - 2.910%
+   * - bank memories
+     - 1.554%, window memory of bank 1
+     - 3.288%, window memory of bank 5
+     - 1.308%, window memory of bank 4
+     - 2.908%, window memory of bank 4
+   * - bank standard cells
+     - 2.247%, bank 1 at (261.4, 107.7)
+     - 2.752%, bank 1 at (261.4, 107.7)
+     - 1.424%, bank 2 at (117.8, 218.2)
+     - 1.990%, bank 4 at (126.2, 318.2)
+   * - top cells
+     - 1.424% at (176.7, 216.8)
+     - 1.452% at (176.7, 216.8)
+     - 1.561% at (199.5, 192.2)
+     - 1.574% at (199.5, 192.2)
+   * - verdict
+     - PASS
+     - not judged
+     - PASS
+     - not judged
+
+At the specification's power every node of both levels, each memory taken
+as a single node, lies at or below 2.250% on VDD and 1.561% on VSS. The target
+set for the top grid, 2.85% per rail (0.15 points below the limit), is met on
+both rails by the released grid. The worst VDD node is no longer a memory
+but a clock buffer at the north edge of bank 1, and the worst VSS node is a
+clock buffer of the spine. The top grid (``flow/pdn_top.tcl``, the 20 um M8
+and M9 mesh, the via stacks onto the banks' M5 straps and the 28 um bump
+checkerboard) was therefore left unchanged. Denser via stacks over the
+banks would take M6 and M7 tracks where the top's signals cross the banks,
+for margin that the verdict does not need.
+
+The sign-off's own grid, power and IR checks were run again on top run 47,
+with the bank's sign-off report of run 46 (``signoff run
+signoff/ack_tracker.toml --only grid,power,ir``, signoff 1.6d). Grid and
+power pass (316.84 mW). The IR check still joins each bank to the grid at a
+single node and reads the release run's figures there::
+
+    fail drop/VDD: 5.4669 % (at most 2.5), 38.3 mV at g_bank[5].u_bank (300.276, 281.508)
+    fail drop/VSS: 5.522 % (at most 2.5), 38.7 mV at g_bank[0].u_bank (85.74, 55.62)
+
+What was not run or stays open:
+
+- No grid change was made, so the top's pdn, placement, tree and global
+  route were not run, and the bump sites are unchanged.
+- At the sign-off's list the window memory nodes still read up to 3.290%
+  on VDD. That figure is printed and not judged.
+- The memory figures rest on the single-node model and are estimates.
