@@ -204,7 +204,7 @@ required bound is 14 cycles without contention, the same for every bank.
      - B11
      - ``ack_summary``, ``frontier_encoder``
      - Priority encoder, popcounts, lost mask and RTT sample. Frontier of the
-       written row found and written.
+       written row found and registered, and written to its entry at edge 12.
    * - 12
      - B12
      - ``event_format``
@@ -499,31 +499,58 @@ beside ``bank_window`` rather than in it, because synthesis maps
 
 Every bitmap write by an applied ACK, a SENT or an OPEN is registered in
 ``frontier_encoder`` at edge 10, with the base after the write (an OPEN sets a new
-base and a sliding SENT moves it). In the next cycle a circular priority
-encoder finds the lowest set position at or above that base, wrapping below it,
-and the entry is written at edge 11. The encoder feeds only the entries and the
-chunk-start logic, and its cycle holds no memory access on that path.
+base and a sliding SENT moves it). The base is registered decoded, as a member
+threshold, a group one-hot and a threshold of the groups above it, so the
+search starts from flops with few loads. In the next cycle a circular priority
+encoder finds the lowest set position at or above that base, wrapping below it.
+The search has two outcomes. The base group wins when it holds a set position at
+or above the base, and its first such member is the result. Otherwise the first
+non-empty group above the base, or failing that the first non-empty group from
+the bottom (the base group taken whole), gives the result with its first member.
+Both outcomes are formed side by side and handed over with the base group's test,
+which only chooses between them.
 
-The entry of the update's row is read in B8 and registered at edge 8, so the
-64:1 select stays out of B9. An entry written at the edge that ends a read
-cycle is taken from the encoder instead. This happens at edge 8 for an update
-three cycles behind the writing update, and at edge 9, where the encoder output
-goes straight into the chunk-start logic, for an update two cycles behind.
+The encoder's result is registered at edge 11 and the entry is written from
+that register at edge 12, so the search drives only the chunk-start logic. An
+update reads the entry of its row in B8, registered at edge 8, so the 64:1
+select stays out of B9. An update of the same row that reads before the entry is
+written takes ``F`` from a forward, by its distance ``d`` in cycles from the
+writing update:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - ``d``
+     - Source of ``F``
+   * - 2
+     - The encoder, straight into the chunk-start logic in B9.
+   * - 3
+     - The registered result, in B9.
+   * - 4
+     - The registered result, through the B8 read at edge 8.
+   * - 5 and more
+     - The entry.
+
+Two writes of one row are always at least two cycles apart, so the encoder and
+the registered result never both hold the same row.
 
 The chunk start is found in B9 from positions alone. A position is
 acknowledged when it lies in one of the update's clipped ranges and in
 [base, LA], where LA is the frame's largest acknowledged. Both are intervals
 within [LA - 255, LA], where positions do not alias, so each test is a compare
 of the position with registered bounds or with the base from the window read.
-The encoder hands ``F`` over as a one-hot group and a one-hot member, so a
-forwarded ``F`` meets these compares without an index encoder or a carry
-chain. From the top of each range, the packet above is looked up in every range
-until none holds it, which gives the end of the run of ranges that starts
-there. ``S`` is the end of the run that covers ``F``, or ``F`` when no range
-covers it, so it is exact for any set of ranges, touching or overlapping.
+Each candidate of ``F`` (the encoder's two outcomes and the registered value)
+is tested on its own as a one-hot group and member, without an index encoder or
+a carry chain, and the tests are chosen after them. From the top of each range,
+the packet above is looked up in every range until none holds it, which gives
+the end of the run of ranges that starts there, before ``F`` arrives. ``S`` is
+the end of the run that covers ``F``, picked by an and-or of those ends, or ``F``
+when no range covers it, so it is exact for any set of ranges, touching or
+overlapping.
 
 Both candidates are registered at edge 9 as positions, each with a flag for
-reaching offset 255 (an offset of 234 or more), and the run end with a flag for
+lying within 22 positions below the base, and the run end with a flag for
 having no end (offset 256). The merge stage takes the run end when ``F`` is
 covered and LA lies in the window. That last test ends a 32-bit compare in B9,
 and it reaches B10 as the enable of the acknowledged mask. A run with no end
@@ -531,11 +558,18 @@ disables the chunk. The chunk is enabled at all only for the last update of an
 applied ACK, in the owner space with LA at most base + 255, whose zone
 [base, LA - T] is not empty. That enable is registered at edge 9 from the
 compares that decide whether the ACK applies, so an UNSENT frame, an ACK of the
-other space and a zone ending below the base declare nothing. The chunk and the pending zone beyond it are then decoded
-from registers while the macro is being read. The lost row
-(``R & chunk & ~A``) and 16 group ORs of the pending zone are registered at
-edge 10 and never reach the write port. ``ack_summary`` takes the lost mask
-from the registered lost row at the registered chunk start.
+other space and a zone ending below the base declare nothing.
+
+In B10 the chunk is decoded from its start's threshold (positions at or above
+``S``) alone: position ``p`` is in the chunk when it is at or above ``S`` and
+``p - 22`` is not, with the threshold read circularly, so no adder or end
+compare follows the choice of ``S``. A chunk starting within 22 positions below
+the base is cut to those positions, taken the same way from the base's own
+threshold. The pending zone beyond the chunk has its start and wrap formed for
+both candidates before the choice. The lost row (``R & chunk & ~A``) and 16
+group ORs of the pending zone are registered at edge 10 and never reach the
+write port. ``ack_summary`` takes the lost mask from the registered lost row at
+the registered chunk start.
 
 Event record
 ============

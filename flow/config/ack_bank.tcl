@@ -33,6 +33,11 @@ set sram_roles {
 # Every memory joins the register tree at a leaf. The bitmap's read-modify-write starts and ends at one
 # clock pin, and since the loss search left it, no read path needs its memory clocked early.
 set early_memories {}
+# Leaves more than 20 ps after their tree's median are fed again and leaves wider than 40 um give their
+# sinks to nearer leaves. The release's worst path launched from the loss frontier's encoder on a leaf
+# 234 ps after the clock port and was captured at 150 ps, 84 ps of the 82 ps it missed (run 46).
+set leaf_late 20.0
+set leaf_span 40.0
 
 # routing
 set min_layer M2

@@ -51,11 +51,6 @@ module bitmap_update import ack_pkg::*; (
     return result;
   endfunction
 
-  // positions lo to hi, wrapping past 255
-  function automatic logic [WINDOW-1:0] circular(input logic [7:0] lo, input logic [7:0] hi);
-    return from_position(lo, 1'b0) ^ from_position(hi, 1'b1) ^ {WINDOW{lo > hi}};
-  endfunction
-
   // masks from registers, ready before the row arrives
   logic [WINDOW-1:0] acked;
   logic [WINDOW-1:0] zone;
@@ -83,18 +78,52 @@ module bitmap_update import ack_pkg::*; (
   assign chunk_valid = chunk_enable && !(covered && chunk_run_past);
 
   // Loss chunk and the zone beyond it. A chunk that would pass offset 255 ends there
-  // instead of wrapping to the base.
-  logic [7:0]        base_last;
-  logic [7:0]        chunk_end;
-  logic [7:0]        beyond_start;
+  // instead of wrapping to the base, so it is cut to the 22 positions below the base.
+  // The chunk is taken from its start's threshold alone, each position against the one
+  // 22 below it, so no adder or end compare follows the choice of the start.
+  logic [WINDOW-1:0] start_from;
+  logic [WINDOW-1:0] chunk_span;
+  logic [WINDOW-1:0] below_base;
+
+  assign start_from = from_position(chunk_start, 1'b0);
+
+  always_comb begin
+    for (int p = 0; p < WINDOW; p++) begin
+      if (p >= LOST_MASK_BITS)
+        chunk_span[p] = start_from[p] && !start_from[p - LOST_MASK_BITS];
+      else
+        chunk_span[p] = start_from[p] || !start_from[p + WINDOW - LOST_MASK_BITS];
+      if (p < WINDOW - LOST_MASK_BITS)
+        below_base[p] = !upper[p] && upper[p + LOST_MASK_BITS];
+      else
+        below_base[p] = !upper[p] || upper[p - WINDOW + LOST_MASK_BITS];
+    end
+  end
+
+  // The zone beyond the chunk only sets the pending flag. Its start and wrap are formed
+  // for both candidates, and the candidate is chosen after them.
+  logic [7:0] base_last;
+  logic [7:0] lowest_beyond;
+  logic [7:0] run_beyond;
+  logic       lowest_beyond_wrap;
+  logic       run_beyond_wrap;
+  logic [7:0] beyond_start;
+  logic       beyond_wrap;
+
+  assign base_last = base_pos - 8'd1;
+  assign lowest_beyond = chunk_lowest + 8'(LOST_MASK_BITS);
+  assign run_beyond = chunk_run + 8'(LOST_MASK_BITS);
+  assign lowest_beyond_wrap = lowest_beyond > base_last;
+  assign run_beyond_wrap = run_beyond > base_last;
+  assign beyond_start = covered ? run_beyond : lowest_beyond;
+  assign beyond_wrap = covered ? run_beyond_wrap : lowest_beyond_wrap;
+
   logic [WINDOW-1:0] chunk;
   logic [WINDOW-1:0] beyond;
 
-  assign base_last = base_pos - 8'd1;
-  assign chunk_end = chunk_top ? base_last : chunk_start + 8'(LOST_MASK_BITS - 1);
-  assign beyond_start = chunk_start + 8'(LOST_MASK_BITS);
-  assign chunk = {WINDOW{chunk_valid}} & zone & circular(chunk_start, chunk_end);
-  assign beyond = {WINDOW{chunk_valid && !chunk_top}} & zone & circular(beyond_start, base_last);
+  assign chunk = {WINDOW{chunk_valid}} & zone & chunk_span & (below_base | {WINDOW{!chunk_top}});
+  assign beyond = {WINDOW{chunk_valid && !chunk_top}} & zone
+                & (from_position(beyond_start, 1'b0) ^ from_position(base_last, 1'b1) ^ {WINDOW{beyond_wrap}});
 
   logic [WINDOW-1:0] keep;
   logic [WINDOW-1:0] declared;

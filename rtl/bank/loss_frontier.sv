@@ -75,13 +75,17 @@ module loss_frontier import ack_pkg::*; (
     return lo <= hi ? (position >= lo && position <= hi) : (position >= lo || position <= hi);
   endfunction
 
-  // Loss frontier per row, the position of its lowest outstanding packet. An entry is
-  // written one cycle after its bitmap row, so an update two cycles behind on the same row
-  // takes the value from the encoder instead.
+  // Loss frontier per row, the position of its lowest outstanding packet. The encoder's
+  // result is registered and written to its entry a cycle later, so the search drives only
+  // the chunk-start compares. An update two cycles behind on the same row takes the value
+  // from the encoder, and one three cycles behind from the registered result.
   logic        frontier_valid;
   logic        frontier_none;
-  logic [15:0] frontier_group;
-  logic [15:0] frontier_member;
+  logic        frontier_in_base;
+  logic [15:0] base_group;
+  logic [15:0] base_member;
+  logic [15:0] other_group;
+  logic [15:0] other_member;
   logic [7:0]  frontier_position;
 
   frontier_encoder u_encoder (
@@ -90,13 +94,32 @@ module loss_frontier import ack_pkg::*; (
     .write_valid (write_valid),
     .base_next   (base_next),
     .row_data    (written_row),
-    .valid       (frontier_valid),
-    .none        (frontier_none),
-    .group       (frontier_group),
-    .member      (frontier_member)
+    .valid        (frontier_valid),
+    .none         (frontier_none),
+    .base_upper   (frontier_in_base),
+    .base_group   (base_group),
+    .base_member  (base_member),
+    .other_group  (other_group),
+    .other_member (other_member)
   );
 
-  assign frontier_position = {one_hot_index(frontier_group), one_hot_index(frontier_member)};
+  assign frontier_position = frontier_in_base ? {one_hot_index(base_group), one_hot_index(base_member)}
+                                              : {one_hot_index(other_group), one_hot_index(other_member)};
+
+  logic       settled_valid;
+  logic [5:0] settled_row;
+  logic       settled_none;
+  logic [7:0] settled_position;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      settled_valid <= 1'b0;
+    else
+      settled_valid <= frontier_valid;
+    settled_row <= frontier_row;
+    settled_none <= frontier_none;
+    settled_position <= frontier_position;
+  end
 
   logic [63:0][7:0] frontier_positions;
   logic [63:0]      frontier_empty;
@@ -104,21 +127,21 @@ module loss_frontier import ack_pkg::*; (
   always_ff @(posedge clk) begin
     if (rst)
       frontier_empty <= '1;
-    else if (frontier_valid)
-      frontier_empty[frontier_row] <= frontier_none;
-    if (frontier_valid)
-      frontier_positions[frontier_row] <= frontier_position;
+    else if (settled_valid)
+      frontier_empty[settled_row] <= settled_none;
+    if (settled_valid)
+      frontier_positions[settled_row] <= settled_position;
   end
 
   // The entry is read a stage early, so the 64:1 select stays out of the window stage.
-  // A write landing at that same edge is taken from the encoder.
+  // A write landing at that same edge is taken from the registered result.
   logic       stored_none;
   logic [7:0] stored_position;
 
   always_ff @(posedge clk) begin
-    if (frontier_valid && frontier_row == in_row) begin
-      stored_none <= frontier_none;
-      stored_position <= frontier_position;
+    if (settled_valid && settled_row == in_row) begin
+      stored_none <= settled_none;
+      stored_position <= settled_position;
     end else begin
       stored_none <= frontier_empty[in_row];
       stored_position <= frontier_empty[in_row] ? 8'd0 : frontier_positions[in_row];
@@ -126,16 +149,18 @@ module loss_frontier import ack_pkg::*; (
   end
 
   logic        frontier_forward;
+  logic        settled_forward;
+  logic        earlier_none;
+  logic [7:0]  earlier_position;
   logic        lowest_none;
   logic [7:0]  lowest_position;
-  logic [15:0] lowest_group;
-  logic [15:0] lowest_member;
 
   assign frontier_forward = frontier_valid && frontier_row == row;
-  assign lowest_none = frontier_forward ? frontier_none : stored_none;
-  assign lowest_position = frontier_forward ? frontier_position : stored_position;
-  assign lowest_group = frontier_forward ? frontier_group : 16'(1) << stored_position[7:4];
-  assign lowest_member = frontier_forward ? frontier_member : 16'(1) << stored_position[3:0];
+  assign settled_forward = settled_valid && settled_row == row;
+  assign earlier_none = settled_forward ? settled_none : stored_none;
+  assign earlier_position = settled_forward ? settled_position : stored_position;
+  assign lowest_none = frontier_forward ? frontier_none : earlier_none;
+  assign lowest_position = frontier_forward ? frontier_position : earlier_position;
 
   // Runs of ranges, from registers alone. Distances are taken below LA, where a range
   // never aliases. Starting from the top of range r, the packet above is looked up in
@@ -163,43 +188,80 @@ module loss_frontier import ack_pkg::*; (
   // are intervals within [LA - 255, LA], where positions do not alias.
   logic [7:0]        late_first;
   logic [7:0]        late_last;
-  logic              lowest_reached;
-  logic              lowest_late;
-  logic [RANGES-1:0] lowest_covered;
   logic [RANGES-1:0] run_past;
   logic [RANGES-1:0] run_late;
 
   assign late_first = base_pos - 8'(LOST_MASK_BITS);
   assign late_last = base_pos - 8'd1;
-  assign lowest_reached = one_hot_member(lowest_group, lowest_member, base_pos, la_position);
-  assign lowest_late = one_hot_member(lowest_group, lowest_member, late_first, late_last);
 
   always_comb begin
     for (int r = 0; r < RANGES; r++) begin
-      lowest_covered[r] = span_valid[r]
-                       && one_hot_member(lowest_group, lowest_member, span_lo[r*8 +: 8], span_hi[r*8 +: 8]);
       run_past[r] = run_end[r*8 +: 8] == base_pos;
       run_late[r] = circular_member(run_end[r*8 +: 8], late_first, late_last);
     end
   end
 
+  // Each candidate of the frontier is tested on its own and the tests are chosen after,
+  // the base group's candidate or the other by the encoder, the encoder or a registered
+  // value by the forward.
+  function automatic logic [RANGES+1:0] chunk_tests(input logic [15:0] group, input logic [15:0] member,
+                                                    input logic [7:0] base, input logic [7:0] la,
+                                                    input logic [7:0] first, input logic [7:0] last,
+                                                    input logic [RANGES-1:0] valid,
+                                                    input logic [RANGES*8-1:0] lo, input logic [RANGES*8-1:0] hi);
+    logic [RANGES+1:0] result;
+    result[0] = one_hot_member(group, member, base, la);
+    result[1] = one_hot_member(group, member, first, last);
+    for (int r = 0; r < RANGES; r++)
+      result[r+2] = valid[r] && one_hot_member(group, member, lo[r*8 +: 8], hi[r*8 +: 8]);
+    return result;
+  endfunction
+
+  logic [RANGES+1:0] base_tests;
+  logic [RANGES+1:0] other_tests;
+  logic [RANGES+1:0] earlier_tests;
+  logic [RANGES+1:0] lowest_tests;
+  logic              lowest_reached;
+  logic              lowest_late;
+  logic [RANGES-1:0] lowest_covered;
+
+  assign base_tests = chunk_tests(base_group, base_member, base_pos, la_position, late_first, late_last,
+                                  span_valid, span_lo, span_hi);
+  assign other_tests = chunk_tests(other_group, other_member, base_pos, la_position, late_first, late_last,
+                                   span_valid, span_lo, span_hi);
+  assign earlier_tests = chunk_tests(16'(1) << earlier_position[7:4], 16'(1) << earlier_position[3:0],
+                                     base_pos, la_position, late_first, late_last, span_valid, span_lo, span_hi);
+  assign lowest_tests = !frontier_forward ? earlier_tests : frontier_in_base ? base_tests : other_tests;
+  assign lowest_reached = lowest_tests[0];
+  assign lowest_late = lowest_tests[1];
+  assign lowest_covered = lowest_tests[RANGES+1:2];
+
   // Both candidates are registered. The test that LA lies in the window ends a 32-bit
   // compare, so the choice between them is left to the merge stage, where it arrives
-  // as the acknowledged-mask enable.
-  logic [7:0] covering_end;
-  logic       covering_past;
-  logic       covering_late;
+  // as the acknowledged-mask enable. The covering range is picked by an and-or of run
+  // ends formed beforehand, so no subtraction follows the frontier.
+  logic [RANGES-1:0] covering_first;
+  logic [7:0]        covering_end;
+  logic              covering_past;
+  logic              covering_late;
 
   always_comb begin
-    covering_end = run_end[7:0];
-    covering_past = run_past[0];
-    covering_late = run_late[0];
-    for (int r = RANGES - 1; r >= 0; r--)
-      if (lowest_covered[r]) begin
-        covering_end = run_end[r*8 +: 8];
-        covering_past = run_past[r];
-        covering_late = run_late[r];
-      end
+    for (int r = 0; r < RANGES; r++) begin
+      covering_first[r] = lowest_covered[r];
+      for (int k = 0; k < r; k++)
+        covering_first[r] = covering_first[r] && !lowest_covered[k];
+    end
+  end
+
+  always_comb begin
+    covering_end = '0;
+    covering_past = 1'b0;
+    covering_late = 1'b0;
+    for (int r = 0; r < RANGES; r++) begin
+      covering_end = covering_end | (run_end[r*8 +: 8] & {8{covering_first[r]}});
+      covering_past = covering_past || (run_past[r] && covering_first[r]);
+      covering_late = covering_late || (run_late[r] && covering_first[r]);
+    end
   end
 
   // stage register
