@@ -91,7 +91,10 @@ set core_h [expr {$y1 - $y0}]
 # and global routing overflowed there once the loss frontier was added (run 25). The window memory stands
 # above the received ranges, at the same height as the bitmap's data pins, because the frontier forwarded
 # from the encoder beside the bitmap reaches the window stage's chunk start in one cycle, and across the
-# bank's height that path missed by 157 ps after the tree (run 27).
+# bank's height that path missed by 157 ps after the tree (run 27). The window memory is mirrored, so its
+# pins face the port channel: its read-modify-write cone compares the read data with the update's packet
+# number from the registers there, and facing the middle it was placed across the memory from its own pins,
+# 133 ps of wire from the read data to its first gate at global route (run 48).
 set east_x [expr {$x1 - $pin_channel - $wide_w}]
 if {2 * $wide_h + $macro_channel <= $core_h} {
   set stack [expr {$y0 + ($core_h - 2 * $wide_h - $macro_channel) / 2}]
@@ -99,7 +102,7 @@ if {2 * $wide_h + $macro_channel <= $core_h} {
   put_sram $bitmap $x0 [expr {$stack + $wide_h + $macro_channel}] MY
   set stack [expr {$y0 + ($core_h - $narrow_h - $wide_h - $macro_channel) / 2}]
   put_sram $received $east_x $stack R0
-  put_sram $window $east_x [expr {$stack + $wide_h + $macro_channel}] R0
+  put_sram $window $east_x [expr {$stack + $wide_h + $macro_channel}] MY
 } else {
   # a short outline takes the three wide memories side by side
   set stack [expr {$y0 + ($core_h - $wide_h) / 2}]

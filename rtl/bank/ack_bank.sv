@@ -104,7 +104,8 @@ module ack_bank import ack_pkg::*; (
   logic                r9_report;
   logic                r9_mismatch;
   logic                r9_sent_below;
-  logic [WINDOW-1:0]   r9_acked_mask;
+  logic [WINDOW-1:0]   r9_span_positions;
+  logic                r9_passed_wrap;
   logic                r9_acked_enable;
   logic                r9_acked_full;
   logic                r9_zone_valid;
@@ -155,7 +156,8 @@ module ack_bank import ack_pkg::*; (
     .report_apply      (r9_report),
     .mismatch          (r9_mismatch),
     .sent_below        (r9_sent_below),
-    .acked_mask        (r9_acked_mask),
+    .span_positions    (r9_span_positions),
+    .passed_wrap       (r9_passed_wrap),
     .acked_enable      (r9_acked_enable),
     .acked_full        (r9_acked_full),
     .zone_valid        (r9_zone_valid),
@@ -287,7 +289,8 @@ module ack_bank import ack_pkg::*; (
   bitmap_update u_bitmap (
     .clk               (clk),
     .clear_row         (clear_row),
-    .acked_mask        (r9_acked_mask),
+    .span_positions    (r9_span_positions),
+    .passed_wrap       (r9_passed_wrap),
     .acked_enable      (r9_acked_enable),
     .acked_full        (r9_acked_full),
     .zone_valid        (r9_zone_valid),

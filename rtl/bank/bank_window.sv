@@ -31,7 +31,8 @@ module bank_window import ack_pkg::*; (
   output logic                    report_apply,
   output logic                    mismatch,
   output logic                    sent_below,
-  output logic [WINDOW-1:0]       acked_mask,
+  output logic [WINDOW-1:0]       span_positions,
+  output logic                    passed_wrap,
   output logic                    acked_enable,
   output logic                    acked_full,
   output logic                    zone_valid,
@@ -251,13 +252,10 @@ module bank_window import ack_pkg::*; (
   logic              acked_valid;
   logic              acked_all;
   logic [WINDOW-1:0] upper_next;
-  logic [WINDOW-1:0] passed;
 
   assign acked_valid = (ack_applies && pn_in_window) || sent_slides;
   assign acked_all = sent_slides && shift_all;
-
   assign upper_next = from_position(base_pos, 1'b0);
-  assign passed = upper_next ^ from_position(pn[7:0], 1'b1) ^ {WINDOW{base_pos > pn[7:0]}};
 
   // Window write. The enable comes from registers alone, so the macro's address and enable
   // never wait for the read data. An update that changes nothing writes the row back.
@@ -320,9 +318,10 @@ module bank_window import ack_pkg::*; (
       event_kind <= EVENT_OTHER_SPACE;
     else
       event_kind <= EVENT_ACK;
-    // The qualifiers are applied by the next stage, because their fanout to every position
-    // would follow the comparisons after the window read.
-    acked_mask <= span_mask & passed;
+    // The range positions are cut to [base, pn] by the next stage, from the registered base
+    // threshold and this wrap flag, so that no mask of every position follows the window read.
+    span_positions <= span_mask;
+    passed_wrap <= base_pos > pn[7:0];
     acked_enable <= acked_valid;
     acked_full <= acked_all;
     upper <= upper_next;

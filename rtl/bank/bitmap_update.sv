@@ -3,7 +3,8 @@ module bitmap_update import ack_pkg::*; (
 
   // masks and positions from the window stage
   input  logic                  clear_row,
-  input  logic [WINDOW-1:0]     acked_mask,
+  input  logic [WINDOW-1:0]     span_positions,
+  input  logic                  passed_wrap,
   input  logic                  acked_enable,
   input  logic                  acked_full,
   input  logic                  zone_valid,
@@ -52,13 +53,15 @@ module bitmap_update import ack_pkg::*; (
   endfunction
 
   // masks from registers, ready before the row arrives
+  logic [WINDOW-1:0] passed;
   logic [WINDOW-1:0] acked;
   logic [WINDOW-1:0] zone;
   logic [WINDOW-1:0] position_bit;
   logic [WINDOW-1:0] set_bit;
   logic [WINDOW-1:0] la_select;
 
-  assign acked = (acked_mask & {WINDOW{acked_enable}}) | {WINDOW{acked_full}};
+  assign passed = upper ^ from_position(position, 1'b1) ^ {WINDOW{passed_wrap}};
+  assign acked = (span_positions & passed & {WINDOW{acked_enable}}) | {WINDOW{acked_full}};
   assign zone = {WINDOW{zone_valid}} & ((upper ^ from_position(zone_end, 1'b1)
               ^ {WINDOW{base_pos > zone_end}}) | {WINDOW{zone_all}});
   assign position_bit = WINDOW'(1) << position;
