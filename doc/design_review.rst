@@ -8,7 +8,11 @@ S5 come from a second review of the plan with those fixes in place. L1 to L3
 come from the review of the loss-frontier change made after RTL freeze, and D1
 to D4 from a review of the implementation's departures from that change (the
 entries beside the window stage, read at B8 with two forwards, and an exact
-chunk start for any ranges). Each row
+chunk start for any ranges). C1 to C9 come from the review of the closure
+plan after the first release, E1 to E5 and F1 to F4 from two reviews of the
+implementation's departures from it (a second forward at three cycles, the
+encoder's two candidates tested apart, and the chunk decoded from its start's
+threshold). Each row
 gives the failing case, the fix now in the specification and the run that
 covers it. Testbench runs are named by their ``test`` setting and directed
 cases by name.
@@ -239,6 +243,144 @@ cases by name.
      - None needed: the zone's emptiness is registered in B9 from a signed
        compare and disables the chunk and the pending flag.
      - ``test=notices``: ``zone_end_inside_chunk``, ``loss_zone_high_bases``
+   * - C1
+     - Encoder summaries formed in the write cycle from a copy of the merge and
+       registered beside the window memory put the whole chunk-start select,
+       the +21 add, the circular decode and the group search in series across
+       the bank, about 25 stages in about 850 ps.
+     - serious
+     - The encoder's registers stay beside the merge. Only the base decodes
+       (from B9 registers, off the merge path) are formed in the write cycle,
+       and B10 decodes the chunk from its start's threshold with no adder after
+       the choice, which gives the write cycle room rather than taking it.
+     - Run 48: forward family -87.8 to +7.4 ps and write family -106.8 to
+       +10.9 ps at global route rerouted without repair, against run 46 the
+       same way
+   * - C2
+     - Deriving the outline again at 53% needs about 5.2% more area, so both
+       die-area goals fail and the top's trunk, bumps and hand-off reopen.
+     - serious
+     - The outline stays 171.072 x 106.920 um. The utilisation stays a listed
+       miss with its figure.
+     - Floorplan check on the placed bank (run 48), ``bank_utilisation`` in
+       the pending list
+   * - C3
+     - The window memory's cone named two compares, but the base half of the
+       write data also depends on ``pn_below`` through ``sent_applies``.
+     - serious
+     - The cone is every term of the write data: ``la_increases``,
+       ``pn_above``, ``pn_below`` and both selects.
+     - The window memory's own path in the bank's timing reports (run 48); the
+       sliding sent-notice cases of ``test=notices``
+   * - C4
+     - A copy of ``u_decoder0.skid_valid`` is a port register too, so copying
+       it leaves the original on its late leaf (55.0 ps of skew at SS).
+     - serious
+     - Every register whose data input depends on a port is kept on its
+       interface's subtree. The 256-bit select is split over eight kept copies
+       of 32 bits each, all port registers.
+     - The clocks check at SS, TT and FF in the top's sign-off (not yet run
+       after the change)
+   * - C5
+     - The top lost 16.1 ps from global route to the routed database in run
+       39 and 48.4 ps in run 47, which only the ECO stage recovered.
+     - moderate
+     - Each level's margin comes from its own routing loss, and the top's loss
+       is found and reduced.
+     - The top's global-route and routed figures (not yet run after the
+       change)
+   * - C6
+     - Two slew pins at 347.7 and 344.3 ps were listed with no cause.
+     - moderate
+     - Their nets, loads and lengths are found and fixed where they arise.
+     - The electrical check of the top's sign-off at every corner (not yet run
+       after the change)
+   * - C7
+     - A merge copy adds a second gate to every bitmap read-data net, which led
+       the bitmap path in run 15 at 38 fF.
+     - moderate
+     - Nothing is added to the read-data nets. The summaries that remain come
+       from registers.
+     - The bitmap memory's own path in the bank's timing reports (run 48)
+   * - C8
+     - The flat drop used 6.99 and 4.99 mW per memory, the sign-off's list,
+       where the requirements state 4 and 2 mW in all.
+     - moderate
+     - ``make ir-flat`` takes its verdict at 4 and 2 mW and prints the list's
+       figure beside it.
+     - ``make ir-flat`` on runs 47 and 46: 2.250% (VDD) and 1.561% (VSS) at
+       the specification's power, 3.290% and 2.910% at the list
+   * - C9
+     - The skew miss was quoted at SS only, where FF is the worst corner
+       (58.8 ps).
+     - moderate
+     - Skew is quoted at every corner.
+     - As C4
+   * - E1
+     - A per-group OR of the merged row registered at edge 10 adds two levels
+       after the merge, on nets already at -13 ps to the row register.
+     - serious
+     - Taken out: the group ORs are formed from the registered row in the
+       encoder's cycle, which has the room.
+     - Run 48, write family at global route
+   * - E2
+     - Forming the chunk's end for both candidates before the choice still
+       leaves a select and an adder between the registers and the merge.
+     - serious
+     - The chunk is decoded from its start's threshold alone (a position is in
+       it when it is at or above ``S`` and the position 22 below is not), and
+       cut below the base from the base's own threshold, so no adder follows
+       the choice.
+     - Run 48, write family at global route; ``test=notices`` loss cases,
+       ``test=random_1`` and ``random_2``
+   * - E3
+     - An update of the other space that rewrote the row would reload the
+       encoder from that space's base.
+     - moderate
+     - None needed: as D3, the encoder is loaded only by an applied ACK, an
+       applied SENT or an OPEN, all in the owner space.
+     - ``test=notices``: ``space_mismatch``, ``application_space_every_row``
+   * - E4
+     - The change adds flops and a second adder pair with nothing removed,
+       where the plan asks for no net cell growth.
+     - moderate
+     - The adders and the end decoder left with E2, and the group summary
+       flops with E1. Synthesis reads 41,312 cells and 9,470 um2 against
+       41,107 cells and 9,480 um2 at the release: area falls and the count
+       rises by 205 small cells. The 256-bit registered row stays, because the
+       member search needs it.
+     - Synthesis of run 48 against run 46
+   * - E5
+     - The encoder's priority over the registered result can never decide,
+       because two writes of one row are at least two cycles apart.
+     - minor
+     - None needed: the order is kept, and the specification states that the
+       two never hold the same row.
+     - ``test=random_1`` and ``random_2`` (forwards at two and three cycles)
+   * - F1
+     - With both encoder candidates sent across, the search and the whole
+       compares could still be in series.
+     - serious
+     - None needed beyond the change: the base group's test now only chooses
+       between tests already made, and the measured forward family has room.
+     - Run 48: encoder to chunk start over +60 ps at placement, +7.4 ps at
+       global route rerouted without repair (run 46 -87.8 ps)
+   * - F2
+     - The chunk-start compares are built three times, so the bank grows.
+     - moderate
+     - As E4.
+     - As E4
+   * - F3
+     - A summary is formed in the write cycle without a budget.
+     - moderate
+     - As E1: only the base decodes, from B9 registers, are formed there.
+     - As E1
+   * - F4
+     - 66 wires cross the bank where the plan allowed the 33-bit one-hot.
+     - minor
+     - The specification states what crosses. About 1.5% of the M4 tracks
+       across the bank.
+     - Run 48 global route, no overflow
 
 The review also worked through the memory read and write schedule, the count
 of 14 edges, the macro area and bank outline, the bank pins against M4 tracks,
