@@ -285,6 +285,192 @@ if {[info exists leaf_late]} {
   leaf_summary $leaves [format "%d sinks of wide leaves moved, %d kept, %d buffers removed" $moved $kept $removed]
 }
 
+# port registers
+# A register whose data input depends on a port, or that drives one, belongs to that port's interface (the
+# prefix of its name). Extraction moves a register from the mean much further than the placement estimate
+# does when its clock runs over a long wire below the branch: u_decoder0.skid_valid, 28 um from a leaf that
+# was fed over 149 um, read +6 ps at this stage and +55 ps at sign-off (run 47). A port register whose wire
+# below the branch is longer than port_wire, or whose leaf lies more than port_band from its interface's
+# median in its tree, moves to the nearest leaf of its tree within port_reach that is neither, its
+# interface's own leaves first, and else to a leaf buffer of its own beside such a leaf and on its branch.
+if {[info exists port_reach]} {
+  set port_registers {}
+  foreach port [get_ports *] {
+    set name [get_property $port name]
+    set direction [get_property $port direction]
+    set bterm [$block findBTerm $name]
+    if {$direction ni {input output} || $name in $test_ports || $bterm eq "NULL"
+        || ([$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] eq "CLOCK")} continue
+    regsub {_.*} $name {} interface
+    if {$direction eq "input"} {
+      set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      if {[$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]
+          || [dict exists $port_registers [$inst getName]]} continue
+      dict set port_registers [$inst getName] $interface
+    }
+  }
+
+  proc feed_length {leaf} {
+    global dbu
+    set driver [[dict get $leaf parent] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0.0
+    }
+    lassign [centre [[$driver getInst] getBBox]] x y
+    lassign [dict get $leaf place] leaf_x leaf_y
+    return [expr {double(abs($x - $leaf_x) + abs($y - $leaf_y)) / $dbu}]
+  }
+
+  proc port_leaves {leaves} {
+    global block port_registers
+    set found {}
+    dict for {name interface} $port_registers {
+      set net [[[$block findInst $name] findITerm CLK] getNet]
+      if {$net eq "NULL" || ![dict exists $leaves $net]} continue
+      dict lappend found $interface $net
+    }
+    return $found
+  }
+
+  proc interface_medians {leaves by_interface} {
+    set medians {}
+    dict for {interface nets} $by_interface {
+      set times {}
+      foreach net $nets {
+        dict lappend times [dict get $leaves $net root] [dict get $leaves $net arrival]
+      }
+      dict for {root list} $times {
+        set list [lsort -real $list]
+        dict set medians $interface $root [lindex $list [expr {[llength $list] / 2}]]
+      }
+    }
+    return $medians
+  }
+
+  proc port_summary {leaves label} {
+    global port_registers
+    set by_interface [port_leaves $leaves]
+    set medians [interface_medians $leaves $by_interface]
+    set text {}
+    dict for {interface nets} $by_interface {
+      set offsets {}
+      foreach net $nets {
+        lappend offsets [expr {[dict get $leaves $net arrival] - [dict get $medians $interface [dict get $leaves $net root]]}]
+      }
+      set offsets [lsort -real $offsets]
+      lappend text [format "%s %d %+.1f to %+.1f" $interface [llength $nets] [lindex $offsets 0] [lindex $offsets end]]
+    }
+    puts "cts: port registers $label, leaf arrival from their interface's median in their tree: [join $text {, }]"
+  }
+
+  set leaves [find_leaves]
+  port_summary $leaves "as built"
+  set by_interface [port_leaves $leaves]
+  set medians [interface_medians $leaves $by_interface]
+  set own {}
+  dict for {interface nets} $by_interface {
+    foreach net $nets {
+      dict set own $interface $net 1
+    }
+  }
+  set fit {}
+  dict for {net leaf} $leaves {
+    dict set fit $net [expr {[feed_length $leaf] + $port_reach <= $port_wire}]
+  }
+  set moves {}
+  dict for {name interface} $port_registers {
+    set inst [$block findInst $name]
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL" || ![dict exists $leaves $net]} continue
+    set leaf [dict get $leaves $net]
+    set median [dict get $medians $interface [dict get $leaf root]]
+    lassign [centre [$inst getBBox]] x y
+    lassign [dict get $leaf place] leaf_x leaf_y
+    set distance [expr {double(abs($x - $leaf_x) + abs($y - $leaf_y)) / $dbu}]
+    if {$distance + [feed_length $leaf] <= $port_wire && abs([dict get $leaf arrival] - $median) <= $port_band} continue
+    lappend moves [list $inst $interface $distance [feed_length $leaf] [expr {[dict get $leaf arrival] - $median}]]
+  }
+  set moved 0
+  set buffered 0
+  set removed 0
+  set index 0
+  set emptied {}
+  set tree_master [[ord::get_db] findMaster $tree_buffer]
+  foreach move $moves {
+    lassign $move inst interface distance feed offset
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    set root [dict get $leaves $net root]
+    set median [dict get $medians $interface $root]
+    lassign [centre [$inst getBBox]] x y
+    set best ""
+    set sibling ""
+    set nearest inf
+    set nearest_sibling inf
+    dict for {candidate leaf} $leaves {
+      if {$candidate eq $net || [dict get $leaf root] ne $root || ![dict get $fit $candidate]
+          || abs([dict get $leaf arrival] - $median) > $port_band} continue
+      lassign [dict get $leaf place] leaf_x leaf_y
+      set reach [expr {double(abs($x - $leaf_x) + abs($y - $leaf_y)) / $dbu}]
+      # leaves that already carry the interface's registers come first
+      set rank [expr {$reach - ([dict exists $own $interface $candidate] ? $port_reach : 0.0)}]
+      if {$reach <= $port_reach && [dict get $leaf loads] < $leaf_loads && $rank < $nearest} {
+        set nearest $rank
+        set best $candidate
+      }
+      set spare [expr {$port_wire - [feed_length $leaf] - $reach}]
+      if {$spare >= 0.0 && $reach < $nearest_sibling} {
+        set nearest_sibling $reach
+        set sibling $candidate
+      }
+    }
+    if {$best ne ""} {
+      $pin disconnect
+      $pin connect $best
+      dict set leaves $best loads [expr {[dict get $leaves $best loads] + 1}]
+      incr moved
+      set target [$best getName]
+    } elseif {$sibling ne ""} {
+      # a leaf buffer of its own beside the sibling, on the sibling's branch
+      set best_branch [dict get $leaves $sibling parent]
+      lassign [dict get $leaves $sibling place] sibling_x sibling_y
+      set buffer [odb::dbInst_create $block $tree_master clkbuf_port_$index]
+      $buffer setLocation [expr {round($sibling_x)}] [expr {round($sibling_y) + [[$inst getMaster] getHeight]}]
+      $buffer setPlacementStatus PLACED
+      set leaf_net [odb::dbNet_create $block clknet_port_$index]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm A] connect $best_branch
+      [$buffer findITerm Y] connect $leaf_net
+      $pin disconnect
+      $pin connect $leaf_net
+      incr buffered
+      incr index
+      set target [format "%s beside %s, %.1f um from it" [$leaf_net getName] [$sibling getName] \
+        [expr {double(abs($x - $sibling_x) + abs($y - $sibling_y)) / $dbu}]]
+    } else {
+      puts [format "cts: %s (%s) %.1f um from its leaf, fed over %.1f um, %+.1f ps from its interface, left, since no leaf of its tree is near and on time" \
+        [$inst getName] $interface $distance $feed $offset]
+      continue
+    }
+    puts [format "cts: %s (%s) %.1f um from its leaf, fed over %.1f um, %+.1f ps from its interface, now on %s" \
+      [$inst getName] $interface $distance $feed $offset $target]
+    lappend emptied $net
+  }
+  foreach net [lsort -unique $emptied] {
+    incr removed [remove_unloaded $net]
+  }
+  set leaves [find_leaves]
+  port_summary $leaves [format "with %d moved to a nearer leaf and %d to leaves of their own, %d buffers removed" $moved $buffered $removed]
+}
+
 # bank trunk
 # A binary tree of equal branches up the middle of the spine: a buffer at the clock pin, a repeater halfway to
 # the middle, one buffer for the lower and one for the upper two pairs, and a tap at each pair's height that
@@ -814,6 +1000,41 @@ write_db $out/cts.odb
 timing_figures cts
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/cts_hold.rpt
+
+# wide port registers
+# A port register with a wide fanout drives its loads through buffers from its place among the port registers,
+# so its paths carry their delay, and they are reported here.
+if {[info exists port_reach]} {
+  proc buffered_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        incr count [buffered_loads [$output getNet]]
+      } else {
+        incr count
+      }
+    }
+    return $count
+  }
+  file delete -force $out/cts_port_fanout.rpt
+  dict for {name interface} $port_registers {
+    set inst [$block findInst $name]
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr loads [buffered_loads [$iterm getNet]]
+      }
+    }
+    if {$loads <= $port_fanout} continue
+    set clock_pin [sta::find_pin "[$inst getName]/CLK"]
+    puts [format "cts: %s (%s) drives %d loads, clock at %.1f ps, worst slack from it %.1f ps" [$inst getName] $interface $loads \
+      [pin_arrival $clock_pin] [sta::time_sta_ui [[lindex [find_timing_paths -from $clock_pin -path_delay max] 0] slack]]]
+    report_checks -from $clock_pin -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $out/cts_port_fanout.rpt
+  }
+}
 foreach clock [all_clocks] {
   set name [get_property $clock name]
   report_checks -path_delay max -path_group $name -group_path_count 2 -format full_clock_expanded \

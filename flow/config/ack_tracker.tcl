@@ -24,6 +24,15 @@ set sink_cluster_diameter 20
 # sinks to nearer leaves, since the tree builder left the port registers up to 76 ps after their mean (run 43).
 set leaf_late 20.0
 set leaf_span 40.0
+# Port registers whose clock runs more than 100 um below its branch, or whose leaf is 20 ps from their
+# interface's median, move to a leaf within 20 um. The test controls are held by case analysis in functional
+# mode, so the registers they reach are no port registers there. Port registers that reach more than 64
+# loads through buffers have their paths reported.
+set port_wire 100.0
+set port_reach 20.0
+set port_band 20.0
+set test_ports {scan_en test_mode}
+set port_fanout 64
 
 # global route
 # Setup repair keeps its buffers: with the leaves balanced, a removed buffer that the repair put back
