@@ -153,6 +153,36 @@ if {[info exists eco_slew_target]} {
   proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
+
+  # Nets into the banks that run further than eco_bank_wire get the same buffer whatever their slew, since the
+  # new routes of this stage change them most. Two 153 and 188 um nets into the lowest pair's banks, at 231 and
+  # 210 ps here, came out of them with 42 fF for 27, at the same length, and 348 and 344 ps (run 47).
+  if {[info exists eco_bank_wire]} {
+    set long_nets 0
+    foreach net [$block getNets] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0
+          || [dict exists $slew_nets [$net getName]]} continue
+      lassign [centre [$driver getBBox]] driver_x driver_y
+      set into_banks 1
+      set reach 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+          set into_banks 0
+          break
+        }
+        lassign [centre [$iterm getBBox]] x y
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+      }
+      if {$into_banks && $reach > $eco_bank_wire * $dbu} {
+        dict set slew_nets [$net getName] $net
+        incr long_nets
+      }
+    }
+    puts "eco: $long_nets nets into the banks longer than $eco_bank_wire um"
+  }
+
   set index 0
   set skipped {}
   set failed {}

@@ -68,3 +68,5 @@ set spine_correlation 94.7
 set eco_repair 1
 # 85% of the cells' 320 ps slew limit at SS
 set eco_slew_target 272
+# An INVx2 reaches that target at about 120 um of a bank input net routed at the 0.275 fF/um of run 47's ECO.
+set eco_bank_wire 100
