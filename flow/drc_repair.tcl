@@ -123,7 +123,33 @@ puts $handle "nets_rerouted [llength $rerouted] [lsort $rerouted]"
 puts "drc_repair: routing [llength $rerouted] nets again"
 
 set_thread_count $threads
-detailed_route -output_drc $out/drc_route.rpt -verbose 1
+
+# The router can stop on a pin of a net it was not given, which it finds without an access point
+# (DRT-1231, a flop's scan enable in bank run 51). That net loses its wires too and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/drc_route.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {$attempt > 3 || [llength $pins] == 0} {
+    error "drc_repair: detailed routing stopped: $message"
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "drc_repair: no net at $pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $handle "nets_rerouted_for_access [$net getName] at $pin"
+    puts "drc_repair: [$net getName] routed again, since $pin had no access point"
+  }
+}
 
 lassign [check_routing $block after] first second left
 puts $handle "markers_after $first $second [llength $left]"
