@@ -496,6 +496,46 @@ area.
      - 0
      - 0
      - 173,831 (386.21 x 450.09)
+   * - 48
+     - ``ack_bank``, 8369353, forward and write cycles shortened in the RTL, tree leaves balanced
+     - global route
+     - 41,312
+     - -171.4 (window memory)
+     - -8.38
+     - +32.0
+     - 0
+     - not routed
+     - 18,291 (171.07 x 106.92)
+   * - 49
+     - ``ack_bank``, run 46's RTL, the window memory's cone placed at its pins (not kept)
+     - global route
+     - 41,107
+     - -155.7 (zone)
+     - -3.63
+     - +33.1
+     - 0
+     - not routed
+     - 18,291 (171.07 x 106.92)
+   * - 50
+     - ``ack_bank``, as run 48 with the window memory mirrored
+     - global route
+     - 41,312
+     - -27.1 (``acked_mask``)
+     - -0.42
+     - +31.7
+     - 0
+     - not routed
+     - 18,291 (171.07 x 106.92)
+   * - 51
+     - ``ack_bank``, 331602d, the acknowledged mask cut in B10
+     - final (flow's report), no sign-off
+     - 41,315
+     - -36.5 (flow's report)
+     - -1.69
+     - +1.3 (FF)
+     - 0
+     - 0
+     - 18,291 (171.07 x 106.92)
 
 Records:
 
@@ -534,6 +574,10 @@ Records:
 - ``top_leaves.rst``: run 39's full sign-off and run 43, the top's clock
   leaves balanced after the tree builder and buffers on the long nets into
   the banks.
+- ``bank_closure.rst``: runs 48, 50 and 51, the bank's three setup families
+  after the first release fixed in the RTL and the floorplan.
+- ``bank_window_cone.rst``: run 49, the window memory's cone placed at its
+  pins by a placement step, not kept.
 - ``routing_repair.rst``: run 44, the routing-rule repair stage at both
   levels, the bank's ECO repair turned off, and the shorter ``make
   signoff``.

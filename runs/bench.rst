@@ -336,3 +336,21 @@ These survivors have no input that shows them at the ports:
   REPORT and ABORT updates, which do not use it. The sign-off sets such reads
   aside by rule, but its analysis did not settle these two. Neither is
   proved.
+
+Survivor of the closure change
+==============================
+
+The bank's draw after the closure change (commit 331602d) passes its
+threshold with one new survivor, open:
+
+- ``loss_frontier.sv:49``, the group term ``4'(k) > bound[7:4]`` of a lower
+  bound inverted in the tests of the encoder's base-group candidate. It shows
+  only when the frontier lies in the base's own group of 16, is forwarded
+  two cycles after its write, and a range starting in a lower group covers
+  it. A case that does this was written: with 301 packets sent the base sits
+  at 45, an ACK of 45 and 46 puts the frontier at 47, and the decoder's next
+  frame acknowledges 60 and 20 to 50, so the chunk starts at 51 and declares
+  51 to 57, where the mutant starts it at 47 and reports another lost-first
+  offset. It could not be added: the testbench and its case files are locked
+  at twelve runs, the most the sign-off allows a bench, so a thirteenth file
+  fails the design check. The case was not run against the mutant.
