@@ -528,14 +528,44 @@ area.
      - 18,291 (171.07 x 106.92)
    * - 51
      - ``ack_bank``, 331602d, the acknowledged mask cut in B10
-     - final (flow's report), no sign-off
+     - final, full sign-off (SIGNOFF FAIL: slack open, record before its renewal)
      - 41,315
-     - -36.5 (flow's report)
+     - -36.5 (sign-off)
      - -1.69
-     - +1.3 (FF)
+     - +1.0 (FF)
      - 0
      - 0
      - 18,291 (171.07 x 106.92)
+   * - 52
+     - ``ack_bank``, run 51 with register copies for the merge stage (not kept)
+     - final (flow's report)
+     - 41,974
+     - -27.6 (flow's report)
+     - -0.30
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 18,291 (171.07 x 106.92)
+   * - 53
+     - ``ack_tracker``, f88cd6b, decoder stages rebalanced and ``skid_valid`` copies, on run 46's bank
+     - placement
+     - 42,117
+     - -3.3
+     - -0.01
+     - n/a
+     - not routed
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 54
+     - ``ack_tracker``, 3d783f3, port registers kept on their interface's leaves, on run 47's placement
+     - global route
+     - 42,472
+     - -30.3
+     - -0.21
+     - +8.9 (FF)
+     - 0
+     - not routed
+     - 173,831 (386.21 x 450.09)
 
 Records:
 
@@ -578,6 +608,10 @@ Records:
   after the first release fixed in the RTL and the floorplan.
 - ``bank_window_cone.rst``: run 49, the window memory's cone placed at its
   pins by a placement step, not kept.
+- ``top_decoder.rst``: run 53, the decoder's first two stages rebalanced and
+  ``skid_valid``'s select split over copies.
+- ``top_port_registers.rst``: run 54, the top's port registers kept on their
+  interface's leaves, and the bank input nets behind the two slew pins.
 - ``routing_repair.rst``: run 44, the routing-rule repair stage at both
   levels, the bank's ECO repair turned off, and the shorter ``make
   signoff``.

@@ -190,7 +190,20 @@ The flow's repair after global route sized these trees on estimated wires,
 and the bank's ECO repair is off. Run 52 gives the merge stage copies of
 both registers of its own.
 
+Run 52, not kept
+================
+
+Run 52 gave the merge stage its own copy of the packet's low byte and of the
+acknowledged-mask enable, each in a process of its own marked ``keep``.
+Synthesis merged both back into the registers they copy (neither name is in
+the netlist), so the run tested only a different mapping of run 51's logic:
+41,974 cells (9,580 um2), global route -4.3 ps after repair, and -27.6 ps
+(TNS -0.30 ns) routed and extracted, still from ``r9_pn[7]`` into the pending
+groups. The change was not kept. In the decoder, whose copies of ``skid_valid``
+survive synthesis, the register and every copy carry ``keep``; here only the
+copies did. That form has not been tried.
+
 Not yet run
 ===========
 
-Run 51 was not signed off, since run 52 followed it at once.
+Run 51 is the bank under top run 55, and its sign-off is in the run table.
