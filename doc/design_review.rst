@@ -255,23 +255,25 @@ cases by name.
        the choice, which gives the write cycle room rather than taking it.
      - Run 48: forward family -87.8 to +7.4 ps and write family -106.8 to
        +10.9 ps at global route rerouted without repair, against run 46 the
-       same way
+       same way; run 51's sign-off, where neither family leads (-36.5 ps
+       from the packet's low byte into the pending groups)
    * - C2
      - Deriving the outline again at 53% needs about 5.2% more area, so both
        die-area goals fail and the top's trunk, bumps and hand-off reopen.
      - serious
      - The outline stays 171.072 x 106.920 um. The utilisation stays a listed
        miss with its figure.
-     - Floorplan check on the placed bank (run 48), ``bank_utilisation`` in
-       the pending list
+     - Floorplan check on the placed bank (run 51: 55.22%),
+       ``bank_utilisation`` in the pending list
    * - C3
      - The window memory's cone named two compares, but the base half of the
        write data also depends on ``pn_below`` through ``sent_applies``.
      - serious
      - The cone is every term of the write data: ``la_increases``,
        ``pn_above``, ``pn_below`` and both selects.
-     - The window memory's own path in the bank's timing reports (run 48); the
-       sliding sent-notice cases of ``test=notices``
+     - The window memory's own path at global route (run 50, mirrored memory:
+       -171.4 to +17.7 ps) and in run 51's sign-off, where it does not lead;
+       the sliding sent-notice cases of ``test=notices``
    * - C4
      - A copy of ``u_decoder0.skid_valid`` is a port register too, so copying
        it leaves the original on its late leaf (55.0 ps of skew at SS).
@@ -301,7 +303,8 @@ cases by name.
      - moderate
      - Nothing is added to the read-data nets. The summaries that remain come
        from registers.
-     - The bitmap memory's own path in the bank's timing reports (run 48)
+     - The bitmap memory's own path in run 51's sign-off, where it does not
+       lead
    * - C8
      - The flat drop used 6.99 and 4.99 mW per memory, the sign-off's list,
        where the requirements state 4 and 2 mW in all.
