@@ -553,6 +553,18 @@ proc tree_depth {inst} {
   return $depth
 }
 
+# a clock net reached from the clock port through buffers alone, with no clock gate or mux on the way
+proc ungated {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [expr {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getName] eq "clk"}]
+}
+
 set leaves {}
 set branches {}
 foreach inst [$block getInsts] {
@@ -788,6 +800,8 @@ if {[llength $block_clocks] > 0} {
   # In shift mode the AXI registers are clocked through the mux's bypass input, which then had the divider's own
   # clock and reached them 210 ps before the divided clock does, without the divider's clock-to-output and wire.
   # The bypass gets a buffer of its own beside the mux, fed from the tree net that brings both modes together.
+  # Only ungated nets qualify: run 55 fed it from a decoder's gated clock, whose enable would stop the AXI
+  # registers in capture, and whose arrival left shift-mode hold at -243.9 ps at FF.
   set functional [mean_arrival $axi_pins slow clk_axi]
   set_case_analysis 1 [get_ports test_mode]
   set shift [mean_arrival $axi_pins slow clk_axi]
@@ -804,6 +818,7 @@ if {[llength $block_clocks] > 0} {
     if {[$candidate getSigType] ne "CLOCK" || [$candidate getFirstOutput] eq "NULL"} continue
     set driver [[$candidate getFirstOutput] getInst]
     if {[[$driver getMaster] getName] ni [list $tree_buffer $trunk_buffer [lindex $buffer_cell 0]]} continue
+    if {![ungated $candidate]} continue
     if {[catch {mean_arrival [list [sta::find_pin "[$driver getName]/Y"]] slow} time]} continue
     lassign [centre [$driver getBBox]] x y
     set wire [expr {0.4 * (abs($x - $mux_x) + abs($y - $mux_y)) / double($dbu)}]
