@@ -610,6 +610,9 @@ Records:
   pins by a placement step, not kept.
 - ``top_decoder.rst``: run 53, the decoder's first two stages rebalanced and
   ``skid_valid``'s select split over copies.
+- ``top_closure.rst``: run 55, the top built with the changes of runs 53
+  and 54 on bank run 51, the clock mux's bypass fed from a gated clock, and
+  its partial sign-off.
 - ``top_port_registers.rst``: run 54, the top's port registers kept on their
   interface's leaves, and the bank input nets behind the two slew pins.
 - ``routing_repair.rst``: run 44, the routing-rule repair stage at both
@@ -620,4 +623,4 @@ Records:
 
 Pictures of the placed levels: ``ack_bank_place.png`` (run 6) and
 ``ack_tracker_place.png`` (run 9). Pictures of the routed levels:
-``ack_bank_final.png`` and ``ack_tracker_final.png`` (runs 46 and 47, the same to the byte as run 44's).
+``ack_bank_final.png`` and ``ack_tracker_final.png`` (runs 51 and 55, with the window memory mirrored in each bank).

@@ -25,7 +25,7 @@ specification's memory power, where both levels pass (2.250% on VDD). These
 changes are not yet released: `make signoff` from an empty build folder has
 not been run on them.
 
-![Routed top level: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
+![Routed top level of run 55: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
