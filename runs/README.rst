@@ -566,6 +566,16 @@ area.
      - 0
      - not routed
      - 173,831 (386.21 x 450.09)
+   * - 55
+     - ``ack_tracker``, 1c4f915 on bank run 51
+     - final (routed database, ECO result refused), sign-off of clocks, slack and electrical only (SIGNOFF PARTIAL: all three open)
+     - 42,117
+     - -32.7 (sign-off)
+     - -1.11
+     - -133.0 (shift, SS; bypass clock)
+     - 0
+     - 17 markers of the router's check left (sign-off DRC not run)
+     - 173,831 (386.21 x 450.09)
 
 Records:
 

@@ -73,4 +73,47 @@ Global route and the later stages were not rerun with it.
 Sign-off
 ========
 
-SIGNOFF_SECTION
+``signoff run --only clocks,slack,electrical`` on run 55 (the routed
+database, since the ECO stage refused its result) gives SIGNOFF PARTIAL with
+all three open. DRC, LVS, IR and the rest were not run on it. The
+routing-rule repair left the 17 markers that both region grids show on 4 nets,
+which only the sign-off's DRC can judge.
+
+.. list-table:: Port-register skew, ``clk``, both modes (limit 47.15 ps)
+   :header-rows: 1
+
+   * - Corner
+     - Run 47
+     - Run 55
+   * - SS
+     - 55.0 (``u_decoder0.skid_valid``)
+     - 37.2 (``u_decoder0.skid_select[7]``)
+   * - TT
+     - 57.6
+     - 43.7
+   * - FF
+     - 58.8
+     - 46.2
+
+Every port register of ``clk`` (1,773 with the copies) now lies within the
+limit at every corner, with 1 ps to spare at FF, and the AXI interface within
+13.3 ps of its 94.3 ps. The check still fails on clock slew at TT (84.0 ps
+against 60 ps at ``s_axi_rdata[18]``, 11 pins of the AXI registers' tree),
+which was not traced.
+
+Setup misses by 32.7 ps at SS (115 endpoints, TNS -1.11 ns) in decoder 1's
+D1 to D2 fields, the routed database's own figure. Hold misses by 133.0 ps
+(shift, SS) to 41.5 ps (functional, FF) at ``s_axi_bresp[1]``'s scan input
+from ``scan_in[9]``, on the AXI registers clocked through the gated bypass
+above. The slew limit is broken at 21 pins at SS (worst 372.6 ps at
+``_44019_/Y``), because the ECO stage's buffers were refused with the rest of
+its result, so the long bank input nets' fix was not tested either.
+
+Open
+====
+
+The top is to be rebuilt from its tree stage with the bypass fix, so that
+the ECO stage's result is kept and the slew pins, hold and the decoder's
+setup can be judged on it. The decoder's D1 to D2 fields lead setup in both
+decoders after routing, now from the carried byte, and the routing loss was
+not studied.

@@ -20,8 +20,13 @@ cause in the RTL and the floorplan. The bank's sign-off of run 51 (commit
 331602d) is SIGNOFF OPEN on setup alone, -36.5 ps at SS from the packet's
 low byte decoded into every position, with DRC, LVS, hold and every other
 check passing. The top's decoder stages, port-register leaves and long bank
-input nets were changed, and `make ir-flat` now takes its verdict at the
-specification's memory power, where both levels pass (2.250% on VDD). These
+input nets were changed. Top run 55, built on bank run 51, keeps every port
+register within the 47 ps skew limit at every corner (46.2 ps at FF), but
+its partial sign-off leaves setup at -32.7 ps in the decoder's D1 to D2
+fields, hold in shift mode on AXI registers whose bypass clock was fed from
+a gated net (fixed in the tree stage, later stages not rerun) and 21 slew
+pins. `make ir-flat` now takes its verdict at the specification's memory
+power, where both levels pass (2.250% on VDD). These
 changes are not yet released: `make signoff` from an empty build folder has
 not been run on them.
 
