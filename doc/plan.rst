@@ -903,7 +903,9 @@ placed unrotated with that edge facing the logic that uses them. The bitmap
 and send-time macros stand in one column at the far edge, mirrored so that
 their pins face the centre (2 x 46.8 um = 93.6 um of the 97.7 um height). The
 merge and summary logic sits between them and the window and received-range
-macros. If the outline comes out under 97 um tall, the three 64x256 macros go
+macros. The received-range macro faces that logic. The window macro above it
+is mirrored, so its pins face the port channel, where its read-modify-write
+cone meets the update's registers. If the outline comes out under 97 um tall, the three 64x256 macros go
 in three columns instead. The bank's about 490 pins lie on M4 along the
 spine-facing edge.
 
