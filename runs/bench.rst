@@ -309,14 +309,15 @@ These survivors have no input that shows them at the ports:
   ``shift <= 15``. Setting bit 1 never moves a 7-bit signed value across 15,
   so the comparison is the same for all 128 values of ``shift``, which was
   checked exhaustively.
-- ``frame_decoder.sv:532``, ``more`` stuck at 0 in the load of
+- ``frame_decoder.sv:567`` (line 532 before the decoder's rebalance), ``more`` stuck at 0 in the load of
   ``carry_byte``. The register then also loads on passes that another pass
   over the same beat follows. It loads ``d1_data[255:248]``, which D1 holds
   over all passes of a beat, and ``normal`` is the same on every pass of a
   beat, so the beat's last pass loads the same byte. ``carry_byte`` is read
   only for a field carried into the next beat of an open frame, which always
   follows that last pass. This is an argument, not a proof.
-- ``frame_decoder.sv:567``, the ``bias`` condition, as argued above.
+- ``frame_decoder.sv:602`` (line 567 before the rebalance), the ``bias``
+  condition, as argued above.
 - The sent-bitmap memory's clock inverted. The memory model reads and writes
   at the clock edge, so the inverted clock only moves each access half a
   cycle earlier. The read data is used only in the cycle after the read,
@@ -353,4 +354,6 @@ threshold with one new survivor, open:
   51 to 57, where the mutant starts it at 47 and reports another lost-first
   offset. It could not be added: the testbench and its case files are locked
   at twelve runs, the most the sign-off allows a bench, so a thirteenth file
-  fails the design check. The case was not run against the mutant.
+  fails the design check. The case was not run against the mutant. The
+top's draw after the decoder's rebalance (commit f88cd6b) keeps the four
+survivors listed above and adds none.
