@@ -106,7 +106,7 @@ module ack_bank import ack_pkg::*; (
   logic                r9_sent_below;
   logic [WINDOW-1:0]   r9_span_positions;
   logic                r9_passed_wrap;
-  logic                r9_acked_enable;
+  logic [4:0]          r9_acked_enable;
   logic                r9_acked_full;
   logic                r9_zone_valid;
   logic                r9_zone_all;
@@ -208,6 +208,10 @@ module ack_bank import ack_pkg::*; (
   logic [15:0] r9_delay;
   logic [15:0] r9_arrival;
   logic [15:0] r9_pn;
+  logic [15:0] r9_position_groups_above;
+  logic [15:0] r9_position_group;
+  logic [15:0] r9_position_members_above;
+  logic [15:0] r9_position_member;
 
   always_ff @(posedge clk) begin
     r9_last <= r8_data[UP_LAST];
@@ -218,6 +222,17 @@ module ack_bank import ack_pkg::*; (
     r9_arrival <= r8_data[UP_TIME +: 16];
     r9_pn <= r8_data[UP_PN +: 16];
   end
+
+  // packet position decoded for the bitmap
+  // The bitmap decodes the position into all 256 bits in the cycle of its memory access. Decoded
+  // here into groups of 16 and members, it leaves the packet number's low byte with few loads.
+  always_ff @(posedge clk)
+    for (int g = 0; g < 16; g++) begin
+      r9_position_groups_above[g] <= 4'(g) > r8_data[UP_PN + 4 +: 4];
+      r9_position_group[g] <= 4'(g) == r8_data[UP_PN + 4 +: 4];
+      r9_position_members_above[g] <= 4'(g) > r8_data[UP_PN +: 4];
+      r9_position_member[g] <= 4'(g) == r8_data[UP_PN +: 4];
+    end
 
   // initialisation
   logic       init_active;
@@ -307,7 +322,10 @@ module ack_bank import ack_pkg::*; (
     .chunk_run_past    (r9_chunk_run_past),
     .set_valid         (r9_sent_apply),
     .la_check          (r9_la_check),
-    .position          (r9_pn[7:0]),
+    .position_groups_above  (r9_position_groups_above),
+    .position_group         (r9_position_group),
+    .position_members_above (r9_position_members_above),
+    .position_member        (r9_position_member),
     .row_in            (bitmap_row),
     .row_out           (bitmap_data),
     .newly             (r10_newly),

@@ -33,7 +33,7 @@ module bank_window import ack_pkg::*; (
   output logic                    sent_below,
   output logic [WINDOW-1:0]       span_positions,
   output logic                    passed_wrap,
-  output logic                    acked_enable,
+  output logic [4:0]              acked_enable,
   output logic                    acked_full,
   output logic                    zone_valid,
   output logic                    zone_all,
@@ -322,7 +322,6 @@ module bank_window import ack_pkg::*; (
     // threshold and this wrap flag, so that no mask of every position follows the window read.
     span_positions <= span_mask;
     passed_wrap <= base_pos > pn[7:0];
-    acked_enable <= acked_valid;
     acked_full <= acked_all;
     upper <= upper_next;
     zone_all <= zone_past;
@@ -330,6 +329,15 @@ module bank_window import ack_pkg::*; (
     la_recent <= pn_offset[3:0] == 4'hF;
     base <= stored_base;
     base_next <= window_data[7:0];
+  end
+
+  // acked mask enable, one copy for each quarter of the window and one for the chunk choice
+  // Each copy drives 64 positions at most, so that the mask needs no buffer tree. Keep stops
+  // synthesis from merging the copies back into one register.
+  for (genvar c = 0; c < 5; c++) begin : enable_copy
+    (* keep *)
+    always_ff @(posedge clk)
+      acked_enable[c] <= acked_valid;
   end
 
 endmodule

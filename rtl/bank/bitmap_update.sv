@@ -5,7 +5,7 @@ module bitmap_update import ack_pkg::*; (
   input  logic                  clear_row,
   input  logic [WINDOW-1:0]     span_positions,
   input  logic                  passed_wrap,
-  input  logic                  acked_enable,
+  input  logic [4:0]            acked_enable,
   input  logic                  acked_full,
   input  logic                  zone_valid,
   input  logic                  zone_all,
@@ -21,7 +21,10 @@ module bitmap_update import ack_pkg::*; (
   input  logic                  chunk_run_past,
   input  logic                  set_valid,
   input  logic                  la_check,
-  input  logic [7:0]            position,
+  input  logic [15:0]           position_groups_above,
+  input  logic [15:0]           position_group,
+  input  logic [15:0]           position_members_above,
+  input  logic [15:0]           position_member,
 
   // sent bitmap memory
   input  logic [WINDOW-1:0]     row_in,
@@ -60,11 +63,20 @@ module bitmap_update import ack_pkg::*; (
   logic [WINDOW-1:0] set_bit;
   logic [WINDOW-1:0] la_select;
 
-  assign passed = upper ^ from_position(position, 1'b1) ^ {WINDOW{passed_wrap}};
-  assign acked = (span_positions & passed & {WINDOW{acked_enable}}) | {WINDOW{acked_full}};
+  // The packet's position arrives decoded into groups of 16 and members, so that its
+  // decode into every position is two gates from the registers.
+  always_comb
+    for (int i = 0; i < WINDOW; i++) begin
+      passed[i] = upper[i] ^ passed_wrap
+                ^ (position_groups_above[i / 16] || (position_group[i / 16] && position_members_above[i % 16]));
+      position_bit[i] = position_group[i / 16] && position_member[i % 16];
+    end
+
+  always_comb
+    for (int i = 0; i < WINDOW; i++)
+      acked[i] = (span_positions[i] && passed[i] && acked_enable[i / 64]) || acked_full;
   assign zone = {WINDOW{zone_valid}} & ((upper ^ from_position(zone_end, 1'b1)
               ^ {WINDOW{base_pos > zone_end}}) | {WINDOW{zone_all}});
-  assign position_bit = WINDOW'(1) << position;
   assign set_bit = set_valid ? position_bit : '0;
   assign la_select = la_check ? position_bit : '0;
 
@@ -75,7 +87,7 @@ module bitmap_update import ack_pkg::*; (
   logic       chunk_top;
   logic       chunk_valid;
 
-  assign covered = chunk_covered && acked_enable;
+  assign covered = chunk_covered && acked_enable[4];
   assign chunk_start = covered ? chunk_run : chunk_lowest;
   assign chunk_top = covered ? chunk_run_late : chunk_lowest_late;
   assign chunk_valid = chunk_enable && !(covered && chunk_run_past);
