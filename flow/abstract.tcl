@@ -11,7 +11,7 @@ if {$source eq "final"} {
 } else {
   read_db $out/place.odb
   read_constraints constraints/$top.sdc
-  source $platform/setRC.tcl
+  source flow/wire_rc.tcl
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]

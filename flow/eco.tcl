@@ -14,8 +14,7 @@ if {![info exists eco_repair] || !$eco_repair} {
 
 read_db $out/route.odb
 set ::clock_tree_built 1
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+source flow/wire_rc.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment

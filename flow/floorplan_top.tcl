@@ -2,7 +2,7 @@ source flow/load.tcl
 read_verilog $out/synth.v
 link_design $top
 read_constraints constraints/$top.sdc
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 
 source flow/scan_swap.tcl
 

@@ -2,8 +2,7 @@ source flow/load_corners.tcl
 
 read_db $out/cts.odb
 set ::clock_tree_built 1
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+source flow/wire_rc.tcl
 set_dont_use $dont_use
 
 proc slack_figures {label} {

@@ -1,7 +1,7 @@
 source flow/load.tcl
 read_db $out/pdn.odb
 read_constraints constraints/$top.sdc
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_routing_layers -signal $min_layer-$max_layer
 set_dont_use $dont_use
 

@@ -3,8 +3,7 @@ source flow/load_corners.tcl
 read_db $out/groute.odb
 set ::clock_tree_built 1
 read_sdc constraints/$top.sdc
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+source flow/wire_rc.tcl
 
 # detailed route
 set_thread_count $threads

@@ -40,6 +40,9 @@ set leaf_late 20.0
 set leaf_span 40.0
 
 # routing
+# wire capacitance per um by layer, from scripts/fit_wire_rc.py on the routed bank of run 51
+set wire_capacitance {M2 0.197 M3 0.172 M4 0.214 M5 0.148}
+set signal_capacitance 0.188
 set min_layer M2
 set max_layer M5
 # clock nets that drive no register
