@@ -9,7 +9,7 @@ export QT_QPA_PLATFORM := offscreen
 BANK := build/ack_bank
 TOP := build/ack_tracker
 OPENROAD := openroad -exit -no_init
-COMMON := flow/config/common.tcl flow/load.tcl
+COMMON := flow/config/common.tcl flow/load.tcl flow/wire_rc.tcl
 
 BANK_RTL := rtl/ack_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
 TOP_RTL := $(BANK_RTL) $(sort $(wildcard rtl/spine/*.sv)) rtl/ack_tracker.sv
@@ -79,12 +79,17 @@ $(BANK)/ack_bank.lef: $(BANK)/abstract.hash
 	$(call run,$(BANK)/abstract_typical.odb,env VIEW_SOURCE=$(BANK_VIEWS) CORNER=typical $(OPENROAD) flow/abstract.tcl,ack_bank)
 	$(call run,$(BANK)/abstract_fast.odb,env VIEW_SOURCE=$(BANK_VIEWS) CORNER=fast $(OPENROAD) flow/abstract.tcl,ack_bank)
 
+# The timing views come with the abstract, and every top stage takes all four files as inputs, since a
+# view can change where the abstract does not.
+BANK_ABSTRACT := $(BANK)/ack_bank.lef $(BANK)/ack_bank_slow.lib $(BANK)/ack_bank_typical.lib $(BANK)/ack_bank_fast.lib
+$(BANK)/ack_bank_slow.lib $(BANK)/ack_bank_typical.lib $(BANK)/ack_bank_fast.lib: $(BANK)/ack_bank.lef ;
+
 # top
 $(eval $(call stamp,$(TOP)/synth,$(TOP_RTL) flow/synth.tcl flow/config/common.tcl flow/config/ack_tracker.tcl))
 $(TOP)/synth.v: $(TOP)/synth.hash
 	$(call run,$@,yosys -c flow/synth.tcl,ack_tracker)
 
-$(eval $(call stamp,$(TOP)/floorplan,$(TOP)/synth.v $(BANK)/ack_bank.lef flow/floorplan_top.tcl flow/scan_swap.tcl $(COMMON) flow/config/ack_tracker.tcl constraints/ack_tracker.sdc constraints/ack_tracker.core.sdc))
+$(eval $(call stamp,$(TOP)/floorplan,$(TOP)/synth.v $(BANK_ABSTRACT) flow/floorplan_top.tcl flow/scan_swap.tcl $(COMMON) flow/config/ack_tracker.tcl constraints/ack_tracker.sdc constraints/ack_tracker.core.sdc))
 $(TOP)/floorplan.odb: $(TOP)/floorplan.hash
 	$(call run,$@,$(OPENROAD) flow/floorplan_top.tcl,ack_tracker)
 
@@ -92,7 +97,7 @@ $(eval $(call stamp,$(TOP)/pdn,$(TOP)/floorplan.odb flow/pdn_top.tcl $(COMMON) f
 $(TOP)/pdn.odb: $(TOP)/pdn.hash
 	$(call run,$@,$(OPENROAD) flow/pdn_top.tcl,ack_tracker)
 
-$(eval $(call stamp,$(TOP)/place,$(TOP)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(COMMON) flow/config/ack_tracker.tcl constraints/ack_tracker.sdc constraints/ack_tracker.core.sdc))
+$(eval $(call stamp,$(TOP)/place,$(TOP)/pdn.odb $(BANK_ABSTRACT) flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(COMMON) flow/config/ack_tracker.tcl constraints/ack_tracker.sdc constraints/ack_tracker.core.sdc))
 $(TOP)/place.odb: $(TOP)/place.hash
 	$(call run,$@,$(OPENROAD) flow/place.tcl,ack_tracker)
 
@@ -133,8 +138,8 @@ top-eco: $(TOP)/eco.odb
 top-drc: $(TOP)/drc.odb
 top-final: $(TOP)/final.gds
 
-BANK_BACKEND := flow/load_corners.tcl flow/config/common.tcl flow/config/ack_bank.tcl constraints/ack_bank.sdc constraints/ack_bank.core.sdc
-TOP_BACKEND := flow/load_corners.tcl flow/config/common.tcl flow/config/ack_tracker.tcl constraints/ack_tracker.sdc constraints/ack_tracker.core.sdc $(BANK)/ack_bank.lef
+BANK_BACKEND := flow/load_corners.tcl flow/wire_rc.tcl flow/config/common.tcl flow/config/ack_bank.tcl constraints/ack_bank.sdc constraints/ack_bank.core.sdc
+TOP_BACKEND := flow/load_corners.tcl flow/wire_rc.tcl flow/config/common.tcl flow/config/ack_tracker.tcl constraints/ack_tracker.sdc constraints/ack_tracker.core.sdc $(BANK_ABSTRACT)
 
 $(eval $(call stamp,$(BANK)/cts,$(BANK)/place.odb flow/cts.tcl $(BANK_BACKEND)))
 $(BANK)/cts.odb: $(BANK)/cts.hash

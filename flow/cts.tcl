@@ -2,12 +2,11 @@ source flow/load_corners.tcl
 
 read_db $out/place.odb
 read_sdc constraints/$top.sdc
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_routing_layers -signal $min_layer-$max_layer
 set_dont_use $dont_use
 
 # The platform's clock wire is 51 ohm/um. The tree is routed on M4 and M5, so it is estimated as M5.
-set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -1007,6 +1006,47 @@ timing_figures cts_tree
 # Hold keeps a margin because a bank's hold reads a few ps worse in flat timing than alone.
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 10 -verbose
+
+# hold misses left by the repair
+# The repair gave up on the scan input of an AXI register that a chain's first port reaches (RSZ-0064,
+# s_axi_bresp[1], -141.0 ps at SS after routing in run 56), since in shift mode the bypass clocks the AXI
+# registers 140 ps after the core's mean. Where the level names a delay cell, each endpoint still short of
+# the margin, with setup slack to spare, gets one in front of its pin a round.
+if {[info exists hold_delay_cell]} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set added 0
+  set patched {}
+  set short {}
+  for {set round 0} {$round < 12} {incr round} {
+    set candidates {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 10] {
+      set pin [get_property $path endpoint]
+      if {![get_property $pin is_port]} {
+        lappend candidates [get_full_name $pin]
+      }
+    }
+    set pins {}
+    foreach name [lsort -unique $candidates] {
+      set setup [find_timing_paths -path_delay max -to [get_pins $name]]
+      if {[llength $setup] > 0 && [get_property [lindex $setup 0] slack] < $hold_delay_room} {
+        dict set short $name 1
+      } else {
+        lappend pins $name
+      }
+    }
+    if {[llength $pins] == 0} break
+    foreach name $pins {
+      lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+      insert_buffer -buffer_cell $hold_delay_cell -load_pins $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name hold_delay_$added -net_name hold_delay_net_$added
+      dict set patched $name 1
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  puts "cts: $added delay cells before [dict size $patched] pins: [dict keys $patched]"
+  puts "cts: [dict size $short] pins short of the hold margin without setup room: [dict keys $short]"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

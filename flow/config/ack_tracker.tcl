@@ -13,6 +13,10 @@ set pin_layer_south M7
 set pin_layer_north M7
 set pin_layer_west M6
 
+# hold delay cells after the tree's repair, on endpoints with this much setup slack (ps)
+set hold_delay_cell HB4xp67_ASAP7_75t_R
+set hold_delay_room 150
+
 # clock tree
 set early_memories {}
 # Leaf clusters of at most 10 registers and 20 um. With the tree builder's own choice of 50 um, the bank feed
@@ -40,6 +44,9 @@ set port_fanout 64
 set groute_keep_buffers 1
 
 # routing
+# wire capacitance per um by layer, from scripts/fit_wire_rc.py on the routed top of run 55
+set wire_capacitance {M2 0.168 M3 0.170 M4 0.195 M5 0.195 M6 0.131 M7 0.185}
+set signal_capacitance 0.179
 set min_layer M2
 set max_layer M7
 # Clock nets that drive no register, the bank trunk among them, run on M6 and M7, which have 40% less
