@@ -62,8 +62,8 @@ set scan_chains 2
 set place_density 0.70
 
 # ECO
-# Setup and hold repair on the routed bank with its extracted wires. On run 30 it took setup from -70.4 to
-# -68.3 ps and TNS from -3.0 to -1.0 ns, but on run 38 it reached -94.5 ps against the routed bank's -82.1 ps
-# and its result was refused, after an hour of repair and full reroute. It stays off until a change to the
-# bank gives it paths that it can mend; the stage then passes the routed bank on unchanged.
-set eco_repair 0
+# Setup and hold repair on the routed bank with its extracted wires. On run 38 it reached -94.5 ps against
+# the routed bank's -82.1 ps and its result was refused, after an hour of repair and full reroute. With the
+# families fixed in the RTL it has few paths left to mend: on run 58 it resized 6 cells and took setup from
+# -22.7 to +4.0 ps.
+set eco_repair 1
