@@ -627,6 +627,53 @@ foreach pin $memory_clocks {
   incr index
 }
 
+# inner tree buffers apart
+# The tree builder puts its upper levels' buffers at the branch points, so in bank run 58 three BUFx12 stood
+# in three neighbouring rows at x 113.3 um, sharing their rails, and the sign-off read 0.63% of static drop
+# there against the bank's 0.5%. An inner buffer within tree_spread of another one (in x, and in y within
+# two rows) moves sideways by that distance until it is clear of them.
+if {[info exists tree_spread]} {
+  set spread [expr {round($tree_spread * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core [$block getCoreArea]
+  set inner {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tree_buffer} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $tree_buffer} {
+        lappend inner $inst
+        break
+      }
+    }
+  }
+  set placed {}
+  set moved 0
+  foreach inst $inner {
+    lassign [$inst getLocation] x y
+    foreach step {0 1 -1 2 -2 3 -3} {
+      set candidate_x [expr {$x + $step * $spread}]
+      if {$candidate_x < [$core xMin] || $candidate_x > [$core xMax] - [[$inst getMaster] getWidth]} continue
+      set clear 1
+      foreach other $placed {
+        lassign $other other_x other_y
+        if {abs($candidate_x - $other_x) < $spread && abs($y - $other_y) <= 2 * $row_height} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} break
+    }
+    if {$candidate_x != $x} {
+      $inst setLocation $candidate_x $y
+      incr moved
+    }
+    lappend placed [list $candidate_x $y]
+  }
+  puts "cts: $moved of [llength $inner] inner tree buffers moved apart"
+}
+
 # legal placement of the tree
 detailed_placement
 estimate_parasitics -placement

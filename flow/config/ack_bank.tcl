@@ -38,6 +38,8 @@ set early_memories {}
 # 234 ps after the clock port and was captured at 150 ps, 84 ps of the 82 ps it missed (run 46).
 set leaf_late 20.0
 set leaf_span 40.0
+# inner tree buffers at least this far apart (um)
+set tree_spread 3.0
 
 # routing
 # wire capacitance per um by layer, from scripts/fit_wire_rc.py on the routed bank of run 51
