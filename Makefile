@@ -64,7 +64,7 @@ $(eval $(call stamp,$(BANK)/pdn,$(BANK)/floorplan.odb flow/pdn_bank.tcl $(COMMON
 $(BANK)/pdn.odb: $(BANK)/pdn.hash
 	$(call run,$@,$(OPENROAD) flow/pdn_bank.tcl,ack_bank)
 
-$(eval $(call stamp,$(BANK)/place,$(BANK)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(COMMON) flow/config/ack_bank.tcl constraints/ack_bank.sdc constraints/ack_bank.core.sdc))
+$(eval $(call stamp,$(BANK)/place,$(BANK)/pdn.odb flow/place.tcl flow/window_read.tcl flow/scan_stitch.tcl flow/report_place.tcl $(COMMON) flow/config/ack_bank.tcl constraints/ack_bank.sdc constraints/ack_bank.core.sdc))
 $(BANK)/place.odb: $(BANK)/place.hash
 	$(call run,$@,$(OPENROAD) flow/place.tcl,ack_bank)
 
@@ -97,7 +97,7 @@ $(eval $(call stamp,$(TOP)/pdn,$(TOP)/floorplan.odb flow/pdn_top.tcl $(COMMON) f
 $(TOP)/pdn.odb: $(TOP)/pdn.hash
 	$(call run,$@,$(OPENROAD) flow/pdn_top.tcl,ack_tracker)
 
-$(eval $(call stamp,$(TOP)/place,$(TOP)/pdn.odb $(BANK_ABSTRACT) flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(COMMON) flow/config/ack_tracker.tcl constraints/ack_tracker.sdc constraints/ack_tracker.core.sdc))
+$(eval $(call stamp,$(TOP)/place,$(TOP)/pdn.odb $(BANK_ABSTRACT) flow/place.tcl flow/window_read.tcl flow/scan_stitch.tcl flow/report_place.tcl $(COMMON) flow/config/ack_tracker.tcl constraints/ack_tracker.sdc constraints/ack_tracker.core.sdc))
 $(TOP)/place.odb: $(TOP)/place.hash
 	$(call run,$@,$(OPENROAD) flow/place.tcl,ack_tracker)
 

@@ -15,6 +15,11 @@ buffer_ports -buffer_cell [lindex $buffer_cell 0]
 # timing- and routability-driven placement, against the capacity that global routing will see
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 global_placement -timing_driven -routability_driven -density $place_density
+
+# other uses of the window memory's read data behind a buffer at its pins
+if {[info exists window_read_buffer]} {
+  source flow/window_read.tcl
+}
 estimate_parasitics -placement
 
 # electrical repair

@@ -62,6 +62,10 @@ set scan_chains 2
 # The loss frontier's nets are what the bank is short of, so cells are packed closer: at 0.60 the bank
 # with the bitmap above overflowed in 4,198 gcells, at 0.70 in none (runs 27 and 28).
 set place_density 0.70
+# The window memory's read data drives its write data's cone and registers, and every other use through one
+# buffer of this cell at the pins. In run 58 a read data bit drove 29 loads itself and 26 more across the bank,
+# and its paths into the chunk start missed by 22.7 ps.
+set window_read_buffer BUFx6f_ASAP7_75t_L
 
 # ECO
 # Setup and hold repair on the routed bank with its extracted wires. On run 38 it reached -94.5 ps against
