@@ -12,7 +12,10 @@ chunk start for any ranges). C1 to C9 come from the review of the closure
 plan after the first release, E1 to E5 and F1 to F4 from two reviews of the
 implementation's departures from it (a second forward at three cycles, the
 encoder's two candidates tested apart, and the chunk decoded from its start's
-threshold). Each row
+threshold). G1 to G4 come from a review of the later departures (the
+position decoded in B9, the enable copies, the read-data buffers, the ECO
+stage, the tree's spacing, the strap pairs at the memories' rows and the
+fitted wire figures). Each row
 gives the failing case, the fix now in the specification and the run that
 covers it. Testbench runs are named by their ``test`` setting and directed
 cases by name.
@@ -281,22 +284,24 @@ cases by name.
      - Every register whose data input depends on a port is kept on its
        interface's subtree. The 256-bit select is split over eight kept copies
        of 32 bits each, all port registers.
-     - The clocks check at SS, TT and FF in the top's sign-off (not yet run
-       after the change)
+     - The clocks check at SS, TT and FF in the top's sign-off: run 55,
+       37.2, 43.7 and 46.2 ps at ``u_decoder0.skid_select[7]``
    * - C5
      - The top lost 16.1 ps from global route to the routed database in run
        39 and 48.4 ps in run 47, which only the ECO stage recovered.
      - moderate
      - Each level's margin comes from its own routing loss, and the top's loss
        is found and reduced.
-     - The top's global-route and routed figures (not yet run after the
-       change)
+     - ``runs/wire_rc.rst``: the bank's loss fell from 37.5 ps (run 51) to
+       -15.9 ps (run 58) with the wire figures fitted to its extraction; the
+       top still loses 20.8 ps (run 59), 43.8 ps of its worst path's in the
+       AXI clock's launch path, which stays open
    * - C6
      - Two slew pins at 347.7 and 344.3 ps were listed with no cause.
      - moderate
      - Their nets, loads and lengths are found and fixed where they arise.
-     - The electrical check of the top's sign-off at every corner (not yet run
-       after the change)
+     - The electrical check of the top's sign-off at every corner: run 59,
+       no pin over a limit
    * - C7
      - A merge copy adds a second gate to every bitmap read-data net, which led
        the bitmap path in run 15 at 38 fF.
@@ -384,6 +389,39 @@ cases by name.
      - The specification states what crosses. About 1.5% of the M4 tracks
        across the bank.
      - Run 48 global route, no overflow
+   * - G1
+     - The position decoded in B9, the enable copies and the read-data buffers
+       add 373 cells and 59.5 um2 in synthesis and 64 buffers at placement,
+       with nothing removed. The position bit and the passed test are still
+       formed per position in B10, so no decode leaves that cycle.
+     - moderate
+     - None found that removes as much: the 256-bit registered row stays, as
+       in E4, because the member search needs it. The growth is a listed miss
+       beside the utilisation.
+     - Synthesis of run 58 (41,480 cells, 9,539.5 um2) against run 46
+       (41,107, 9,480); ``bank_utilisation`` in the pending list
+   * - G2
+     - The chunk choice's enable copy adds an AND and a select to the write
+       cycle without a budget.
+     - moderate
+     - None needed: the choice and its AND existed before. The copy only takes
+       the 256 mask loads off the register that drives it.
+     - Run 58's sign-off, where no write-cycle path leads
+   * - G3
+     - A SENT notice that slides the window by 256 or more (``pn`` = top + 300)
+       cannot clear every position through the passed test alone.
+     - serious
+     - None needed: such a slide sets ``acked_full`` in B9 (``shift_all``),
+       which clears every position, and the passed test is equal to the one
+       it replaces.
+     - The sliding sent-notice cases of ``test=notices``
+   * - G4
+     - The global-route margin was taken from a routing loss measured with
+       the platform's wire figures, which the fitted figures change.
+     - minor
+     - The loss is measured again with the fitted figures at both levels.
+     - ``runs/wire_rc.rst``: bank run 58 routes 15.9 ps better than its global
+       route, top run 59 20.8 ps worse
 
 The review also worked through the memory read and write schedule, the count
 of 14 edges, the macro area and bank outline, the bank pins against M4 tracks,

@@ -300,8 +300,11 @@ positions, the loss chunk and the positions that a sliding SENT passes, and it
 is zero on OPEN and during initialisation. ``set`` holds a SENT notice's own
 bit. Both are decoded from B9 registers while the macro is being read, so each
 written bit depends only on its own read bit and on registers, through one
-AND-OR in the RTL, and nothing searches the row before the write. These figures rest on the typical-only macro model
-and are estimates.
+AND-OR in the RTL, and nothing searches the row before the write. The update's
+own position is registered in B9 already decoded into groups of 16 and members
+within a group, so that each bit of the acknowledged mask and of ``set`` is two
+gates from registers. These figures rest on the typical-only macro model and
+are estimates.
 
 After a core reset, ``bank_init`` writes bitmap, send-time and received rows to
 zero and every window entry to base 0xFFFF_FF00 and largest acknowledged

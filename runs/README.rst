@@ -576,6 +576,76 @@ area.
      - 0
      - 17 markers of the router's check left (sign-off DRC not run)
      - 173,831 (386.21 x 450.09)
+   * - 56
+     - ``ack_tracker``, 4ecc0d0 on bank run 51
+     - ECO stage, stopped (tree stage rerun with the bypass fix)
+     - 42,117
+     - -37.0 (flow, routed)
+     - -1.72
+     - -141.0 (SS, ``s_axi_bresp[1]`` scan input)
+     - 0
+     - not checked
+     - 173,831 (386.21 x 450.09)
+   * - 57
+     - ``ack_bank``, 8b13aeb
+     - global route
+     - 41,480
+     - +3.7 (flow, after repair)
+     - 0.00
+     - +32.4
+     - 0
+     - not routed
+     - 18,291 (171.07 x 106.92)
+   * - 58
+     - ``ack_bank``, e74ea7a
+     - final, sign-off (SIGNOFF FAIL: ir, record; slack open)
+     - 41,480
+     - -22.7 (sign-off)
+     - -0.04
+     - +5.4 (FF)
+     - 0
+     - 0 (sign-off)
+     - 18,291 (171.07 x 106.92)
+   * - 59
+     - ``ack_tracker``, e2e64ac on bank run 58
+     - final (ECO result kept), sign-off
+     - 42,117
+     - -10.5 (flow)
+     - -0.11
+     - -9.8 (SS, ``rx0_data[15]``)
+     - 0
+     - see ``top_closure.rst``
+     - 173,831 (386.21 x 450.09)
+   * - 60
+     - ``ack_bank``, e72661b
+     - final (ECO result refused), sign-off of grid, power and IR
+     - 41,480
+     - -37.9 (flow)
+     - -0.13
+     - +4.4 (FF)
+     - 0
+     - not checked
+     - 18,291 (171.07 x 106.92)
+   * - 61
+     - ``ack_bank``, bf0798e
+     - detailed routing, stopped
+     - 41,480
+     - -20.5 (flow, global route after repair)
+     - -0.13
+     - +7.8 (FF)
+     - 0
+     - not routed
+     - 18,291 (171.07 x 106.92)
+   * - 62
+     - ``ack_bank``, 1c87152
+     - final, sign-off (SIGNOFF OPEN: slack alone)
+     - 41,480
+     - -4.1 (sign-off)
+     - 0.00
+     - +4.7 (FF)
+     - 0
+     - 0 (sign-off)
+     - 18,291 (171.07 x 106.92)
 
 Records:
 
@@ -614,15 +684,21 @@ Records:
 - ``top_leaves.rst``: run 39's full sign-off and run 43, the top's clock
   leaves balanced after the tree builder and buffers on the long nets into
   the banks.
-- ``bank_closure.rst``: runs 48, 50 and 51, the bank's three setup families
-  after the first release fixed in the RTL and the floorplan.
+- ``bank_closure.rst``: runs 48, 50, 51, 57, 58 and 60 to 62, the bank's
+  setup families after the first release fixed in the RTL and the
+  floorplan, the position decoded in B9, the ECO stage on again, and the
+  static drop at the rows cut by the memories.
+- ``wire_rc.rst``: the loss from global route to the extracted database at
+  both levels, and the wire capacitance per layer fitted to each level's
+  extraction.
 - ``bank_window_cone.rst``: run 49, the window memory's cone placed at its
   pins by a placement step, not kept.
 - ``top_decoder.rst``: run 53, the decoder's first two stages rebalanced and
   ``skid_valid``'s select split over copies.
-- ``top_closure.rst``: run 55, the top built with the changes of runs 53
-  and 54 on bank run 51, the clock mux's bypass fed from a gated clock, and
-  its partial sign-off.
+- ``top_closure.rst``: runs 55, 56 and 59, the top built with the changes
+  of runs 53 and 54, the clock mux's bypass fed from a gated clock, the
+  delay cells after the tree's repair, the ECO stage's acceptance, and their
+  sign-offs.
 - ``top_port_registers.rst``: run 54, the top's port registers kept on their
   interface's leaves, and the bank input nets behind the two slew pins.
 - ``routing_repair.rst``: run 44, the routing-rule repair stage at both
@@ -633,4 +709,4 @@ Records:
 
 Pictures of the placed levels: ``ack_bank_place.png`` (run 6) and
 ``ack_tracker_place.png`` (run 9). Pictures of the routed levels:
-``ack_bank_final.png`` and ``ack_tracker_final.png`` (runs 51 and 55, with the window memory mirrored in each bank).
+``ack_bank_final.png`` and ``ack_tracker_final.png`` (runs 62 and 59, with the window memory mirrored in each bank).

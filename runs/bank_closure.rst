@@ -203,7 +203,172 @@ groups. The change was not kept. In the decoder, whose copies of ``skid_valid``
 survive synthesis, the register and every copy carry ``keep``; here only the
 copies did. That form has not been tried.
 
-Not yet run
+Runs 57 and 58: the position decoded in B9
+==========================================
+
+The bitmap decoded the packet's low byte into every position in the cycle of
+its memory access, and the acknowledged-mask enable gated all 256 positions
+and the chunk choice from one register. Run 57 decodes the position in B9,
+from the B8 register, into four 16-bit registers (groups above, group,
+members above, member), so that each of the 256 positions is two gates from
+registers and the packet number keeps only the send-time and received-range
+loads. The enable gets five registers, each marked ``keep`` in a process of
+its own: one for each quarter of the window and one for the chunk choice.
+All five survive synthesis. The function is unchanged, and the locked bench
+passes with a latency of 14.
+
+Synthesis gives 41,480 cells and 9,539.5 um2 (run 51: 41,315 and 9,520), 79
+registers more and the decoder moved ahead of them. At global route the
+flow's repair reaches +3.7 ps (run 51: +1.0 ps), from -136.2 ps before it.
+
+Run 58 adds the wire capacitance fitted to extraction (``wire_rc.rst``).
+Its global route reads -38.6 ps after repair, since the estimate now carries
+the extracted capacitance, and the extracted database -22.7 ps with TNS
+-38.7 ps on five endpoints (run 51: -36.5 ps, TNS -1.69 ns on 159), 15.9 ps
+better than its global route. Hold is +27.6 ps at SS and +6.2 ps at FF.
+
+.. list-table:: Worst routed and extracted endpoints, run 58 (ps)
+   :header-rows: 1
+
+   * - From
+     - To
+     - Slack
+   * - ``u_window_ram.u_macro``
+     - ``r9_chunk_covered``
+     - -22.7
+   * - ``r10_base[7]``
+     - ``r11_newly_position[2]``
+     - -9.4
+   * - ``u_window_ram.u_macro``
+     - ``r9_chunk_lowest_late``
+     - -2.2
+
+The packet number's paths are gone from the list. The worst path is the
+window memory's read data into the chunk start::
+
+    487.6 v u_window_ram.u_macro/rd_out[5]   fanout 29, 48.6 fF
+    644.9 v place6214/Y (BUFx5_ASAP7_75t_L)   fanout 26, 29.4 fF
+    791.0 ^ _53333_/Y (NAND2x1_ASAP7_75t_R)   136.9 ps slew
+   1126.6 ^ r9_chunk_covered$_DFF_P_/D        -22.7 slack (VIOLATED)
+
+The read data bit drives 29 loads itself and 26 more through one buffer
+across the bank, so two stages take 303 ps. Utilisation with taps is 55.74%
+at placement (run 51: 55.22%), a listed miss.
+
+The ECO stage on run 58
+=======================
+
+The bank's ECO stage had been off since run 38, where its repair made the
+bank worse. On run 58's routed database, with the level's configuration
+turned on in a scratch folder, it resized 6 cells, rerouted 15 nets with no
+router violation and took setup at SS from -22.7 to +4.0 ps (TNS -38.7 ps
+to 0), hold unchanged (+27.4 ps at SS, +6.2 ps at FF)::
+
+    eco before: setup_wns_slow_ps -22.7 setup_tns_slow_ps -38.7 hold_wns_slow_ps 27.6 ...
+    eco: 6 cells new, resized or moved, 15 nets changed
+    eco: 0 router violations, 0 after routing
+
+The stage is on again from commit 1510345.
+
+Static drop
 ===========
 
-Run 51 is the bank under top run 55, and its sign-off is in the run table.
+Run 58's sign-off failed its own IR check, which had passed on run 51
+(0.430% and 0.440%)::
+
+    fail drop/VDD: 0.579 % (at most 0.5), 4.05 mV at clkbuf_4_13_0_clk (113.724, 67.23)
+    fail drop/VSS: 0.63129 % (at most 0.5), 4.42 mV at clkbuf_4_12_0_clk (113.724, 66.96)
+
+Run 51's worst node was also a tree buffer at x 113.724 um. Three of the
+tree's upper BUFx12 stood in neighbouring rows at that x, so run 60 moves
+each inner tree buffer at least 3 um from any other within two rows (7 of 53
+moved). The drop then read 0.510% and 0.582%, again at a tree buffer at
+x 113.724 um (``clkbuf_5_17__f_clk``, y 42.9 um). That x is the last site
+before the keep-out of the received-range and window memories (x 119.3 um,
+rows end at 114.26 um). The regular strap pairs stand at 110.04 and
+115.44 um, so the last 4 um of every row there are fed by their rails from
+one side only. Run 62 adds a strap pair just inside each row end at a
+memory's keep-out that has none within 1 um, one pair at x 113.45 um.
+
+Run 60's tree also changed its timing: routed, it read -37.9 ps (TNS
+-128.3 ps) from the window memory into ``r9_chunk_covered``, where run 58
+read -22.7 ps, and its ECO stage reached -27.6 ps with TNS -219.6 ps, so
+the stage refused the result.
+
+Run 61: the window memory's read data behind one buffer
+=======================================================
+
+In runs 58 and 60 the window memory's read data led, into the chunk start
+(``r9_chunk_covered``, ``r9_chunk_lowest_late``). Run 61 places, after
+global placement, one buffer (BUFx6f, held) at the memory's pins for each
+read data bit, and moves every load of the bit except the write data's
+fan-in and registers behind it: 620 loads behind 64 buffers, 841 cells in
+the fan-in. At global route after repair the bank read -20.5 ps (run 58:
+-38.6 ps, run 60: -41.2 ps), still from the window memory into
+``r9_chunk_covered``. The run was stopped in detailed routing, since run 62
+carries the same change with the strap pairs.
+
+Run 62
+======
+
+Run 62 carries the tree's spacing of run 60, the read-data buffers of run
+61, the strap pairs at the memories' rows (one pair at x 113.45 um) and the
+ECO stage. Placement reads 55.78% with taps. Global route reads -21.3 ps
+after repair (TNS -45.0 ps), the routed and extracted database -3.9 ps on
+one endpoint, and the ECO stage resized 6 cells, took hold from +18.9 to
++30.6 ps at SS and from +2.7 to +4.7 ps at FF, and left setup at -4.1 ps::
+
+     493.0 ^ u_window_ram.u_macro/rd_out[2]          fanout 7, 10.1 fF
+     527.1 ^ window_read_26873/Y (BUFx6f_ASAP7_75t_L) fanout 20, 36.7 fF
+     641.6 ^ place6190/Y (BUFx4_ASAP7_75t_SL)         fanout 27, 25.7 fF
+    1106.4 v r9_chunk_lowest_late$_DFF_P_/D           -4.1 slack (VIOLATED)
+
+The read data bit now drives 10.1 fF and its buffer 36.7 fF, but the chunk
+start's compares lie across the bank, and the repair's buffer into them
+takes 114.5 ps of wire. Releasing the held buffers for the ECO stage's
+sizing was tried on run 62's routed bank and gave the same five resizes,
+since the repair's estimate on its incremental route reads +6.1 ps where
+extraction reads -4.1 ps. It was stopped in its detailed routing and not
+kept. A stronger held buffer, or buffering in the ECO stage's repair, is the
+next step.
+
+Run 62's sign-off is ``SIGNOFF OPEN`` with setup alone open, -4.1 ps on 1 of
+7,525 endpoints. Hold is met (+4.7 ps at FF), and the static drop passes at
+0.379% on VDD and 0.307% on VSS, with the worst nodes away from the memories'
+rows (x 141.6 and 90.8 um). DRC, LVS, the bench with a latency of 14 cycles,
+coverage, mutants (the same four survivors as run 51) and every other check
+pass. Its figures were written to ``runs/signoff.csv``.
+
+.. list-table:: Bank runs of this record, setup at SS (ps)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route, after repair
+     - Routed, extracted
+     - After the ECO stage
+   * - 51
+     - acknowledged mask cut in B10
+     - +1.0
+     - -36.5
+     - off
+   * - 58
+     - position decoded in B9, fitted wires
+     - -38.6
+     - -22.7
+     - +4.0 (scratch run)
+   * - 60
+     - tree buffers spaced
+     - -41.2
+     - -37.9
+     - -27.6, refused
+   * - 61
+     - read data behind one buffer
+     - -20.5
+     - not routed
+     -
+   * - 62
+     - strap pairs at the memories' rows
+     - -21.3
+     - -3.9
+     - -4.1

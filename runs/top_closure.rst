@@ -109,11 +109,122 @@ above. The slew limit is broken at 21 pins at SS (worst 372.6 ps at
 ``_44019_/Y``), because the ECO stage's buffers were refused with the rest of
 its result, so the long bank input nets' fix was not tested either.
 
+Run 56: the bypass fix alone
+============================
+
+Run 56 rebuilt the top from its tree stage with the bypass fix (fe01971) on
+bank run 51. The bypass now hangs on ``clknet_4_7_0_clk_regs``, and shift
+mode reaches the AXI registers at 511.2 ps against 538.1 ps in functional
+mode. The shift-mode hold of run 55 was gone, but the repair still left one
+endpoint, a scan input that ``scan_in[9]`` reaches through its port buffer
+alone::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+          410 |       0 |       3 |            0 |    +0.0% | -233.531 | -289.857 | s_axi_bresp[1]$_SDFFE_PP0P_/SI
+
+The chain that starts there enters an AXI register, which both modes clock
+about 140 ps after the core's mean, while the scan input's budget is taken
+at that mean. Global route read -22.0 ps of setup and -130.9 ps of hold at
+SS after repair, and the routed database -37.0 ps and -141.0 ps. The ECO
+stage again gave up on the same endpoint. The run was stopped in the ECO
+stage's detailed routing, since run 59 carries the fix.
+
+Run 59: hold delay cells and fitted wires
+=========================================
+
+Run 59 is the top on bank run 58's views, with the wire capacitance fitted
+to the top's own extraction (``wire_rc.rst``) and the tree stage's delay
+cells. After the tree's own repair, each endpoint still short of its 10 ps
+hold margin, with 150 ps of setup to spare, gets an HB4 cell in front of its
+pin, one a round, until none is short. On run 59 that took hold at SS after
+the tree from -155.2 to +10.9 ps, with 140 cells on 94 pins, among them the
+scan input above. The 24 pins left short without setup room are the data
+inputs of AXI registers at FF, where the flow's session, with both corners
+loaded, gives the divided clock the slow corner's latency up to its divider,
+a miss that sign-off, one corner at a time, does not see.
+
+.. list-table:: Setup at SS (ps), flow's figures
+   :header-rows: 1
+
+   * - Stage
+     - Run 55
+     - Run 56
+     - Run 59
+   * - placement
+     - -3.2
+     - -3.2
+     - -3.0
+   * - tree, after repair
+     - -5.2
+     - -5.8
+     - 0.0
+   * - global route, after repair
+     - -8.2
+     - -22.0
+     - -2.5
+   * - routed and extracted, before the ECO stage
+     - -32.7
+     - -37.0
+     - -23.3
+
+The ECO stage of run 59 repaired setup at SS from -23.3 to -10.5 ps (TNS
+-468.8 to -105.4 ps) and placed 275 slew buffers, then refused its result::
+
+    refused hold_wns_fast_ps -161.6 (was -161.4)
+
+The figure is the flow's FF hold at an AXI register, which its two-corner
+session times with the slow corner's latency up to the divider (sign-off
+reads -5.8 ps at FF, at a decoder input). A figure within 1 ps of its value
+before now counts as unchanged (commit e2e64ac), and the rerun ECO stage
+kept the same result. The routing-rule repair left 10 markers of the
+router's own check on 8 rerouted nets.
+
+Run 59's sign-off
+=================
+
+.. list-table:: Top sign-off, runs 55 and 59
+   :header-rows: 1
+
+   * - Check
+     - Run 55 (partial)
+     - Run 59
+   * - setup, SS
+     - -32.7 ps, 115 endpoints
+     - -10.5 ps, 25 endpoints (TNS -0.11 ns), ``u_decoder0.head_data[14]``
+       into ``u_decoder0.d1_delay[3]``
+   * - hold
+     - -133.0 ps (shift, SS) at ``s_axi_bresp[1]``
+     - -10.4 ps (shift, SS) to -5.3 ps (shift, FF), one endpoint,
+       ``rx0_data[15]`` into ``u_decoder0.skid[15]``
+   * - slew, capacitance
+     - 21 pins over at SS
+     - none at any corner
+
+The electrical class is closed: no pin is over the slew or capacitance limit
+at any corner. The hold miss is a decoder input whose register stands on the
+skid stage's gated subtree, 51 ps after the port budgets' reference register
+at SS, with only its port buffer (27.7 ps) between. It has 391 ps of setup
+slack, but the tree stage's delay cells were placed before routing, when the
+estimate showed no miss, and the ECO stage's hold repair did not reach it.
+
+Other checks of run 59's sign-off
+=================================
+
+DRC, LVS, routing, placement, the grid, power, equivalence, the RTL
+comparison, gate-level simulation, crossings, mutants, constraints and the
+recorded figures pass. The clocks check keeps port-register skew within
+47 ps at every corner (43.5 ps at SS at ``u_decoder1.head_space``, 31.7 ps at
+TT, 26.7 ps at FF) and fails on clock slew at TT, 100.4 ps at
+``u_decoder1.carry_byte[2]``'s clock pin and 23 more pins, which was not
+traced. The IR check repeats the sign-off's figure at the banks' single
+nodes (5.52% on VDD, 5.57% on VSS), and ``levels`` follows the bank's
+sign-off.
+
 Open
 ====
 
-The top is to be rebuilt from its tree stage with the bypass fix, so that
-the ECO stage's result is kept and the slew pins, hold and the decoder's
-setup can be judged on it. The decoder's D1 to D2 fields lead setup in both
-decoders after routing, now from the carried byte, and the routing loss was
-not studied.
+The decoders' first two stages lead setup (-10.5 ps), one decoder input
+misses hold by 10.4 ps, the AXI clock's launch path holds most of the top's
+routing loss (``wire_rc.rst``), and 24 clock pins are over the clock slew
+limit at TT. The top was not rebuilt on bank run 62, and flat timing was not
+rerun.

@@ -16,21 +16,22 @@ and the sign-off's IR figure at the banks' single supply nodes open. The
 rest of the status is below.
 
 Since that release the bank's three setup families were fixed at their
-cause in the RTL and the floorplan. The bank's sign-off of run 51 (commit
-331602d) is SIGNOFF OPEN on setup alone, -36.5 ps at SS from the packet's
-low byte decoded into every position, with DRC, LVS, hold and every other
-check passing. The top's decoder stages, port-register leaves and long bank
-input nets were changed. Top run 55, built on bank run 51, keeps every port
-register within the 47 ps skew limit at every corner (46.2 ps at FF), but
-its partial sign-off leaves setup at -32.7 ps in the decoder's D1 to D2
-fields, hold in shift mode on AXI registers whose bypass clock was fed from
-a gated net (fixed in the tree stage, later stages not rerun) and 21 slew
-pins. `make ir-flat` now takes its verdict at the specification's memory
-power, where both levels pass (2.250% on VDD). These
-changes are not yet released: `make signoff` from an empty build folder has
-not been run on them.
+cause in the RTL and the floorplan, the bank's position decode moved into
+B9, the window memory's read data drives its own cone with every other use
+behind one buffer, every stage estimates wires with the capacitance fitted
+to the level's own extraction, and the bank's ECO stage is on again. Bank
+run 62 (commit 1c87152) misses setup at SS by 4.1 ps on one endpoint (run
+51: 36.5 ps on 159). Top run 59, built with the same top flow on bank run
+58, passes DRC, LVS, electrical rules at every corner and port-register
+skew at every corner (43.5 ps at SS). Its sign-off leaves setup at -10.5 ps
+in the decoders' first two stages, hold at -10.4 ps on one decoder input,
+clock slew on 24 pins at TT and the sign-off's IR figure at the banks'
+single nodes, and `levels` follows the bank. `make ir-flat` takes its
+verdict at the specification's memory power, where both levels pass (2.250%
+on VDD, runs 47 and 46). These changes are not yet released: `make signoff`
+from an empty build folder has not been run on them.
 
-![Routed top level of run 55: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
+![Routed top level of run 59: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
