@@ -59,8 +59,8 @@ die edge, and the pin groups are:
      - M6
      - 234.5 to 243.0
 
-The positions are those of run 47 and are written by the top's floorplan
-script. Signals use M1 to M7 and the supply mesh M8 and M9, so chip wiring
+The positions are those of run 64 (release 1.1), the same as in run 47,
+and are written by the top's floorplan script. Signals use M1 to M7 and the supply mesh M8 and M9, so chip wiring
 must go around the block. The receive pipelines
 should sit next to the south edge, the loss engine next to the north edge,
 and the AXI4-Lite master and the scan controller to the west.
@@ -116,12 +116,15 @@ both sides of each port within that budget.
      - held constant in ``func``
 
 Hold is budgeted with a minimum outside delay of 0, so the outside may
-change a signal right after the edge. The decoder inputs keep the least
-hold margin, 0.4 ps at FF from ``rx0_data[46]`` in run 47. A receive
-pipeline whose clock reaches its output registers before the mean arrival
-at the tracker's port registers must therefore add that difference as delay
-on its side. The top's sign-off of run 47 times
-every port against these budgets at SS, TT and FF in both modes.
+change a signal right after the edge. In run 64 the decoder input
+``rx0_data[14]`` misses that budget by 8.6 ps at SS and the scan input
+``scan_in[9]`` by 21.7 ps at FF in shift mode (run 47: met by 0.4 ps at FF
+from ``rx0_data[46]``). Until the block meets it, a receive pipeline must
+hold its outputs at least 8.6 ps after the edge and the scan source 21.7 ps.
+A receive pipeline whose clock reaches its output registers before the mean
+arrival at the tracker's port registers must add that difference as delay
+on its side as well. The top's sign-off of run 64 times every port against
+these budgets at SS, TT and FF in both modes.
 
 Hand-off views
 ==============
@@ -344,8 +347,8 @@ see the edge together. Hold between spine and banks is closed with data delay
 on the spine side, never with extra clock delay, as the Clock tree section of
 the Bornholm-ACK specification sets out.
 
-Flat timing of the release run (top run 47 with bank run 46), on the top's final database,
-measures these arrivals in ``func``:
+Flat timing of release 1.1 (top run 64 with bank run 63), on the top's final
+database, measures these arrivals in ``func``:
 
 .. list-table::
    :header-rows: 1
@@ -357,23 +360,23 @@ measures these arrivals in ``func``:
      - FF earliest (ps)
      - FF latest (ps)
    * - flops on ``clk``
-     - 33,788
-     - 125.6
-     - 469.3
-     - 85.5
-     - 339.0
+     - 34,726
+     - 127.8
+     - 514.9
+     - 87.0
+     - 378.3
    * - memory clock pins
      - 32
-     - 395.2
-     - 489.1
-     - 277.8
-     - 355.9
+     - 392.6
+     - 519.9
+     - 276.7
+     - 384.7
    * - flops behind the divider
      - 89
-     - 403.3
-     - 483.5
-     - 227.9
-     - 280.0
+     - 442.0
+     - 531.9
+     - 246.5
+     - 303.7
 
 The tree step balances the spine against the banks with a correlation
 measured on run 35, because its estimate put the wide trunk 47.6 ps late and
@@ -434,16 +437,19 @@ one square grid at a 28 um pitch, centred on the die, with power and ground
 alternating along every row and every column, so both rails reach every edge.
 That gives 112 bumps per rail, each a 16 um pad over its rail's nearest M9
 strap. The flat analysis of both levels together (``make ir-flat``) is the
-figure that the 3% limit is judged on. With top run 47 and bank run 46 it
-reads 3.290% on VDD and 2.910% on VSS, at the window memories of banks 5
-and 4, where each memory draws its whole current at one node and the figure
-is an estimate. Every standard cell of both levels is within 3% (VDD 2.752%,
-VSS 1.990% at the bank cells, 1.452% and 1.574% at the top's cells). Centred 40 um grids
+figure that the 3% limit is judged on, with the memories at the
+specification's 4 and 2 mW. With top run 64 and bank run 63 (release 1.1) it
+reads 1.960% on VDD, at a bank register, and 1.470% on VSS. With the memory
+power of the sign-off's list it reads 3.254% and 2.900%, at the window
+memory of bank 5, where each memory draws its whole current at one node, so
+that figure is an estimate and is reported, not judged. The top's own cells
+read 1.611% and 1.607% in the sign-off's IR run. Centred 40 um grids
 with whole columns of one rail left 38 um of the east edge without a power
 bump and read 3.674% on VDD (``runs/ir_flat.rst``). The bank's own drop is
-0.46% on VSS and 0.31% on VDD (run 46), within its 0.5% share. Its worst node
-is a leaf clock buffer at the end of a rail beside the received-range memory,
-4.2 um past the rail's last via stack.
+0.379% on VDD and 0.307% on VSS (run 63), within its 0.5% share. Its worst
+nodes are clock tree buffers away from the memories' rows (x 141.6 and
+90.8 um), since a strap pair stands just inside each row end at a memory's
+keep-out.
 
 Latency
 =======
@@ -489,11 +495,12 @@ its own, so every entry below is both.
      - 14
      - 14
 
-The figures were printed by the RTL bench in the release sign-off of top run
-47 (commit cddf4a2), in ``build/signoff/ack_tracker/bench/run.test=latency.log``,
-which also gives ``latency_max_cycles`` and ``latency_min_cycles`` as 14. The
-gate-level runs of run 47's final netlist in the same sign-off printed the
-same table from the all-ones start and from three random starts.
+The figures were printed by the RTL bench in the sign-off of top run 64
+(release 1.1, commit 9a8a1e7), in
+``build/signoff/ack_tracker/bench/run.test=latency.log``, which also gives
+``latency_max_cycles`` and ``latency_min_cycles`` as 14. The gate-level runs
+of run 64's final netlist in the same sign-off printed the same table from
+the all-ones start and from three random starts.
 
 Loss engine
 ===========
@@ -533,22 +540,22 @@ level with the banks as black boxes.
      - Macros
    * - ``ack_bank``, one bank
      - about 26,000
-     - 41,103
-     - 42,029 (estimate)
+     - 41,480
+     - 41,485 (estimate)
      - 4 memories
    * - spine (``ack_tracker``)
      - about 17,000
-     - 42,472
-     - 47,458 (estimate)
+     - 42,117
+     - 46,577 (estimate)
      - 8 banks
    * - whole design, eight banks and the spine
      - about 225,000
-     - 371,296
-     - 383,690 (estimate)
+     - 373,957
+     - 378,457 (estimate)
      - 32 memories
 
-The counts are from the Yosys statistics of the release run's bank (run 46)
-and top (run 47), at commit cddf4a2 (``build/ack_bank/synth_stat.txt`` and
+The counts are from the Yosys statistics of release 1.1's bank (run 63)
+and top (run 64), at commit 9a8a1e7 (``build/ack_bank/synth_stat.txt`` and
 ``build/ack_tracker/synth_stat.txt``), with the macros left out. The placed
 counts are from the placement reports of the same runs
 (``place_report.json`` of each level), with the tap cells and macros left
@@ -557,23 +564,24 @@ that repair rests on the memories' typical-only views, so they are
 estimates.
 
 ``RANGES`` is 2, the lowest setting the plan allows, and at that setting both
-levels come nearest their estimates. The bank is 58% over its estimate. At
+levels come nearest their estimates. The bank is 60% over its estimate. At
 the first synthesis with ``RANGES`` = 2 it was 29,721 cells. Mapping the
 memory read cones on their own, which took the bank from -71.4 to -7.4 ps at
 placement (runs 14 and 15), added about 3,700, and the frozen RTL gave
 34,268 (run 22). The loss frontier that replaced the loss search after
-freeze added 6,835 more. The spine is 2.5 times its
+freeze added 6,835 more, and the timing changes after the first release
+another 373 (``runs/bank_closure.rst``). The spine is 2.5 times its
 estimate, and nearly all of the excess is in the two frame decoders, whose
 field extraction moves a field from any of 32 byte positions into any of
 ``2 x RANGES`` slots and keeps per-block start tables and prefix counts to
-decode within a cycle. The whole design is 65% over its estimate. These are
+decode within a cycle. The whole design is 66% over its estimate. These are
 misses of the estimates, not of a limit.
 
 Open items
 ==========
 
-Neither level is signed off. The items below are open in the release run
-(bank run 46, top run 47, commit cddf4a2), each with its figure.
+Neither level is signed off. The items below are open in release 1.1 (bank
+run 63, top run 64, commit 9a8a1e7), each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -582,24 +590,27 @@ Neither level is signed off. The items below are open in the release run
    * - Item
      - Figure
    * - bank setup at SS
-     - -82.1 ps (TNS -4.94 ns, 194 endpoints), the loss frontier forwarded
-       from the encoder into the next update's chunk start, so the bank
-       runs at SS with a period of about 1.03 ns. The memories' read paths rest on their
+     - -4.1 ps on one endpoint, from the window memory's read data into the
+       chunk start's compares. The memories' read paths rest on their
        typical-only views, so the figure is an estimate.
    * - top setup at SS
-     - -11.0 ps (TNS -0.15 ns, 39 endpoints) inside decoder 0.
-   * - port-register skew at the top
-     - 55.0 ps at SS against 47 ps, at one register (``u_decoder0.skid_valid``).
+     - -23.2 ps (TNS -0.33 ns, 47 endpoints) in the decoders' D1 to D2
+       paths, on the routed database without the ECO stage's repair, which
+       the stage refused.
+   * - top hold
+     - -8.6 ps at SS at the decoder input ``rx0_data[14]``, -3.6 ps at FF
+       and -21.7 ps at FF in shift mode at the scan input ``scan_in[9]``.
    * - slew at the top
-     - 2 pins over 320 ps at SS, worst 347.7 ps.
+     - 7 pins over 320 ps at SS, worst 421.1 ps.
+   * - clock slew at the top
+     - 82.9 ps at TT against 60 ps on 8 pins of decoder 1's D2 gated subtree.
    * - static IR drop
-     - 3.290% on VDD in the flat analysis of both levels, at the window
-       memory of bank 5, where the memory draws its whole current at one
-       node, so the figure is an estimate. Every standard cell is within 3%
-       (2.752% on VDD, 1.990% on VSS), and the sign-off's own figure is
-       5.47% at the banks' single supply nodes, a fault of its solver.
+     - the sign-off's own figure is 5.39% on VDD and 5.43% on VSS at the
+       banks' single supply nodes, a fault of its solver. The flat
+       analysis of both levels, on which the limit is judged, reads 1.960%
+       and 1.470%, within 3%.
    * - bank utilisation
-     - 55.76% in the outline fixed at RTL freeze, against 53%.
+     - 55.78% in the outline fixed at RTL freeze, against 53%.
 
-Hold, insertion delay, latency, DRC, LVS and every other sign-off check pass
-at both levels.
+Insertion delay, latency, port-register skew, DRC and LVS pass at both
+levels.

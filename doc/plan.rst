@@ -866,7 +866,8 @@ RTL freeze is at commit ed6cf29, and the outline below is fixed from it.
      - 171.072 x 106.920 um, 18,291 um2, aspect 1.600
    * - bank utilisation with taps
      - 52.0% when routed with the frozen RTL (run 22), 55.76% placed and
-       57.16% routed after the loss frontier (run 46, commit cddf4a2)
+       57.16% routed after the loss frontier (run 46, commit cddf4a2),
+       55.78% placed in release 1.1 (run 63, commit 9a8a1e7)
    * - spine width
      - 44.064 um
    * - channels between bank rows
@@ -1041,38 +1042,38 @@ In shift mode every bank port has 2.5 ns, as the top's scan ports do.
 Measured results
 ================
 
-The release run builds both levels with ``make signoff`` of commit cddf4a2
-from an empty build folder, and completes the sign-off at commit 493406a. Its bank is run 46 and its top run 47 in
-the run records. Timing is at SS with extracted parasitics, and paths
-through the memories rest on their typical-only views.
+Release 1.1 builds both levels with ``make signoff`` of commit 9a8a1e7 from
+an empty build folder. Its bank is run 63 and its top run 64 in the run
+records. Timing is at SS with extracted parasitics, and paths through the
+memories rest on their typical-only views.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Limit
-     - Bank (run 46)
-     - Top (run 47)
+     - Bank (run 63)
+     - Top (run 64)
    * - setup WNS
      - 0
-     - -82.1 ps
-     - -11.0 ps (flat -82.1 ps)
+     - -4.1 ps
+     - -23.2 ps (flat -37.7 ps)
    * - hold WNS, SS and FF
      - 0
-     - +7.8 ps (FF)
-     - met (flat +3.8 ps at FF)
+     - +4.7 ps (FF)
+     - -8.6 ps (SS), -21.7 ps (FF, shift mode), flat -3.6 ps (FF)
    * - insertion delay, flat
      - 595 ps
-     - 183.6 to 266.2 ps inside the bank
-     - 125.6 to 489.1 ps
+     - 195.5 to 303.5 ps inside the bank
+     - 127.8 to 519.9 ps
    * - port-register skew
      - 47 ps
-     - 20.2 ps
-     - 55.0 ps
+     - 21.5 ps
+     - 42.2 ps (SS), 32.4 ps (TT), 37.1 ps (FF)
    * - static IR drop
      - 0.5% and 3%
-     - 0.46%
-     - 3.290% flat at a memory node (estimate), cells within 3%
+     - 0.379%
+     - 1.960% flat (VDD), with the memories as single nodes (estimate)
    * - latency
      - 14 cycles
      - 14 cycles for every bank and decoder

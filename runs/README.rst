@@ -646,6 +646,26 @@ area.
      - 0
      - 0 (sign-off)
      - 18,291 (171.07 x 106.92)
+   * - 63
+     - ``ack_bank``, 9a8a1e7, release 1.1
+     - final, sign-off (SIGNOFF OPEN: slack alone), release sign-off (SIGNOFF FAIL: slack)
+     - 41,480
+     - -4.1 (sign-off)
+     - 0.00
+     - +4.7 (FF)
+     - 0
+     - 0 (sign-off)
+     - 18,291 (171.07 x 106.92)
+   * - 64
+     - ``ack_tracker``, 9a8a1e7 on bank run 63, release 1.1
+     - final (ECO result refused), sign-off (SIGNOFF FAIL: electrical), release sign-off (SIGNOFF FAIL)
+     - 42,117
+     - -23.2 (sign-off)
+     - -0.33
+     - -21.7 (shift, FF, ``scan_in[9]``)
+     - 0
+     - 0 (release sign-off)
+     - 173,831 (386.21 x 450.09)
 
 Records:
 
@@ -661,7 +681,8 @@ Records:
   routing and the flat timing of both levels.
 - ``slew_and_hold.rst``: runs 19 and 22, the slew repair at global route and
   the hold it moved.
-- ``worst_paths.rst``: runs 21 and 22, the worst setup path of each level.
+- ``worst_paths.rst``: runs 63 and 64, the worst setup path of each level
+  in release 1.1.
 - ``bench.rst``: the testbench, coverage and mutant results, and the open
   survivors.
 - ``top_clock_tree.rst``, section on run 23: the wide trunk on M6 and M7.
@@ -704,9 +725,9 @@ Records:
 - ``routing_repair.rst``: run 44, the routing-rule repair stage at both
   levels, the bank's ECO repair turned off, and the shorter ``make
   signoff``.
-- ``release.rst``: runs 45 to 47, ``make signoff`` from an empty build
-  folder and ``signoff run --release`` for release 1.0.
+- ``release.rst``: runs 45 to 47, 63 and 64, ``make signoff`` from an
+  empty build folder and ``signoff run --release`` for releases 1.0 and 1.1.
 
 Pictures of the placed levels: ``ack_bank_place.png`` (run 6) and
 ``ack_tracker_place.png`` (run 9). Pictures of the routed levels:
-``ack_bank_final.png`` and ``ack_tracker_final.png`` (runs 62 and 59, with the window memory mirrored in each bank).
+``ack_bank_final.png`` and ``ack_tracker_final.png`` (runs 63 and 64, release 1.1, with the window memory mirrored in each bank).

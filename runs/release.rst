@@ -1,6 +1,9 @@
-=========================================
-Release 1.0: make signoff from a clean tree
-=========================================
+=======================================
+Releases: make signoff from a clean tree
+=======================================
+
+Release 1.0
+===========
 
 Release 1.0 is built by one ``make signoff`` from a fresh clone with an
 empty build folder and an empty home directory, as CI runs, followed by
@@ -14,7 +17,7 @@ signoff`` of commit 493406a, which differs from cddf4a2 only in the order of
 the sign-off runs in the Makefile and in ``runs/signoff.csv``.
 
 First attempt
-=============
+-------------
 
 The run was started at 14:44 UTC on 2026-12-24 in its own clone::
 
@@ -63,7 +66,7 @@ that stage ended. Its build folder was lost with it, so the release was
 started again from an empty build folder.
 
 Second attempt
-==============
+--------------
 
 The second attempt was started at 21:08 UTC on 2026-12-24 in a fresh clone
 of cddf4a2 on the new machine, whose cores are faster. The bank took 107 s
@@ -152,7 +155,7 @@ stage, so every stage built from cddf4a2 stood, and ``make signoff`` of
 
 
 Completing the sign-off
-=======================
+-----------------------
 
 ``make signoff`` of 493406a found every stage built and ran only the
 sign-off runs and the own checks. The bank's sign-off repeated run 46's
@@ -229,4 +232,247 @@ their listed items alone.
 Release 1.0 is tagged ``v1.0`` on the commit that records this run. It
 differs from 493406a only in ``runs/``, ``doc/``, the README and the text
 of the pending rows, none of which is an input of a stage, so ``make
+signoff`` of it rebuilds the same results.
+
+Release 1.1
+===========
+
+Release 1.1 is built by one ``make signoff`` of commit 9a8a1e7 in a fresh
+clone with an empty build folder and an empty home directory, started at
+00:46 UTC on 2026-12-26, followed by ``signoff run --release`` at both
+levels, each in its own folder. Its bank is run 63 and its top run 64. The
+bank's release sign-off ran beside the top's flow. The top's release
+sign-off was started once flat timing had ended, beside the top's sign-off
+of ``make signoff`` and the own checks that follow flat timing, so that two
+top sign-offs never ran beside flat timing's four top sessions.
+
+The bank
+--------
+
+The bank took 117 s for synthesis, 442 s for placement, 106 s for the tree,
+508 s for global routing, 1,343 s for detailed routing, 1,536 s for the ECO
+stage, 762 s for the routing-rule repair and 82 s for the final stage and
+stream, so the top began at 02:09 UTC. Every figure repeats run 62 to the
+digit: global route -21.3 ps after repair (TNS -45.0 ps), the routed and
+extracted bank -3.9 ps, and the ECO stage's result -4.1 ps with hold at
++4.7 ps at FF. The bank's sign-off (run 63) ended at 02:24 UTC::
+
+    SIGNOFF OPEN ack_bank (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its release sign-off, 02:24 to 02:40 UTC, fails on the same item::
+
+    FAIL  slack        35 of 36 items passed, 220 s
+            fail setup/func/SS: -0.004148 ns (at least 0), u_window_ram.u_macro/rd_out[2] to r9_chunk_lowest_late$_DFF_P_/D; 1 of 7525 endpoints miss, by 0.004148 ns in all
+    SIGNOFF FAIL ack_bank (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top
+-------
+
+The top took 166 s for synthesis, 745 s for placement, 606 s for the tree,
+850 s for global routing, 1,837 s for detailed routing, 2,149 s for the ECO
+stage, 1,132 s for the routing-rule repair and 178 s for the final stage
+and stream, and its GDS was written at 04:19 UTC. It is the top flow of
+run 59 on bank run 63's views, which equal run 62's, and it reads worse
+than run 59 from the tree stage on:
+
+.. list-table:: Top setup at SS (ps), flow's figures
+   :header-rows: 1
+
+   * - Stage
+     - Run 59
+     - Run 64
+   * - tree, after repair
+     - 0.0
+     - -18.5
+   * - global route, after repair
+     - -2.5
+     - -31.3
+   * - routed and extracted, before the ECO stage
+     - -23.3
+     - -23.2
+   * - after the ECO stage
+     - -10.5 (kept)
+     - -12.0 (refused)
+
+The worst path at global route is a decoder input,
+``rx0_data[31]`` into ``u_decoder0.head_tables[5]``, that starts with a
+65 ps hold buffer between the port and its port buffer::
+
+     0.8058 v input external delay
+     0.8612 v rx0_data[31] (in)
+     0.9262 v hold27251/Y (BUFx2_ASAP7_75t_R)
+     0.9530 v input242/Y (BUFx2_ASAP7_75t_L)
+     ...    BUFx3, AO21, BUFx5 (114.7 ps of wire to its load), AND2, OA21, AO21, AND2
+     1.2973 v u_decoder0.head_tables[5]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+    -0.0313   slack (VIOLATED)
+
+The tree stage's hold repair delays a port register's data by putting a
+buffer on the port's net, in front of its port buffer, where it delays
+every other load of the port as well. At global route 495 hold buffers sit
+on port nets in this way. Where a port also feeds the decoder's head logic,
+as ``rx0_data[31]`` does, the buffer comes off that path's setup. Putting
+the delay at the port registers' own pins, as the tree stage's delay cells
+do, would leave the logic's path alone. That change was not made in this
+release.
+
+The ECO stage took setup at SS from -23.2 to -12.0 ps (TNS -431.2 to
+-152.1 ps) and placed 283 slew buffers, and then refused its result::
+
+    refused hold_wns_fast_ps -185.5 (was -183.4)
+
+As in run 59, the figure is the flow's FF hold at an AXI register, which the
+stage's two-corner session times with the slow corner's latency up to the
+clock divider (``top_closure.rst``). It moved by 2.1 ps, more than the 1 ps
+that counts as unchanged, so the routed database went on without the
+repair and without the slew buffers. The stage's hold report shows the
+clock ``clk``'s paths at +2.0 ps at FF after the repair, where they read
+-4.0 ps before it, so a refusal that judges FF hold on ``clk``'s paths alone
+would have kept the result. The routing-rule repair found 16 markers of the
+router's own check under both region grids, rerouted 11 nets and left 5.
+
+The sign-off and the own checks
+-------------------------------
+
+The top's sign-off of ``make signoff`` (run 64) began at 04:20 UTC and its
+release sign-off at 04:31 UTC, once flat timing had ended. At 04:42 UTC a
+layout picture of the top was drawn in KLayout beside the two sign-offs and
+the top's scan shift simulation, and the kernel stopped the sign-off that
+``make signoff`` had started::
+
+    Out of memory: Killed process 29157 (python3) total-vm:14666568kB, anon-rss:10530912kB
+    make[1]: *** [Makefile:295: signoff-top] Killed
+
+By then it had finished every check but DRC, and each of them gave the same
+items as the release sign-off, which ran on to the end::
+
+    FAIL  electrical   11 of 13 items passed, 458 s
+            fail slew/func/SS: 7 pins over; worst output951/A 0.4211 ns (at most 0.32), _58732_/A1 0.4149 ns (at most 0.32)
+    FAIL  slack        23 of 30 items passed, 464 s
+            fail setup/func/SS: -0.023245 ns (at least 0), u_decoder0.count_sum[3]$_DFF_P_/QN to u_decoder0.d2_length[14]$_SDFF_PP0_/D; 47 of 17875 endpoints miss, by 0.3294 ns in all
+            fail hold/func/SS: -0.008551 ns (at least 0), rx0_data[14] to u_decoder0.skid[14]$_DFF_P_/D; 2 of 17873 endpoints miss, by 0.01467 ns in all
+            fail hold/shift/FF: -0.021746 ns (at least 0), scan_in[9] to s_axi_bresp[1]$_SDFFE_PP0P_/SI; 5 of 17873 endpoints miss, by 0.03317 ns in all
+    FAIL  clocks       11 of 13 items passed
+            fail slew/func/TT: 82.917 ps (at most 60), u_decoder1.carry_byte[4]$_DFFE_PP_/CLK; 8 of 8047 pins over
+    FAIL  ir           0 of 2 items passed, 1295 s
+            fail drop/VDD: 5.3944 % (at most 2.5), 37.8 mV at g_bank[4].u_bank (86.771, 281.508)
+    PASS  lvs          7 of 7 items passed, 1170 s
+    PASS  drc          3 of 3 items passed, 4558 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    FAIL  record       17 of 19 items passed, 0 s
+            fail hold_slack_ns: -0.021746, recorded as 0.000377 (within 0.0189)
+            fail wire_length_um: 8.1837e+05, recorded as 8.0195e+05 (within 1.6e+04)
+    SIGNOFF FAIL ack_tracker (not signed off): 24 passed; failed: ir, slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+No picture or other large job may run beside two top sign-offs on a 48 GB
+machine. The top's verdict of this release is therefore the release
+sign-off's, and its DRC is the release sign-off's alone.
+
+Electrical rules fail on 7 slew pins at SS (421.1 ps at ``output951/A`` at
+worst), which the refused ECO result would have buffered. That class had no
+pending row, since run 59 had closed it, so the sign-off of ``make
+signoff`` also failed on it before it was stopped, where the other misses
+were open. Setup misses by 23.2 ps on 47
+endpoints, and hold misses at SS, TT and FF in both modes, by 8.6 ps at SS
+at the decoder input ``rx0_data[14]`` into ``u_decoder0.skid[14]`` and by
+21.7 ps at FF in shift mode at the scan input ``scan_in[9]`` into the scan
+input of ``s_axi_bresp[1]``. Clock slew at TT is 82.9 ps on 8 pins, all on
+``clknet_1_0_0_u_decoder1.d2_clk``, an inner net of decoder 1's D2 gated
+subtree whose BUFx12 at (205.7, 135.4) drives 10 sinks spread over 93 um in
+y. The sign-off's IR figure at the banks' single nodes reads 5.39% on VDD
+and 5.43% on VSS, and ``levels`` follows the bank.
+
+The own checks ran beside the top's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - missed: setup -37.7 ps at SS (79 endpoints, ``u_decoder0.head_tables[5]``
+       from ``rx0_data[31]``, and the bank's -4.1 ps), hold -3.6 ps at FF in
+       both modes; every flop within 595 ps (127.8 to 514.9 ps at SS),
+       memories 392.6 to 519.9 ps, AXI registers 442.0 to 531.9 ps
+   * - scan shift
+     - bank: passed, 2 chains; top: failed, ``vvp timed out after 1200 s``
+       beside the two top sign-offs at cycle 2,234 of 2,435; run again alone
+       with the same script and ``--time-limit 2400`` after ``make signoff``:
+       passed, 16 chains, 1,401 s
+   * - four-state
+     - passed, 16 outputs, none unknown after ready
+   * - bench from every start
+     - passed, 0 of 60 runs failed
+   * - RTL comparison
+     - failed: Yosys stopped on the script's own check that no register is
+       left in the compared cone
+   * - SLVT share
+     - passed, bank 16.1% of 43,810 cells, top 11.0% of 57,391
+   * - floorplan
+     - passed, bank 33 checks, top 1,108 checks
+   * - hand-off views
+     - passed, 360 bank pins on the east edge on M4, 78 budget rows, 17
+       views written at commit 9a8a1e7, checkout clean
+   * - static drop of the top's cells, flat drop
+     - passed: the top's cells 1.611% (VDD) and 1.607% (VSS) against 2.5%;
+       both levels flat 1.960% (VDD) and 1.470% (VSS) at the
+       specification's memory power, 3.254% and 2.900% at the sign-off's
+       list
+
+The RTL comparison proves the received-range memory's write data in the
+final netlist against the RTL, with the packet number's registers
+(``r9_pn``) and the clear row cut as inputs. In this release that cone
+reaches 17 registers besides them (``rst_q``, ``in_data``, ``r8_data``,
+``owner``, the window stage's ``pn_open_base`` and ``pn_last_base``, the
+five ``acked_enable`` copies, and ``u_init``'s ``active``, ``row`` and
+``ready`` among them), which the script does not cut, and it stops where it
+checks that no register is left. Release 1.0 proved all 256 bits, before
+the bank's RTL changes of commits 8369353 to 8b13aeb, and no run of the
+check between those changes and this release is recorded. The sign-off's
+own RTL comparison (``rtl``) passes at both levels.
+
+``make signoff`` ended at 05:46 UTC::
+
+    signoff: failed: flat-timing scan-shift rtl-compare ack_tracker
+
+The recorded figures were renewed from the release's top with ``signoff
+run --only slack,routing --record``, since ``runs/signoff.csv`` still held
+release 1.0's hold slack and wire length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Bank (run 63)
+     - Top (run 64)
+   * - ``make signoff`` verdict
+     - SIGNOFF OPEN: slack
+     - stopped by the out-of-memory killer before DRC; electrical failed,
+       slack, clocks and IR open
+   * - ``signoff run --release``
+     - SIGNOFF FAIL: slack
+     - SIGNOFF FAIL: electrical, slack, clocks, IR, levels, record
+   * - setup WNS at SS
+     - -4.1 ps
+     - -23.2 ps (flat -37.7 ps)
+   * - hold WNS
+     - +4.7 ps (FF)
+     - -8.6 ps (SS), -21.7 ps (FF, shift mode), flat -3.6 ps (FF)
+   * - port-register skew
+     - 21.5 ps (FF)
+     - 42.2 ps (SS), 32.4 ps (TT), 37.1 ps (FF)
+   * - static IR drop
+     - 0.379%
+     - 1.960% flat at the specification's memory power, 5.39% at the
+       sign-off's bank nodes
+   * - DRC, LVS
+     - passed
+     - passed
+   * - own checks
+     - scan shift, SLVT share and floorplan passed
+     - flat timing and the RTL comparison failed, scan shift timed out and
+       passed when run alone with a longer limit, the rest passed
+
+Release 1.1 is tagged ``v1.1`` on the commit that records this run. It
+differs from 9a8a1e7 only in ``runs/``, ``doc/``, the README and
+``signoff/pending``, none of which is an input of a stage, so ``make
 signoff`` of it rebuilds the same results.

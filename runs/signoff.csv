@@ -23,11 +23,11 @@ ack_tracker,core_area_um2,172160
 ack_tracker,die_area_um2,173828
 ack_tracker,excepted_endpoints,24
 ack_tracker,exceptions,9
-ack_tracker,hold_slack_ns,0.000377
+ack_tracker,hold_slack_ns,-0.021746
 ack_tracker,max_delays_ns,0.943
 ack_tracker,period_ns,0.943
 ack_tracker,power_mw,316.344
-ack_tracker,setup_slack_ns,-0.010968
+ack_tracker,setup_slack_ns,-0.023245
 ack_tracker,synth_cells,42472
 ack_tracker,timed_endpoints,36294
-ack_tracker,wire_length_um,801949
+ack_tracker,wire_length_um,818366

@@ -2,52 +2,54 @@
 Worst paths
 ===========
 
-The worst setup paths at SS in functional mode from the sign-off runs of the
-frozen RTL, cut to their main lines (``timing/func/SS/setup.rpt`` of each
-run).
+The worst setup paths at SS in functional mode from the sign-off runs of
+release 1.1, bank run 63 and top run 64, cut to their
+main lines (``timing/func/SS/setup.rpt`` of each run). Paths through the
+memories rest on their typical-only views and are estimates.
 
-Top (run 21)
-============
-
-A register behind the decoder's D1 clock gate launches into the enable of the
-head clock gate::
-
-     0.3321 ^ u_decoder1.d1_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
-     0.5700 ^ u_decoder1.d1_third_pair[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-     0.6424 v u_decoder1.d1_third_pair[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-     ...    XNOR2 and XOR2 chain, AND4, NOR2, OA21, AO21
-     1.2266 v u_decoder1.head_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
-
-     1.2056 ^ u_decoder1.head_gate.u_icg/CLK (ICGx1_ASAP7_75t_R)
-     1.1564   data required time
-    -0.0702   slack (VIOLATED)
-
-The logic takes 657 ps, within the period. The loss is in the clock: the
-launching register sits four buffer levels below its clock gate and is
-clocked at 570 ps, while the capturing gate's own clock pin is reached at
-262 ps, one leaf below the root. A gate's enable is timed at its clock pin,
-so the 308 ps between them comes off the budget. The tree builder balances
-gated registers against free ones, not against the clock pins of other
-gates. Clocking the gates later, or building their subtrees shallower, would
-recover it; neither is done yet.
-
-Bank (run 22)
+Bank (run 63)
 =============
 
-The bitmap memory's read-modify-write, from its read data to its own write
-port in one cycle::
+The window memory's read data into the chunk start's compares, one endpoint
+of 7,525 that misses::
 
-     0.2567 ^ u_bitmap_ram.u_macro/clk (fakeram7_64x256)
-     0.4965 v u_bitmap_ram.u_macro/rd_out[12] (fakeram7_64x256)
-     0.6494 v u_bitmap/_10356_/Y (AO33x2_ASAP7_75t_SL)
-     ...    OR4, OR3, OR4, NOR3, NAND2, OR5, three buffers, OR3, AND2, AO32
-     1.1939 v u_bitmap_ram.u_macro/wd_in[233] (fakeram7_64x256)
+     0.2532 ^ u_window_ram.u_macro/clk (fakeram7_128x64)
+     0.4930 ^ u_window_ram.u_macro/rd_out[2] (fakeram7_128x64)      10.1 fF
+     0.5271 ^ window_read_26873/Y (BUFx6f_ASAP7_75t_L)               36.7 fF, slew 83.1 ps
+     0.6416 ^ place6190/Y (BUFx4_ASAP7_75t_SL)                       27 loads, 25.7 fF
+     ...    NOR2, AND2, AO21, AO32, AO222, OR4, OR3, AO221, AO21, OR4, MAJ, AO21
+     1.1064 v r9_chunk_lowest_late$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
 
-     1.1717 ^ u_bitmap_ram.u_macro/clk (fakeram7_64x256)
-     1.1217   data required time
-    -0.0722   slack (VIOLATED)
+     1.1410 ^ r9_chunk_lowest_late$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     1.1023   data required time
+    -0.0041   slack (VIOLATED)
 
-The memory's access takes 240 ps of the 943 ps period and its setup 50 ps, so
-the merge and clear logic between them has 625 ps and uses 697 ps. The three
-changes tried on this path are in ``bank_read_paths.rst``. These paths rest
-on the memories' typical-only views and are estimates.
+The read data's other uses sit behind one held buffer at the memory's pins,
+and the placement repair's BUFx4 behind it reaches the compares across the
+bank with 114.5 ps.
+
+
+Top (run 64)
+============
+
+The decoder's D1 count into its D2 length, through the field length's sum
+and select, 47 endpoints of 17,875 missing by up to 23.2 ps::
+
+     0.4308 ^ u_decoder0.count_sum[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     0.5006 v u_decoder0.count_sum[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     0.5413 v place14881/Y (BUFx6f_ASAP7_75t_L)
+     ...    XOR2, INV, BUFx3, AND3, AO21, AO22, NAND3, OA21, AND2, AO21, OA21, OR2
+     1.0877 ^ _54104_/Y (OA222x2_ASAP7_75t_R)
+     ...    AND4, OA21, INV, OA21
+     1.2970 v u_decoder0.d2_length[14]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+
+     1.3115 ^ u_decoder0.d2_length[14]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+     1.2737   data required time
+    -0.0232   slack (VIOLATED)
+
+The register and logic take 866 ps of the 943 ps period. The launching
+register sits four stages below the D1 gate and is clocked at 430.8 ps, the
+capturing one three stages below the D2 gate at 368.5 ps, so the path also
+loses 62.3 ps to the skew between the two gated subtrees.
+This is the routed database without the ECO stage's repair, which the stage
+refused (``release.rst``). The refused result read -12.0 ps here.
