@@ -19,16 +19,42 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 
+# Where the level's configuration names path groups, hold at FF is judged on those alone and the figure over
+# every group is only reported.
 proc slack_figures {} {
+  global eco_fast_hold_groups
   set figures {}
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     foreach {check side} {setup max hold min} {
-      dict set figures ${check}_wns_${corner}_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
-      dict set figures ${check}_tns_${corner}_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+      set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      if {$check eq "hold" && $corner eq "fast" && [info exists eco_fast_hold_groups]} {
+        dict set figures hold_wns_fast_all_ps [format %.1f $wns]
+        lassign [group_hold fast $eco_fast_hold_groups] wns tns
+      }
+      dict set figures ${check}_wns_${corner}_ps [format %.1f $wns]
+      dict set figures ${check}_tns_${corner}_ps [format %.1f $tns]
     }
   }
   return $figures
+}
+
+# worst and total negative hold slack over some path groups
+proc group_hold {corner groups} {
+  set wns 1e30
+  set tns 0.0
+  foreach group $groups {
+    set worst [find_timing_paths -path_delay min -scenes $corner -path_group $group -group_path_count 1]
+    if {[llength $worst] == 0} {
+      error "eco: no hold path in the path group $group"
+    }
+    set wns [expr {min($wns, [get_property [lindex $worst 0] slack])}]
+    foreach path [find_timing_paths -path_delay min -scenes $corner -path_group $group -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+      set tns [expr {$tns + [get_property $path slack]}]
+    }
+  }
+  return [list $wns $tns]
 }
 
 proc read_extraction {spef} {
@@ -331,6 +357,7 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 set worse {}
 dict for {key value} $before {
   set result [dict get $after $key]
+  if {[string match *_all_ps $key]} continue
   if {[string match *_wns_* $key]} {
     set margin [expr {[string match setup* $key] ? $setup_margin : $hold_margin}]
     set value [expr {min($value, $margin)}]

@@ -666,6 +666,16 @@ area.
      - 0
      - 0 (release sign-off)
      - 173,831 (386.21 x 450.09)
+   * - 65
+     - ``ack_bank``, 9a8a1e7 with the read-data buffers BUFx12f, as committed after release 1.1
+     - final, sign-off (SIGNOFF PASS)
+     - 41,480
+     - +2.9 (sign-off)
+     - 0.00
+     - +5.1 (FF)
+     - 0
+     - 0 (sign-off)
+     - 18,291 (171.07 x 106.92)
 
 Records:
 
@@ -705,7 +715,7 @@ Records:
 - ``top_leaves.rst``: run 39's full sign-off and run 43, the top's clock
   leaves balanced after the tree builder and buffers on the long nets into
   the banks.
-- ``bank_closure.rst``: runs 48, 50, 51, 57, 58 and 60 to 62, the bank's
+- ``bank_closure.rst``: runs 48, 50, 51, 57, 58, 60 to 62 and 65, the bank's
   setup families after the first release fixed in the RTL and the
   floorplan, the position decoded in B9, the ECO stage on again, and the
   static drop at the rows cut by the memories.
@@ -716,7 +726,7 @@ Records:
   pins by a placement step, not kept.
 - ``top_decoder.rst``: run 53, the decoder's first two stages rebalanced and
   ``skid_valid``'s select split over copies.
-- ``top_closure.rst``: runs 55, 56 and 59, the top built with the changes
+- ``top_closure.rst``: runs 55, 56 and 59, and FF hold in the ECO stage's acceptance, the top built with the changes
   of runs 53 and 54, the clock mux's bypass fed from a gated clock, the
   delay cells after the tree's repair, the ECO stage's acceptance, and their
   sign-offs.

@@ -339,6 +339,52 @@ rows (x 141.6 and 90.8 um). DRC, LVS, the bench with a latency of 14 cycles,
 coverage, mutants (the same four survivors as run 51) and every other check
 pass. Its figures were written to ``runs/signoff.csv``.
 
+Run 65: a stronger read-data buffer
+===================================
+
+In run 62 the last endpoint was reached from the window memory's read data
+through its held buffer, a BUFx6f that drove 36.7 fF with an 83.1 ps slew,
+and the placement repair's BUFx4 behind it, which takes 114.5 ps to its 27
+loads across the bank. Run 65 makes the held buffers BUFx12f and changes
+nothing else. The read data bit's load rises from 10.1 to 12.1 fF, with the
+memory's access unchanged at 239.8 ps, and the buffer's slew drops to
+19.7 ps, so the repair buffer's output is reached 9.7 ps sooner (run 63, the release run's bank, against run 65, with
+ideal clocks)::
+
+    run 63   273.9 ^ window_read_26873/Y (BUFx6f_ASAP7_75t_L)   36.7 fF, slew 83.1
+             388.4 ^ place6190/Y (BUFx4_ASAP7_75t_SL)          25.7 fF, slew 82.6
+    run 65   266.5 v window_read_26873/Y (BUFx12f_ASAP7_75t_L)  39.2 fF, slew 19.7
+             378.7 v place6190/Y (BUFx4f_ASAP7_75t_SL)         25.6 fF, slew 63.6
+
+Global route read -4.5 ps after repair (TNS -8.8 ps), the routed and
+extracted bank -1.8 ps on 2 endpoints, from ``u_window.passed_wrap`` into
+``u_bitmap.pending_groups[14]``, and the ECO stage resized 4 cells and
+swapped the pins of one, which took setup to +2.9 ps at SS with hold at
++5.1 ps at FF. Utilisation with taps rose from 55.78% to 55.82%.
+
+Run 65's first sign-off passed every check but one item, the pending row
+``ack_bank:slack`` itself, which no longer had a miss under it::
+
+    FAIL  slack        36 of 37 items passed, 208 s
+            fail pending/*: nothing fails under the pending row ack_bank:slack: remove the row
+
+With the row removed, the sign-off of the same database, which wrote its
+figures to ``runs/signoff.csv``, passes::
+
+    SIGNOFF PASS ack_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Hold is +5.1 ps at FF, the static drop is 0.351% on VDD and 0.353% on VSS,
+and DRC, LVS, the bench with a latency of 14 cycles, coverage and mutants
+(the same four survivors) pass as in run 62. The top was
+not rebuilt on run 65, so the top's ``levels`` check has not yet seen it.
+
+The worst setup paths are now spread over three families within 3.2 ps,
+none of them the window memory's path into the chunk start::
+
+    r10_base[3] to r11_newly_position[2]        +2.9 ps
+    u_window_ram.u_macro to u_window.zone_all   +4.4 ps
+    u_window_ram.u_macro to u_window.zone_valid +6.1 ps
+
 .. list-table:: Bank runs of this record, setup at SS (ps)
    :header-rows: 1
 
@@ -372,3 +418,8 @@ pass. Its figures were written to ``runs/signoff.csv``.
      - -21.3
      - -3.9
      - -4.1
+   * - 65
+     - read-data buffers BUFx12f
+     - -4.5
+     - -1.8
+     - +2.9

@@ -2,18 +2,18 @@ name,figure,value
 ack_bank,bench_decoder_updates_per_kcycle,1000
 ack_bank,bench_latency_max_cycles,14
 ack_bank,bench_latency_min_cycles,14
-ack_bank,cell_area_um2,5183.09
+ack_bank,cell_area_um2,5166.99
 ack_bank,core_area_um2,17992
 ack_bank,die_area_um2,18291
 ack_bank,excepted_endpoints,0
 ack_bank,exceptions,4
-ack_bank,hold_slack_ns,0.004691
+ack_bank,hold_slack_ns,0.005086
 ack_bank,period_ns,0.943
-ack_bank,power_mw,37.0042
-ack_bank,setup_slack_ns,-0.004148
+ack_bank,power_mw,36.9549
+ack_bank,setup_slack_ns,0.002898
 ack_bank,synth_cells,41476
 ack_bank,timed_endpoints,15320
-ack_bank,wire_length_um,355072
+ack_bank,wire_length_um,353416
 ack_tracker,bench_decoder_updates_per_kcycle,1000
 ack_tracker,bench_latency_max_cycles,14
 ack_tracker,bench_latency_min_cycles,14

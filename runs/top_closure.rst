@@ -228,3 +228,22 @@ misses hold by 10.4 ps, the AXI clock's launch path holds most of the top's
 routing loss (``wire_rc.rst``), and 24 clock pins are over the clock slew
 limit at TT. The top was not rebuilt on bank run 62, and flat timing was not
 rerun.
+
+FF hold in the ECO stage's acceptance
+=====================================
+
+The ECO stage's session loads both corners, and at FF it times ``clk_axi``
+with the slow corner's latency up to the divider, so its FF hold reads about
+-185 ps at an AXI register's scan input (``scan_in[9]`` into
+``s_axi_bresp[1]``), where the worst that sign-off, one corner at a time,
+reads in ``func`` at FF is -3.6 ps. In
+release 1.1 (run 64) that figure moved from -183.4 to -185.5 ps, and the
+stage refused a repair that took setup at SS from -23.2 to -12.0 ps and
+placed 283 slew buffers (``release.rst``). The stage now judges FF hold on
+the path groups that the level's configuration names, ``clk`` at the top,
+and only reports the figure over every group. The bank names none and is
+judged as before. On run 64's routed database the judged figure reads
+-4.0 ps (TNS -11.9 ps) against -183.4 ps over every group, and the stage's
+hold report after the repair shows ``clk``'s paths at +2.0 ps at FF, so the
+stage would have kept run 64's result. The change has not yet run in a full
+ECO stage.

@@ -3,7 +3,8 @@ Worst paths
 ===========
 
 The worst setup paths at SS in functional mode from the sign-off runs of
-release 1.1, bank run 63 and top run 64, cut to their
+release 1.1, bank run 63 and top run 64, and from bank run 65 after it,
+cut to their
 main lines (``timing/func/SS/setup.rpt`` of each run). Paths through the
 memories rest on their typical-only views and are estimates.
 
@@ -28,6 +29,26 @@ The read data's other uses sit behind one held buffer at the memory's pins,
 and the placement repair's BUFx4 behind it reaches the compares across the
 bank with 114.5 ps.
 
+
+Bank (run 65)
+=============
+
+With BUFx12f as the held read-data buffer the bank meets. Its worst path
+runs from the registered window base through the position compares into
+the newly acknowledged position, and two window memory paths follow within
+3.2 ps::
+
+     0.2265 ^ r10_base[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     0.2950 v r10_base[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     0.4009 v place6646/Y (BUFx6f_ASAP7_75t_SL)
+     ...    OR3, NAND2, AO21, AO22, OR3, OR3, NOR3, INV, NOR3, two buffers
+     0.8224 v _50848_/Y (AO32x1_ASAP7_75t_R)
+     ...    OR4, OR4, OR4, NOR3, INV, OR4, OAI21, BUFx6f
+     1.0993 ^ r11_newly_position[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+     1.1429 ^ r11_newly_position[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     1.1022   data required time
+     0.0029   slack (MET)
 
 Top (run 64)
 ============

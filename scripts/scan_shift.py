@@ -11,7 +11,8 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-TIME_LIMIT_S = 1200
+# The top's shift of 2,435 cycles reached cycle 2,234 in 1,200 s beside the release's sign-offs (release 1.1).
+TIME_LIMIT_S = 2400
 COMPARED_BITS = 256
 SEARCH_MIN_BITS = 64
 

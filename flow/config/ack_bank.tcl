@@ -64,8 +64,10 @@ set scan_chains 2
 set place_density 0.70
 # The window memory's read data drives its write data's cone and registers, and every other use through one
 # buffer of this cell at the pins. In run 58 a read data bit drove 29 loads itself and 26 more across the bank,
-# and its paths into the chunk start missed by 22.7 ps.
-set window_read_buffer BUFx6f_ASAP7_75t_L
+# and its paths into the chunk start missed by 22.7 ps. A BUFx6f drove its 37 fF with an 83 ps slew, and the
+# chunk start missed by 4.1 ps (run 62). BUFx12f gives 20 ps, which takes about 10 ps off every path behind it,
+# and the bank met by 2.9 ps (run 65).
+set window_read_buffer BUFx12f_ASAP7_75t_L
 
 # ECO
 # Setup and hold repair on the routed bank with its extracted wires. On run 38 it reached -94.5 ps against

@@ -21,7 +21,17 @@ passed. The top's ECO stage refused its own repair, which read -12.0 ps and
 carried the slew buffers, over a fast-corner hold figure that its two-corner
 session gets wrong. Of the own checks, flat timing and the RTL comparison
 fail, and the top's scan shift passes only with a longer time limit. The
-release is tagged `v1.1` on the commit that records it.
+release is tagged `v1.1` on commit 4fef118, which records it.
+
+Since release 1.1 the bank's held read-data buffers are BUFx12f, and bank
+run 65, built with that setting, passes its sign-off (`SIGNOFF PASS
+ack_bank`: setup +2.9 ps at SS, hold +5.1 ps at FF,
+`runs/bank_closure.rst`). The top's ECO stage now judges FF hold on the core
+clock's paths alone, so that the refusal of release 1.1 does not recur
+(`runs/top_closure.rst`), and the scan shift check allows the top's
+simulation 2,400 s. The top has not been rebuilt with these changes, so
+they are not released and the top's `levels` check has not seen the bank
+pass.
 
 ![Routed top level of run 64: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
 
@@ -98,7 +108,8 @@ Open, each listed in `signoff/pending` with its figure, its cause and the
 attempts made on it:
 
 - the bank's setup at SS, -4.1 ps on one endpoint from the window memory's
-  read data into the chunk start's compares;
+  read data into the chunk start's compares, met since by bank run 65
+  (+2.9 ps), which has no pending row;
 - the top's setup at SS, -23.2 ps in the decoders' D1 to D2 paths, and
   hold at a decoder input and at a scan input, where the ECO stage's
   refused repair and the tree stage's hold buffers on port nets are the
@@ -111,7 +122,8 @@ attempts made on it:
 - the RTL comparison of the received-range memory's write data, which
   stops on 17 registers in its cone that it does not cut;
 - the top's scan shift within the check's 1,200 s limit beside the
-  release's sign-offs;
+  release's sign-offs, which it met alone in 1,401 s with the limit that
+  the check now has (2,400 s);
 - the bank's utilisation in its frozen outline (55.78% placed), because
   the loss frontier added 6,835 cells after freeze;
 - the top's IR figure at the banks' single nodes (5.39% on VDD and 5.43%
