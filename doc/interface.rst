@@ -290,8 +290,9 @@ Clocks and resets
 =================
 
 ``clk_axi`` keeps running through every reset. The divider is cleared in the
-first cycle of a core reset. After a core reset the phase of ``clk_axi`` and
-of ``axi_phase`` is the same every time.
+first cycle of a core reset. The phase of ``clk_axi`` and of ``axi_phase`` is
+the same after every core reset that ``rst_n`` enters from high. After a reset
+held from power-up it may be either.
 
 ``rst_n`` and ``s_axi_aresetn`` each pass through a two-flop synchroniser, so
 the reset inside follows the pin by two rising edges of its clock at each end.
@@ -320,9 +321,10 @@ seen, and a low level on ``s_axi_aresetn`` at a rising edge of ``clk_axi``.
 
 Initialisation after a core reset takes at least 128 core cycles. Its end is
 seen as ``STATUS.ready`` = 1 and as the ready outputs rising. A beat, notice or
-AXI4-Lite request offered in the first cycle after the reset ends waits, with
-its valid held, until the ready output rises, and is then accepted like any
-other.
+AXI4-Lite request offered in the cycle in which ``rst_n`` rises, or, for
+AXI4-Lite, from the ``clk_axi`` edge that first samples ``s_axi_aresetn``
+high, waits with its valid held until its ready output rises, and is then
+accepted like any other.
 
 During a core reset the AXI4-Lite slave keeps running. A read whose data is
 already offered on the R channel keeps that data until it is taken. A read
@@ -355,9 +357,10 @@ counts are parsed for their length only. The ranges are:
 * range ``i`` (``i`` from 1) has ``hi_i = lo_(i-1) - gap_i - 2`` and
   ``lo_i = hi_i - length_i``.
 
-All of this is computed modulo 2^32, with ``LA`` truncated to 32 bits. Gaps and
-lengths may be saturated at 65,535 inside, which never changes the applied set,
-because a range that far below ``LA`` lies below the window.
+The first ACK range, gaps and lengths are saturated at 65,535, and the rest
+is computed modulo 2^32, with ``LA`` truncated to 32 bits. A range that far
+below ``LA`` lies below the window, so saturation never changes the applied
+set.
 
 ``rx0_ready`` and ``rx1_ready`` come from registers. Each is low in reset and
 initialisation and while the decoder's skid buffer is full. The buffer fills
@@ -372,17 +375,20 @@ A frame is malformed, dropped and counted in ``MALFORMED`` when:
 * the range count is above 65,534
 * a beat with ``first`` = 1 arrives while a frame is open (the open frame is
   malformed and the new beat starts a new frame)
-* a beat with ``first`` = 0 arrives outside a frame (such beats are dropped and
-  counted once per frame)
+* a beat with ``first`` = 0 arrives outside a frame (a run of such beats, up to
+  one with ``last`` = 1 or to the next beat with ``first`` = 1, is dropped and
+  counted once)
 
 A frame found malformed on its first beat gives no update and no event. A frame
 found malformed later ends with an ABORT event, flagged last, after the events
 of the updates already issued.
 
-Each frame gives one or more updates. The first update carries the ranges that
-are complete in the first beat, and at least [``LA``, ``LA``]. Each later
-update carries up to ``RANGES`` (two) more ranges in order, and the final one is flagged
-last, possibly with no range. Each update gives one event on output ``k`` for
+Each frame gives one or more updates. The first update carries the first
+``RANGES`` (two) ranges complete in the first beat, or as many as there are,
+and at least [``LA``, ``LA``]. The later ranges follow in order, at most
+``RANGES`` an update, and the final update is flagged last. How the later
+ranges are split into updates, and whether the last update carries a range,
+is free. Each update gives one event on output ``k`` for
 decoder ``k``, and the events of a frame come out in order.
 
 A decoder issues one update a cycle when consecutive updates go to different
@@ -475,7 +481,8 @@ the receiver must take every event. Events of decoder ``k``'s frames use output
        16 latest packets sent, so no sample was taken.
    * - 79:64
      - RTT
-     - Sample in ticks, arrival time minus send time modulo 2^16.
+     - Sample in ticks, arrival time minus send time modulo 2^16. Zero when
+       sample valid is 0.
    * - 63:48
      - delay
      - ACK delay in ticks.
@@ -670,7 +677,8 @@ and ignore writes.
      - RO
      - 0
      - Cycles in which a decoder's update waited at the crossbar, counted per
-       decoder.
+       decoder. The cycle that each later update of a frame waits for its
+       bank counts.
    * - 0x128
      - ``SPACE_MISMATCHES``
      - RO
@@ -708,7 +716,9 @@ ACK and sent notice for one connection
   ACK update has its packet tracked when the ACK is applied. An ACK granted
   before a sent notice is applied to the window as it was, and the notice then
   slides the window and sets its bit. The grant order can differ from the
-  order in which the ports accepted the two.
+  order in which the ports accepted the two. Without contention a notice
+  accepted at edge n is granted at edge n + 1, and the first update of a
+  frame whose first beat is accepted at edge 0 is granted at edge 5.
 
 Two frames for one connection
   Frames on both decoders for one connection are applied whole, one after the
@@ -724,11 +734,12 @@ Report waiting for event slots
   whose output a report takes is stalled in the following cycle too.
 
 Register written while in use
-  A write takes effect at the core edge after it is applied. An update takes
-  the loss threshold when it is granted, and only a frame's last update uses
-  it. A frame takes the ACK-delay exponent and tick shift once, when its first
-  update is formed, so a write in the middle of a frame never changes its
-  delay.
+  A write takes effect at a core edge between the one that accepts it and the
+  one that raises its BVALID. An update takes the loss threshold when it is
+  granted, and only a frame's last update uses it. A frame takes the
+  ACK-delay exponent and tick shift once, when its first update is formed, at
+  an edge between the one that accepts its first beat and the grant of its
+  first update, so a write in the middle of a frame never changes its delay.
 
 Counter read while it increments
   A read returns the value held before the core edge that samples it. An
