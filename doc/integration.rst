@@ -388,7 +388,8 @@ Resets
 ======
 
 Every register resets synchronously. At the top, ``rst_n`` and
-``s_axi_aresetn`` each pass through their own two-flop synchroniser. The bank
+``s_axi_aresetn`` each pass through their own two-flop synchroniser, and each
+port's ready outputs have one more of their own. The bank
 input ``rst`` is active high and comes from the core synchroniser. The bank
 registers it once more before use, and it is timed like the bank's other
 inputs. After a core reset each bank writes every memory row with its initial

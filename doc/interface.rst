@@ -53,7 +53,8 @@ Input and output delays are the budgets given to the logic outside the block.
      - 1
      - ``clk``
      - 377 ps
-     - Decoder 0 takes the beat. Driven from a register.
+     - Decoder 0 takes the beat. Driven from a register and the port's
+       reset synchroniser through one gate.
    * - ``rx0_data``
      - in
      - 256
@@ -108,7 +109,8 @@ Input and output delays are the budgets given to the logic outside the block.
      - 1
      - ``clk``
      - 472 ps
-     - The notice is taken. Driven from a register.
+     - The notice is taken. Driven from a register and the port's reset
+       synchroniser through one gate.
    * - ``ntc_data``
      - in
      - 96
@@ -289,15 +291,27 @@ master on ``clk`` uses ``axi_phase`` to find those edges.
 Clocks and resets
 =================
 
-``clk_axi`` keeps running through every reset. The divider is cleared in the
-first cycle of a core reset. The phase of ``clk_axi`` and of ``axi_phase`` is
-the same after every core reset that ``rst_n`` enters from high. After a reset
-held from power-up it may be either.
-
 ``rst_n`` and ``s_axi_aresetn`` each pass through a two-flop synchroniser, so
 the reset inside follows the pin by two rising edges of its clock at each end.
 A low level on ``rst_n`` must be present at a rising edge of ``clk`` to be
 seen, and a low level on ``s_axi_aresetn`` at a rising edge of ``clk_axi``.
+Below, edge 0 is the rising edge of ``clk`` that first samples ``rst_n`` low,
+and the core reset acts from edge 2. For an AXI reset, edge a0 is the rising
+edge of ``clk_axi`` that first samples ``s_axi_aresetn`` low, and a1, a2 are
+the ``clk_axi`` edges after it. The AXI reset acts from a2. A level given
+from an edge holds in the cycle that begins at that edge.
+
+``clk_axi`` keeps running through every reset. The divider is cleared at edge
+2. The clear never removes a rising edge that ``axi_phase`` has marked, and it
+lengthens at most one ``clk_axi`` period, by one core cycle. After a core
+reset that ``rst_n`` enters from high, ``clk_axi`` rises at even-numbered
+edges from edge 2 or 4 on. After a reset held from power-up its phase may be
+either.
+
+Every ready output is forced low by a synchroniser of the port's own from the
+first edge of its clock after the reset is sampled. A beat or notice is
+therefore never accepted at or after the edge at which the reset behind its
+port acts, and an AXI4-Lite request never after it.
 
 .. list-table::
    :header-rows: 1
@@ -308,16 +322,21 @@ seen, and a low level on ``s_axi_aresetn`` at a rising edge of ``clk_axi``.
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
      - State
    * - Core reset alone
-     - Low from the start of the reset until every bank is initialised.
-     - Low from the start of the reset until every bank is initialised.
+     - Low from edge 1 until every bank is initialised. A beat or notice
+       accepted at edge 1 or before is lost.
+     - Low from the first rising edge of ``clk_axi`` after edge 0 (edge 1 or
+       2) until every bank is initialised.
      - Every connection returns to its initial state. Configuration and
        counters return to their reset values. Events stop, and frames and
        notices in flight are lost.
    * - AXI reset alone
      - Not affected.
-     - Low while the reset is asserted inside.
+     - Low from a1 until two ``clk_axi`` edges after the first that samples
+       ``s_axi_aresetn`` high. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
+       from a1 until a new transfer is answered.
      - Configuration and counters keep their values. An AXI4-Lite transfer in
-       flight is lost and gets no response.
+       flight is lost and gets no response after a0. A write in flight may
+       or may not have taken effect.
 
 Initialisation after a core reset takes at least 128 core cycles. Its end is
 seen as ``STATUS.ready`` = 1 and as the ready outputs rising. A beat, notice or
@@ -326,12 +345,17 @@ AXI4-Lite, from the ``clk_axi`` edge that first samples ``s_axi_aresetn``
 high, waits with its valid held until its ready output rises, and is then
 accepted like any other.
 
-During a core reset the AXI4-Lite slave keeps running. A read whose data is
-already offered on the R channel keeps that data until it is taken. A read
-accepted but not yet answered when the reset starts returns the reset value of
-its register. A write applied while the core is in
-reset has no effect, because the reset holds the configuration at its reset
-values, but it still gets its response.
+During a core reset the AXI4-Lite slave keeps running, and every request that
+it has accepted gets its response. A read whose data is already offered on the
+R channel keeps that data until it is taken. A read accepted before edge 0
+and answered after it returns either the value before the reset or the reset
+value of its register. A read accepted at edge 0 or at the next ``clk_axi``
+edge, before the ready outputs close, returns the reset value. A write takes
+effect only while the ready outputs are open, so a write accepted before edge
+0 and answered after it either takes effect before edge 2, and is then undone
+by the reset, or has no effect, and a write accepted at edge 0 or at the next
+``clk_axi`` edge has no effect. Either way every register holds its reset
+value after the reset until it is written again.
 
 After a core reset each connection is tracked as if it had been opened in
 space 0 with first packet number 0.
@@ -362,7 +386,8 @@ is computed modulo 2^32, with ``LA`` truncated to 32 bits. A range that far
 below ``LA`` lies below the window, so saturation never changes the applied
 set.
 
-``rx0_ready`` and ``rx1_ready`` come from registers. Each is low in reset and
+``rx0_ready`` and ``rx1_ready`` come from registers, gated by the port's reset
+synchroniser. Each is low in reset and
 initialisation and while the decoder's skid buffer is full. The buffer fills
 when the decoder's update waits at the crossbar, and when a beat holds more than
 ``RANGES`` complete ranges (two), because such a beat takes several cycles.
@@ -435,7 +460,8 @@ time base value at that edge, which for a sent notice is the send time.
      - reserved
      - Ignored.
 
-``ntc_ready`` comes from a register. It is low in reset and initialisation, and
+``ntc_ready`` comes from a register, gated by the port's reset synchroniser.
+It is low in reset and initialisation, and
 while a report request waits for event slots. It can also fall while an earlier
 notice waits for its bank. Only a report request gives events (two of them).
 Open, sent and received notices give none, and a notice for a space that does

@@ -782,12 +782,21 @@ Resets
 
 The core reset ``rst_n`` and the AXI reset ``s_axi_aresetn`` each pass through
 their own two-flop ``reset_sync``. Each bank registers its reset once more
-inside.
+inside. Each port has a synchroniser of its own besides: one on ``rst_n`` for
+each decoder port and the notice port, and one for the AXI4-Lite readys whose
+first stage runs on ``clk`` between ``clk_axi`` edges and whose second runs on
+``clk_axi``. Their outputs force the ready outputs low through one gate from
+the first edge of their clock after the pin is sampled low, so that no beat or
+notice is taken at the edge that resets the logic behind its port, and no
+AXI4-Lite request after it. The AXI4-Lite readys and response valids are forced
+low by the AXI synchroniser's output in the same way.
 
 A reset of ``clk`` alone resets the spine and the banks, reinitialises every
 memory row and returns the configuration and counters to their defaults. The
 clock divider is cleared only in the first cycle of a core reset and runs on
 through it, so ``clk_axi`` never stops and its phase after a reset is known.
+The clear holds the phase register low for a cycle and lets the divided clock
+follow it, so a ``clk_axi`` edge that ``axi_phase`` has announced still comes.
 The first cycle is found by comparing the synchronised reset with its value a
 cycle earlier, so a simulation that starts every register unknown must hold
 ``rst_n`` high for a few cycles before the first reset. The four-state check
@@ -795,7 +804,11 @@ cycle earlier, so a simulation that starts every register unknown must hold
 ``s_axi_aresetn`` low from the start, both released together. After that no
 control output is unknown in the 400 cycles it judges.
 The AXI4-Lite slave keeps running but holds its address and data ready outputs
-low until the banks are ready again.
+low until the banks are ready again. A request that it accepted before that
+is still answered, and a configuration write takes effect only while the
+ports are open, so one that reaches the registers in reset or initialisation
+has no effect. The ports stay shut for one cycle after the reset ends as well,
+because each bank drops ``st_ready`` a cycle after the spine's reset.
 
 A reset of ``clk_axi`` alone resets the AXI4-Lite slave only. A transfer in
 flight is lost without a response, and the configuration and counters keep

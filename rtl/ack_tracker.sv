@@ -59,6 +59,10 @@ module ack_tracker
 
   logic               rst;
   logic               rst_axi;
+  logic               rx0_port_reset;
+  logic               rx1_port_reset;
+  logic               ntc_port_reset;
+  logic               axi_port_reset;
   logic               divided;
   logic               clk_axi;
 
@@ -123,12 +127,44 @@ module ack_tracker
     .rst      (rst_axi)
   );
 
+  // port resets
+  // Each port has a synchroniser of its own, whose output shuts the port from the edge after rst_n is
+  // first sampled low, one edge before rst acts, and which joins the port's registers on the clock tree.
+  reset_sync u_reset_rx0 (
+    .clk      (clk),
+    .rst_n_in (rst_n),
+    .rst      (rx0_port_reset)
+  );
+
+  reset_sync u_reset_rx1 (
+    .clk      (clk),
+    .rst_n_in (rst_n),
+    .rst      (rx1_port_reset)
+  );
+
+  reset_sync u_reset_ntc (
+    .clk      (clk),
+    .rst_n_in (rst_n),
+    .rst      (ntc_port_reset)
+  );
+
+  // The AXI port's first stage samples at the core edges between clk_axi edges. A reset first seen at a
+  // clk_axi edge shuts the AXI readys one clk_axi edge later through rst instead.
+  reset_sync_divided u_reset_axi_port (
+    .clk         (clk),
+    .clk_divided (clk_axi),
+    .sample      (!axi_phase),
+    .rst_n_in    (rst_n),
+    .rst         (axi_port_reset)
+  );
+
   // update sources
   frame_decoder u_decoder0 (
     .clk             (clk),
     .rst             (rst),
     .test_enable     (scan_en),
     .open_ports      (ports_open),
+    .port_reset      (rx0_port_reset),
     .rx_valid        (rx0_valid),
     .rx_ready        (rx0_ready),
     .rx_data         (rx0_data),
@@ -152,6 +188,7 @@ module ack_tracker
     .rst             (rst),
     .test_enable     (scan_en),
     .open_ports      (ports_open),
+    .port_reset      (rx1_port_reset),
     .rx_valid        (rx1_valid),
     .rx_ready        (rx1_ready),
     .rx_data         (rx1_data),
@@ -174,6 +211,7 @@ module ack_tracker
     .clk             (clk),
     .rst             (rst),
     .open_ports      (ports_open),
+    .port_reset      (ntc_port_reset),
     .ntc_valid       (ntc_valid),
     .ntc_ready       (ntc_ready),
     .ntc_data        (ntc_data),
@@ -246,33 +284,35 @@ module ack_tracker
 
   // registers
   axi_regs u_axi (
-    .clk           (clk_axi),
-    .rst           (rst_axi),
-    .ports_open    (ports_open),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .req_valid     (req_valid),
-    .req_write     (req_write),
-    .req_addr      (req_addr),
-    .req_wdata     (req_wdata),
-    .req_wstrb     (req_wstrb),
-    .rsp_data      (rsp_data),
-    .rsp_error     (rsp_error)
+    .clk             (clk_axi),
+    .rst             (rst_axi),
+    .ports_open      (ports_open),
+    .core_rst        (rst),
+    .core_port_reset (axi_port_reset),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (s_axi_rready),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp),
+    .req_valid       (req_valid),
+    .req_write       (req_write),
+    .req_addr        (req_addr),
+    .req_wdata       (req_wdata),
+    .req_wstrb       (req_wstrb),
+    .rsp_data        (rsp_data),
+    .rsp_error       (rsp_error)
   );
 
   config_regs u_config (

@@ -2,6 +2,8 @@ module axi_regs (
   input  logic        clk,
   input  logic        rst,
   input  logic        ports_open,
+  input  logic        core_rst,
+  input  logic        core_port_reset,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -48,6 +50,22 @@ module axi_regs (
   logic        aw_full_next;
   logic        w_full_next;
   logic        ar_full_next;
+  logic        awready_q;
+  logic        wready_q;
+  logic        arready_q;
+  logic        bvalid_q;
+  logic        rvalid_q;
+  logic        shut;
+
+  // Both synchronisers shut the port one clk_axi edge before their reset acts: the AXI reset's for
+  // the readys and response valids, the core reset's own copy for the readys, since nothing may be
+  // accepted at or after the edge that resets the logic behind the port.
+  assign shut = rst || core_port_reset;
+  assign s_axi_awready = awready_q && !shut;
+  assign s_axi_wready = wready_q && !shut;
+  assign s_axi_arready = arready_q && !shut;
+  assign s_axi_bvalid = bvalid_q && !rst;
+  assign s_axi_rvalid = rvalid_q && !rst;
 
   // one request at a time, write and read taking turns when both wait
   assign write_go = aw_full && w_full && !s_axi_bvalid;
@@ -83,9 +101,9 @@ module axi_regs (
       aw_full <= 1'b0;
       w_full <= 1'b0;
       ar_full <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
       req_valid <= 1'b0;
       req_write <= 1'b0;
       last_write <= 1'b0;
@@ -93,9 +111,9 @@ module axi_regs (
       aw_full <= aw_full_next;
       w_full <= w_full_next;
       ar_full <= ar_full_next;
-      s_axi_awready <= ports_open && !aw_full_next;
-      s_axi_wready <= ports_open && !w_full_next;
-      s_axi_arready <= ports_open && !ar_full_next;
+      awready_q <= ports_open && !core_rst && !aw_full_next;
+      wready_q <= ports_open && !core_rst && !w_full_next;
+      arready_q <= ports_open && !core_rst && !ar_full_next;
       req_valid <= issue;
       if (issue) begin
         req_write <= issue_write;
@@ -107,18 +125,18 @@ module axi_regs (
   // responses
   always_ff @(posedge clk) begin
     if (rst) begin
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      bvalid_q <= 1'b0;
+      rvalid_q <= 1'b0;
     end else begin
       if (write_done) begin
-        s_axi_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
       end else if (s_axi_bready) begin
-        s_axi_bvalid <= 1'b0;
+        bvalid_q <= 1'b0;
       end
       if (read_done) begin
-        s_axi_rvalid <= 1'b1;
+        rvalid_q <= 1'b1;
       end else if (s_axi_rready) begin
-        s_axi_rvalid <= 1'b0;
+        rvalid_q <= 1'b0;
       end
     end
   end

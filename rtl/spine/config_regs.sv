@@ -36,6 +36,7 @@ module config_regs
   logic        readable;
   logic [31:0] read_value;
   logic [19:0] mask;
+  logic        rst_previous;
 
   // a request is held for a whole clk_axi cycle, so it is taken in the first core cycle only
   assign act = req_valid && !axi_phase;
@@ -43,8 +44,14 @@ module config_regs
   assign mask = {{4{req_wstrb[2]}}, {8{req_wstrb[1]}}, {8{req_wstrb[0]}}};
 
   // readiness
+  // Each bank registers the reset once more before it drops st_ready, so the ports stay shut for the
+  // cycle after the reset as well.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    rst_previous <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || rst_previous) begin
       ports_open <= 1'b0;
     end else begin
       ports_open <= &st_ready;
@@ -95,13 +102,15 @@ module config_regs
   end
 
   // configuration
+  // A write that the AXI4-Lite slave accepted around a core reset can arrive while the banks initialise,
+  // so writes take effect only while the ports are open. They are still answered.
   always_ff @(posedge clk) begin
     if (rst) begin
       threshold <= DEFAULT_THRESHOLD;
       exponent <= DEFAULT_EXPONENT;
       tick_cycles <= DEFAULT_TICK_CYCLES;
       tick_shift <= DEFAULT_TICK_SHIFT;
-    end else if (act && req_write) begin
+    end else if (act && req_write && ports_open) begin
       case (word)
         WORD_THRESHOLD: threshold <= (threshold & ~mask[7:0]) | (req_wdata[7:0] & mask[7:0]);
         WORD_EXPONENT: exponent <= (exponent & ~mask[4:0]) | (req_wdata[4:0] & mask[4:0]);

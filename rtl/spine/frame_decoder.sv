@@ -3,6 +3,7 @@ module frame_decoder import ack_pkg::*; (
   input  logic rst,
   input  logic test_enable,
   input  logic open_ports,
+  input  logic port_reset,
   input  logic rx_valid,
   output logic rx_ready,
   input  logic [255:0] rx_data,
@@ -59,6 +60,7 @@ module frame_decoder import ack_pkg::*; (
 
   // stall control
   logic advance;
+  logic ready_q;
   logic accept;
   logic arriving_valid;
   logic skid_valid;
@@ -80,6 +82,10 @@ module frame_decoder import ack_pkg::*; (
   logic [1:0] ready_if;
   logic d1_load;
   logic head_take;
+
+  // The port's own synchroniser shuts it one edge before rst acts, so no beat is taken at the edge
+  // that resets the decoder.
+  assign rx_ready = ready_q && !port_reset;
 
   assign advance = !up_valid || up_grant;
   assign accept = rx_valid && rx_ready;
@@ -119,7 +125,7 @@ module frame_decoder import ack_pkg::*; (
       d2_valid <= 1'b0;
       d3_valid <= 1'b0;
       up_valid <= 1'b0;
-      rx_ready <= 1'b0;
+      ready_q <= 1'b0;
       frame_pulse <= 1'b0;
       malformed_pulse <= 1'b0;
     end else begin
@@ -131,7 +137,7 @@ module frame_decoder import ack_pkg::*; (
         d3_valid <= d2_valid;
         up_valid <= d3_valid;
       end
-      rx_ready <= d2_consume ? ready_if[1] : ready_if[0];
+      ready_q <= d2_consume ? ready_if[1] : ready_if[0];
       frame_pulse <= accept && rx_first;
       malformed_pulse <= advance && d1_valid && d2_malformed;
     end

@@ -4,6 +4,7 @@ module notice_ingress
   input  logic               clk,
   input  logic               rst,
   input  logic               open_ports,
+  input  logic               port_reset,
   input  logic               ntc_valid,
   output logic               ntc_ready,
   input  logic [95:0]        ntc_data,
@@ -26,6 +27,7 @@ module notice_ingress
   notice_t head;
   notice_t skid;
   logic    skid_valid;
+  logic    ready_q;
   logic    accept;
   logic    well_formed;
   logic    push;
@@ -55,6 +57,9 @@ module notice_ingress
     incoming.pn = ntc_data[NTC_PN +: 32];
     incoming.time_stamp = now;
   end
+
+  // the port's own synchroniser shuts it one edge before rst acts
+  assign ntc_ready = ready_q && !port_reset;
 
   assign accept = ntc_valid && ntc_ready;
   assign push = accept && well_formed;
@@ -88,13 +93,13 @@ module notice_ingress
     if (rst) begin
       up_valid <= 1'b0;
       skid_valid <= 1'b0;
-      ntc_ready <= 1'b0;
+      ready_q <= 1'b0;
       malformed_pulse <= 1'b0;
     end else begin
       up_valid <= head_valid_next;
       skid_valid <= skid_valid_next;
       // registered ready must leave room for one more notice, and a waiting report holds the port
-      ntc_ready <= open_ports && !skid_valid_next && !head_report_next;
+      ready_q <= open_ports && !skid_valid_next && !head_report_next;
       malformed_pulse <= accept && !well_formed;
     end
   end
