@@ -304,9 +304,9 @@ from an edge holds in the cycle that begins at that edge.
 ``clk_axi`` keeps running through every reset. The divider is cleared at edge
 2. The clear never removes a rising edge that ``axi_phase`` has marked, and it
 lengthens at most one ``clk_axi`` period, by one core cycle. After a core
-reset that ``rst_n`` enters from high, ``clk_axi`` rises at even-numbered
-edges from edge 2 or 4 on. After a reset held from power-up its phase may be
-either.
+reset that ``rst_n`` enters from high, ``clk_axi`` rises at edges 0, 2, 4 and
+so on if it rose at edge 0, and at edges 1, 4, 6 and so on if it rose at edge
+1. After a reset held from power-up its phase may be either.
 
 Every ready output is forced low by a synchroniser of the port's own from the
 first edge of its clock after the reset is sampled. A beat or notice is
@@ -335,15 +335,21 @@ port acts, and an AXI4-Lite request never after it.
        ``s_axi_aresetn`` high. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
        from a1 until a new transfer is answered.
      - Configuration and counters keep their values. An AXI4-Lite transfer in
-       flight is lost and gets no response after a0. A write in flight may
-       or may not have taken effect.
+       flight is lost. Its response can still be taken at a1 if it was
+       offered from a0, and none is offered after that. A write in flight
+       may or may not have taken effect.
 
-Initialisation after a core reset takes at least 128 core cycles. Its end is
-seen as ``STATUS.ready`` = 1 and as the ready outputs rising. A beat, notice or
-AXI4-Lite request offered in the cycle in which ``rst_n`` rises, or, for
-AXI4-Lite, from the ``clk_axi`` edge that first samples ``s_axi_aresetn``
-high, waits with its valid held until its ready output rises, and is then
-accepted like any other.
+Initialisation takes at least 128 core cycles from the edge that first
+samples ``rst_n`` high. Its end is seen as ``STATUS.ready`` = 1 and as the
+ready outputs rising. A beat or notice whose valid is first sampled at edge 2
+or later, an AXI4-Lite request first sampled at a ``clk_axi`` edge after the
+first one that follows edge 0, and an AXI4-Lite request raised from the
+``clk_axi`` edge that first samples ``s_axi_aresetn`` high each wait with
+their valid held until their ready output rises, and are then accepted like
+any other. After a core reset of two edges or more this includes an access
+offered in the cycle in which ``rst_n`` rises. After a reset of one edge, a
+beat or notice sampled at edge 1 is accepted there and lost, as the reset
+table says, because the port cannot know of the reset before that edge.
 
 During a core reset the AXI4-Lite slave keeps running, and every request that
 it has accepted gets its response. A read whose data is already offered on the

@@ -213,6 +213,7 @@ module ack_tracker_tb;
   longint    axi_reset_until = -1;
   longint    core_low_since = 0;
   longint    core_released_at = 0;
+  longint    core_axi_edge = -1;
   longint    axi_low_since = 0;
   logic      ignore_events = 1'b0;
   longint    ignore_until = 0;
@@ -263,6 +264,66 @@ module ack_tracker_tb;
   longint    last_read_cycle;
   logic      previous_phase;
   logic [39:0] previous_axi_outputs;
+
+  // reset probes
+  localparam int PROBE_CORE = 1;
+  localparam int PROBE_AXI = 2;
+  localparam int PROBE_CORE_TIMEOUT = 1000;
+  localparam int PROBE_AXI_TIMEOUT = 400;
+  localparam int PROBE_QUIET = 4;
+  localparam int NO_EDGE = 1000;
+
+  typedef struct packed {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [7:0]  hold;
+  } probe_item_t;
+
+  probe_item_t probe_script [$];
+  probe_item_t probe_queue [$];
+  probe_item_t probe_item;
+  int          probe_touched [$];
+  logic        probe_master = 1'b0;
+  int          probe_kind = 0;
+  int          probe_length = 0;
+  int          probe_phase = 0;
+  int          probe_launch_edge = 0;
+  int          probe_offset = 0;
+  int          probe_offer = 0;
+  longint      probe_zero = 0;
+  string       probe_label = "";
+  logic        probe_busy = 1'b0;
+  logic        probe_aw_taken;
+  logic        probe_w_taken;
+  logic        probe_accepted;
+  int          probe_accept_edge;
+  logic        probe_answered;
+  int          probe_answer_edge;
+  int          probe_hold;
+  logic        probe_after_reset;
+  logic        probe_new_answered;
+  logic        probe_readback;
+  logic [2:0]  probe_port_open;
+  logic [2:0]  probe_axi_open;
+  logic [15:0] probe_reported;
+  logic [39:0] probe_outputs;
+  logic [31:0] register_reset [int];
+  logic [31:0] register_now [int];
+  logic [31:0] register_after [int];
+  logic [31:0] register_other [int];
+  logic        register_other_valid [int];
+  logic        register_known [int];
+
+  // levels in the cycle that ended at the last rising edge of clk
+  logic        last_awready = 1'b0;
+  logic        last_wready = 1'b0;
+  logic        last_arready = 1'b0;
+  logic        last_bvalid = 1'b0;
+  logic [1:0]  last_bresp = '0;
+  logic        last_rvalid = 1'b0;
+  logic [31:0] last_rdata = '0;
+  logic [1:0]  last_rresp = '0;
 
   // queues are kept apart because arrays of queues are not reliable in every simulator
   function automatic int source_size(input int s);
@@ -703,7 +764,11 @@ module ack_tracker_tb;
     logic [39:0] axi_outputs;
     core_blocked = (!rst_n && cycle - core_low_since >= RESET_SETTLE) ||
                    (rst_n && cycle - core_released_at < INIT_MIN_CYCLES);
-    axi_blocked = core_blocked || (!s_axi_aresetn && cycle - axi_low_since >= AXI_RESET_SETTLE);
+    // the AXI readys close at the first clk_axi edge after edge 0, which is edge 2 when clk_axi rose at edge 0
+    if (previous_phase === 1'b1 && cycle >= core_low_since + 2 && core_axi_edge <= core_low_since)
+      core_axi_edge = cycle;
+    axi_blocked = (core_blocked && core_axi_edge > core_low_since) ||
+                  (!s_axi_aresetn && cycle - axi_low_since >= AXI_RESET_SETTLE);
     if (core_blocked && (rx0_ready !== 1'b0 || rx1_ready !== 1'b0 || ntc_ready !== 1'b0))
       fail($sformatf("rx or notice ready not low in reset or initialisation (%b %b %b)", rx0_ready, rx1_ready,
                      ntc_ready));
@@ -759,21 +824,493 @@ module ack_tracker_tb;
     end
   endtask
 
+  // reset probes
+
+  // rising edges of clk_axi around a core reset, counted from edge 0
+  function automatic logic probe_clock_edge(input int edge_index);
+    if (probe_phase == 0)
+      return (edge_index & 1) == 0;
+    if (edge_index <= 1)
+      return (edge_index & 1) == 1;
+    return edge_index >= 4 && (edge_index & 1) == 0;
+  endfunction
+
+  function automatic void probe_fail(input string message);
+    fail({probe_label, ": ", message});
+  endfunction
+
+  function automatic void probe_fail_once(input int check, input string message);
+    if (!probe_reported[check]) begin
+      probe_reported[check] = 1'b1;
+      probe_fail(message);
+    end
+  endfunction
+
+  function automatic void capture_levels();
+    last_awready = s_axi_awready;
+    last_wready = s_axi_wready;
+    last_arready = s_axi_arready;
+    last_bvalid = s_axi_bvalid;
+    last_bresp = s_axi_bresp;
+    last_rvalid = s_axi_rvalid;
+    last_rdata = s_axi_rdata;
+    last_rresp = s_axi_rresp;
+  endfunction
+
+  // ready outputs, axi_phase and AXI4-Lite outputs against the reset table
+  task automatic monitor_probe();
+    int edge_index;
+    logic [2:0] ports;
+    logic [2:0] axi_ready;
+    logic [39:0] outputs;
+    string port_names [3];
+    string axi_names [3];
+    int close_edge;
+    port_names = '{"rx0_ready", "rx1_ready", "ntc_ready"};
+    axi_names = '{"s_axi_awready", "s_axi_wready", "s_axi_arready"};
+    if (probe_kind == 0)
+      return;
+    edge_index = int'(cycle - probe_zero);
+    ports = {ntc_ready, rx1_ready, rx0_ready};
+    axi_ready = {s_axi_arready, s_axi_wready, s_axi_awready};
+    outputs = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp,
+               s_axi_rdata};
+
+    if (probe_kind == PROBE_AXI) begin
+      if (edge_index < -2)
+        return;
+      if (ports !== 3'b111)
+        probe_fail_once(0, $sformatf("decoder or notice ready %b at edge %0d of an AXI4-Lite reset", ports,
+                                     edge_index));
+      if (edge_index >= 2 && edge_index < 2 * (probe_length + 2) && axi_ready !== 3'b000)
+        probe_fail_once(1, $sformatf("AXI ready %b at a%0d, low from a1 to a%0d", axi_ready, edge_index / 2,
+                                     probe_length + 2));
+      if (edge_index >= 2 && !probe_new_answered && !(probe_busy && probe_after_reset && probe_accepted) &&
+          (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+        probe_fail_once(2, $sformatf("bvalid %b rvalid %b at a%0d, before a new transfer is answered", s_axi_bvalid,
+                                     s_axi_rvalid, edge_index / 2));
+      return;
+    end
+
+    if (edge_index < -1)
+      return;
+    if (axi_phase !== probe_clock_edge(edge_index + 1))
+      probe_fail_once(3, $sformatf("axi_phase %b in the cycle ending at edge %0d, where clk_axi %s", axi_phase,
+                                   edge_index + 1, probe_clock_edge(edge_index + 1) ? "rises" : "does not rise"));
+    if (edge_index >= 0 && outputs !== probe_outputs && !probe_clock_edge(edge_index))
+      probe_fail_once(4, $sformatf("AXI4-Lite outputs changed at edge %0d, where clk_axi does not rise", edge_index));
+    probe_outputs = outputs;
+
+    // low from the table's edge until initialisation ends, with no rise in between
+    close_edge = probe_phase == 0 ? 2 : 1;
+    for (int p = 0; p < 3; p++) begin
+      if (edge_index >= 1 && !probe_port_open[p]) begin
+        if (ports[p] === 1'b1 && edge_index >= probe_length - 1 + INIT_MIN_CYCLES)
+          probe_port_open[p] = 1'b1;
+        else if (ports[p] !== 1'b0)
+          probe_fail_once(5 + p, $sformatf("%s %b at edge %0d, low from edge 1 until initialisation ends",
+                                           port_names[p], ports[p], edge_index));
+      end
+      if (edge_index >= close_edge && !probe_axi_open[p]) begin
+        if (axi_ready[p] === 1'b1 && edge_index >= probe_length - 1 + INIT_MIN_CYCLES)
+          probe_axi_open[p] = 1'b1;
+        else if (axi_ready[p] !== 1'b0)
+          probe_fail_once(8 + p, $sformatf("%s %b at edge %0d, low from edge %0d until initialisation ends",
+                                           axi_names[p], axi_ready[p], edge_index, close_edge));
+      end
+    end
+  endtask
+
+  // rst_n of a core probe
+  task automatic probe_control();
+    if (probe_kind != PROBE_CORE)
+      return;
+    if (cycle == probe_zero - 1) begin
+      rst_n = 1'b0;
+      core_low_since = cycle;
+      hold_off = probe_offer + 1;
+      frame0_accepted.delete();
+      frame1_accepted.delete();
+      notice_accepted.delete();
+      report_second[0] = 1'b0;
+      report_second[1] = 1'b0;
+      cycle_ticks = 1'b0;
+      foreach (register_reset[address])
+        register_after[address] = register_reset[address];
+    end
+    if (cycle == probe_zero - 1 + probe_length) begin
+      rst_n = 1'b1;
+      core_released_at = cycle;
+    end
+  endtask
+
+  function automatic void probe_accept(input int edge_index);
+    probe_accepted = 1'b1;
+    probe_accept_edge = edge_index;
+    last_activity = cycle;
+  endfunction
+
+  // what a register may read, from the edges at which the read was accepted and answered
+  function automatic void probe_check_read(input logic [11:0] address, input logic [31:0] data);
+    logic open;
+    open = probe_accept_edge > probe_length + INIT_MIN_CYCLES;
+    if ((probe_kind == PROBE_AXI || probe_accept_edge < 0) && !register_known[address]) begin
+      probe_fail($sformatf("read %03h accepted at edge %0d: no value known to compare with", address,
+                           probe_accept_edge));
+      return;
+    end
+    if (probe_kind == PROBE_AXI) begin
+      if (register_other_valid[address] && data === register_other[address]) begin
+        register_now[address] = data;
+        register_other_valid[address] = 1'b0;
+      end else if (data !== register_now[address])
+        probe_fail($sformatf("read %03h accepted at a%0d: %08h, expected %08h%s", address, probe_accept_edge / 2,
+                             data, register_now[address], register_other_valid[address] ?
+                             $sformatf(" or %08h", register_other[address]) : ""));
+      else
+        register_other_valid[address] = 1'b0;
+    end else if (probe_accept_edge < 0 && probe_answer_edge < 0) begin
+      if (data !== register_now[address])
+        probe_fail($sformatf("read %03h accepted at edge %0d, answered at edge %0d: %08h, expected %08h", address,
+                             probe_accept_edge, probe_answer_edge, data, register_now[address]));
+    end else if (probe_accept_edge < 0) begin
+      if (data !== register_now[address] && data !== register_reset[address])
+        probe_fail($sformatf("read %03h accepted at edge %0d, answered at edge %0d: %08h, expected %08h%s", address,
+                             probe_accept_edge, probe_answer_edge, data, register_now[address],
+                             register_now[address] == register_reset[address] ? "" :
+                             $sformatf(" or the reset value %08h", register_reset[address])));
+    end else if (!open) begin
+      if (data !== register_reset[address])
+        probe_fail($sformatf("read %03h accepted at edge %0d: %08h, expected the reset value %08h", address,
+                             probe_accept_edge, data, register_reset[address]));
+    end else if (data !== register_after[address])
+      probe_fail($sformatf("read %03h accepted at edge %0d: %08h, expected %08h", address, probe_accept_edge, data,
+                           register_after[address]));
+  endfunction
+
+  function automatic void probe_response(input logic write, input int edge_index);
+    logic [11:0] address;
+    if (!probe_busy || !probe_accepted || probe_item.write != write) begin
+      if (write)
+        probe_fail($sformatf("write response at edge %0d without a write in flight", edge_index));
+      else
+        probe_fail($sformatf("read response at edge %0d without a read in flight", edge_index));
+      return;
+    end
+    last_activity = cycle;
+    probe_busy = 1'b0;
+    address = probe_item.address;
+    if (verbose)
+      $display("cycle %0d probe %0s %03h accepted at edge %0d, answered at edge %0d, taken at edge %0d: %08h", cycle,
+               write ? "write" : "read", address, probe_accept_edge, probe_answer_edge, edge_index,
+               write ? probe_item.data : last_rdata);
+    if (!register_reset.exists(address)) begin
+      probe_fail($sformatf("transfer to %03h, which has no register line", address));
+      return;
+    end
+    if (!write) begin
+      if (last_rresp !== 2'b00)
+        probe_fail($sformatf("read %03h: rresp %0d", address, last_rresp));
+      probe_check_read(address, last_rdata);
+      return;
+    end
+    if (last_bresp !== 2'b00)
+      probe_fail($sformatf("write %03h: bresp %0d", address, last_bresp));
+
+    // a write accepted while the core reset holds the ready outputs low has no effect
+    if (probe_kind == PROBE_AXI) begin
+      register_now[address] = probe_item.data;
+      register_other_valid[address] = 1'b0;
+    end else if (probe_accept_edge < 0)
+      register_now[address] = probe_item.data;
+    else if (probe_accept_edge > probe_length + INIT_MIN_CYCLES)
+      register_after[address] = probe_item.data;
+  endfunction
+
+  // sequential master for the probes, stepped after each clk_axi edge that axi_phase marked
+  task automatic probe_step();
+    int edge_index;
+    edge_index = int'(cycle - probe_zero);
+
+    // handshakes at the edge just passed
+    if (s_axi_awvalid && last_awready) begin
+      s_axi_awvalid = 1'b0;
+      probe_aw_taken = 1'b1;
+    end
+    if (s_axi_wvalid && last_wready) begin
+      s_axi_wvalid = 1'b0;
+      probe_w_taken = 1'b1;
+    end
+    if (probe_busy && probe_item.write && !probe_accepted && probe_aw_taken && probe_w_taken)
+      probe_accept(edge_index);
+    if (s_axi_arvalid && last_arready) begin
+      s_axi_arvalid = 1'b0;
+      if (probe_busy && !probe_item.write && !probe_accepted)
+        probe_accept(edge_index);
+    end
+    if (last_bvalid === 1'b1 && s_axi_bready)
+      probe_response(1'b1, edge_index);
+    if (last_rvalid === 1'b1 && s_axi_rready)
+      probe_response(1'b0, edge_index);
+
+    // an offered response stays until it is taken
+    if (!(probe_kind == PROBE_AXI && edge_index >= 2)) begin
+      if (last_bvalid === 1'b1 && !s_axi_bready && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== last_bresp))
+        probe_fail_once(11, $sformatf("write response withdrawn at edge %0d before it was taken", edge_index));
+      if (last_rvalid === 1'b1 && !s_axi_rready &&
+          (s_axi_rvalid !== 1'b1 || s_axi_rdata !== last_rdata || s_axi_rresp !== last_rresp))
+        probe_fail_once(12, $sformatf("read response changed at edge %0d before it was taken", edge_index));
+    end
+
+    // AXI4-Lite reset: valids drop with s_axi_aresetn, and a transfer still in flight at a1 is lost
+    if (probe_kind == PROBE_AXI) begin
+      if (edge_index == -2) begin
+        s_axi_aresetn = 1'b0;
+        axi_low_since = cycle;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+      if (edge_index == 2 * (probe_length - 1))
+        s_axi_aresetn = 1'b1;
+      if (edge_index == 2 && probe_busy) begin
+        if (probe_item.write && (probe_aw_taken || probe_w_taken)) begin
+          register_other[probe_item.address] = probe_item.data;
+          register_other_valid[probe_item.address] = 1'b1;
+        end
+        probe_busy = 1'b0;
+      end
+      if (edge_index == 2 * probe_length) begin
+        probe_item_t first_read;
+        first_read = '0;
+        first_read.address = 12'h000;
+        probe_queue.push_front(first_read);
+      end
+    end
+
+    // read back every register the script touched once the ports are open again
+    if (!probe_readback && !probe_busy && probe_queue.size() == 0 &&
+        (probe_kind == PROBE_AXI ? edge_index >= 2 * probe_length : probe_port_open == 3'b111)) begin
+      foreach (probe_touched[i]) begin
+        probe_item_t read;
+        read = '0;
+        read.address = probe_touched[i][11:0];
+        probe_queue.push_back(read);
+      end
+      probe_readback = 1'b1;
+    end
+
+    // next transfer
+    if (!probe_busy && probe_queue.size() > 0 && s_axi_aresetn && edge_index >= probe_launch_edge &&
+        (probe_kind == PROBE_CORE || edge_index < -2 || edge_index >= 2 * probe_length)) begin
+      probe_item = probe_queue.pop_front();
+      if (probe_item.write)
+        probe_item.data = probe_item.data + probe_offset;
+      probe_busy = 1'b1;
+      probe_aw_taken = 1'b0;
+      probe_w_taken = 1'b0;
+      probe_accepted = 1'b0;
+      probe_answered = 1'b0;
+      probe_hold = probe_item.hold;
+      probe_after_reset = probe_kind == PROBE_AXI && edge_index >= 0;
+      if (probe_item.write) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = probe_item.address;
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = probe_item.data;
+        s_axi_wstrb = 4'hf;
+      end else begin
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = probe_item.address;
+      end
+    end
+
+    // response ready, held off for the transfer's hold count once the response is offered
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    if (probe_busy && probe_accepted && probe_hold > 0 &&
+        (probe_item.write ? s_axi_bvalid : s_axi_rvalid) === 1'b1) begin
+      if (probe_item.write)
+        s_axi_bready = 1'b0;
+      else
+        s_axi_rready = 1'b0;
+      probe_hold--;
+    end
+  endtask
+
+  // edge at which the response of the transfer in flight was first offered
+  function automatic void probe_track();
+    if (probe_kind != 0 && probe_busy && probe_accepted && !probe_answered &&
+        (probe_item.write ? s_axi_bvalid : s_axi_rvalid) === 1'b1) begin
+      probe_answered = 1'b1;
+      probe_answer_edge = int'(cycle - probe_zero);
+      if (probe_after_reset)
+        probe_new_answered = 1'b1;
+    end
+  endfunction
+
+  function automatic void probe_begin(input int kind, input string label);
+    if (axi_busy || axi_queue.size() > 0 || s_axi_awvalid || s_axi_wvalid || s_axi_arvalid)
+      fail("reset probe started while the AXI4-Lite master is busy");
+    probe_kind = kind;
+    probe_label = label;
+    probe_master = 1'b1;
+    probe_queue = probe_script;
+    probe_busy = 1'b0;
+    probe_readback = 1'b0;
+    probe_new_answered = 1'b0;
+    probe_after_reset = 1'b0;
+    probe_port_open = '0;
+    probe_axi_open = '0;
+    probe_reported = '0;
+    probe_touched.delete();
+    foreach (probe_script[i]) begin
+      int found [$];
+      found = probe_touched.find_index(x) with (x == int'(probe_script[i].address));
+      if (found.size() == 0)
+        probe_touched.push_back(int'(probe_script[i].address));
+    end
+  endfunction
+
+  function automatic logic probe_finished(input int quiet);
+    if (probe_busy || probe_queue.size() > 0 || !probe_readback)
+      return 1'b0;
+    if (probe_kind == PROBE_CORE && (probe_port_open != 3'b111 || probe_axi_open != 3'b111))
+      return 1'b0;
+    for (int s = 0; s < SOURCES; s++)
+      if (presenting[s] || source_size(s) > 0 || idle_left[s] > 0)
+        return 1'b0;
+    if (event_size(0) > 0 || event_size(1) > 0 || report_queue.size() > 0 || report_second[0] || report_second[1])
+      return 1'b0;
+    return cycle - last_activity >= quiet;
+  endfunction
+
+  task automatic probe_run(input int quiet);
+    longint start;
+    logic timed_out;
+    int timeout;
+    timeout = probe_kind == PROBE_CORE ? PROBE_CORE_TIMEOUT : PROBE_AXI_TIMEOUT;
+    start = cycle;
+    timed_out = 1'b0;
+    last_activity = cycle;
+    do begin
+      step();
+      if (cycle - start > timeout) begin
+        probe_fail($sformatf("timed out: transfer in flight %b accepted %b, %0d queued, ports open %b, AXI open %b, rx %0d %0d notices %0d, events %0d %0d reports %0d",
+                             probe_busy, probe_accepted, probe_queue.size(), probe_port_open,
+                             probe_axi_open, source_size(0), source_size(1), source_size(2), event_size(0),
+                             event_size(1), report_queue.size()));
+        for (int s = 0; s < SOURCES; s++) begin
+          while (source_size(s) > 0)
+            source_pop(s);
+          presenting[s] = 1'b0;
+          idle_left[s] = 0;
+        end
+        event0_queue.delete();
+        event1_queue.delete();
+        report_queue.delete();
+        probe_queue.delete();
+        probe_busy = 1'b0;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        s_axi_aresetn = 1'b1;
+        rst_n = 1'b1;
+        timed_out = 1'b1;
+        break;
+      end
+    end while (!probe_finished(quiet));
+    if (probe_kind == PROBE_CORE)
+      foreach (register_reset[address]) begin
+        register_now[address] = register_after[address];
+        register_other_valid[address] = 1'b0;
+        register_known[address] = 1'b1;
+      end
+    if (timed_out)
+      foreach (probe_touched[i])
+        register_known[probe_touched[i]] = 1'b0;
+    probe_kind = 0;
+    probe_master = 1'b0;
+    hold_off = 0;
+  endtask
+
+  // core reset of length edges, edge 0 a rising edge of clk_axi for phase 0; the queued beats and notices are first
+  // sampled at edge offer, and the first probe transfer at edge first, or at the first clk_axi edge after offer
+  task automatic core_probe(input int length, input int phase, input int offer, input int first, input int quiet);
+    int launch;
+    longint drop;
+    string clock_text;
+    string request_text;
+    probe_phase = phase;
+    if (first == NO_EDGE) begin
+      launch = offer - 1 > 1 ? offer - 1 : 1;
+      while (!probe_clock_edge(launch))
+        launch++;
+      request_text = $sformatf("ports offered from edge %0d", offer);
+    end else begin
+      launch = first - 1;
+      while (!probe_clock_edge(launch))
+        launch--;
+      request_text = $sformatf("first request sampled at edge %0d", first);
+    end
+    if (phase == 0)
+      clock_text = "rising";
+    else
+      clock_text = "not rising";
+    probe_begin(PROBE_CORE, $sformatf("%0d-edge core reset, clk_axi %s at edge 0, %s", length, clock_text,
+                                      request_text));
+    probe_length = length;
+    probe_launch_edge = launch;
+    probe_offer = offer;
+    probe_offset = 0;
+    hold_off = 1 << 20;
+
+    // edge 0 far enough ahead for the first request, on the wanted phase of clk_axi
+    drop = cycle + (launch < -8 ? 2 - launch : 10);
+    if ((axi_phase === 1'b1) != ((phase == 0) == ((drop - cycle) % 2 == 0)))
+      drop++;
+    probe_zero = drop + 1;
+    probe_run(quiet);
+  endtask
+
+  // AXI4-Lite reset of length clk_axi edges, with a0 at delay clk_axi periods after the probe transfers start
+  task automatic axi_probe(input int length, input int delay);
+    longint launch;
+    probe_begin(PROBE_AXI, $sformatf("%0d-edge AXI4-Lite reset, a0 %0d clk_axi periods after the first request",
+                                     length, delay + 2));
+    probe_length = length;
+    probe_launch_edge = -2 * (delay + 2);
+    probe_offset = delay;
+    launch = (axi_phase === 1'b1 ? cycle + 1 : cycle + 2) + 2;
+    probe_zero = launch - probe_launch_edge;
+    probe_run(PROBE_QUIET);
+  endtask
+
   task automatic step();
+    logic marked;
     @(negedge clk);
     if (cycle > limit_cycles) begin
       fail("watchdog: cycle limit reached");
       finish_run();
     end
+
+    // the masters act after each rising edge of clk_axi, which axi_phase marked in the cycle that ended there
+    marked = previous_phase === 1'b1;
     retire_sources();
     monitor_events();
     monitor_ready();
+    monitor_probe();
     control_resets();
+    probe_control();
     if (hold_off > 0)
       hold_off--;
     drive_sources();
-    if (axi_phase === 1'b0)
+    if (marked && probe_master)
+      probe_step();
+    else if (marked)
       axi_step();
+    probe_track();
+    capture_levels();
   endtask
 
   function automatic logic segment_done();
@@ -880,9 +1417,23 @@ module ack_tracker_tb;
     wait (1'b0);
   endtask
 
+  // runs that go on with a second case file after their own
+  function automatic string follower(input string name);
+    case (name)
+      "core_reset": return "core_reset_ports";
+      "axi_reset": return "axi_reset_ports";
+      default: return "";
+    endcase
+  endfunction
+
   // case file
   initial begin
     int file;
+    string next_file;
+    int length;
+    int phase;
+    int hold;
+    probe_item_t probe;
     string line;
     string command;
     string operation;
@@ -974,6 +1525,7 @@ module ack_tracker_tb;
       step();
     while (core_reset_at >= 0);
 
+    next_file = follower(test_name);
     while (!$feof(file)) begin
       line = "";
       void'($fgets(line, file));
@@ -1105,7 +1657,71 @@ module ack_tracker_tb;
           void'($sscanf(line, "%s %d", command, count));
           run_segment(count);
         end
-        "end": finish_run();
+        // register ADDRESS RESET: a register the reset probes read, with its reset value
+        "register": begin
+          void'($sscanf(line, "%s %h %h", command, address, value));
+          register_reset[int'(address[11:0])] = value;
+          if (!register_known.exists(int'(address[11:0])))
+            register_known[int'(address[11:0])] = 1'b0;
+          register_other_valid[int'(address[11:0])] = 1'b0;
+        end
+        // probew ADDRESS DATA HOLD and prober ADDRESS HOLD: transfers of the next reset probes, one at a time;
+        // HOLD clk_axi edges pass before the response is taken
+        "probew": begin
+          void'($sscanf(line, "%s %h %h %d", command, address, value, hold));
+          probe = '0;
+          probe.write = 1'b1;
+          probe.address = address[11:0];
+          probe.data = value;
+          probe.hold = hold[7:0];
+          probe_script.push_back(probe);
+        end
+        "prober": begin
+          void'($sscanf(line, "%s %h %d", command, address, hold));
+          probe = '0;
+          probe.address = address[11:0];
+          probe.hold = hold[7:0];
+          probe_script.push_back(probe);
+        end
+        // rstports LENGTH PHASE OFFER: core reset of LENGTH edges, clk_axi rising at edge 0 for PHASE 0; the
+        // queued beats and notices are first sampled at edge OFFER, the probe transfers at the first clk_axi edge
+        // after it at which the AXI4-Lite readys are closed
+        "rstports": begin
+          void'($sscanf(line, "%s %d %d %d", command, length, phase, first));
+          core_probe(length, phase, first, NO_EDGE, QUIET_CYCLES);
+          probe_script.delete();
+        end
+        // rstsweep LENGTH FIRST LAST: core resets of LENGTH edges, in both phases, with the first probe transfer
+        // sampled at each clk_axi edge from FIRST to LAST
+        "rstsweep": begin
+          void'($sscanf(line, "%s %d %d %d", command, length, first, last));
+          for (int edge_index = first; edge_index <= last; edge_index++)
+            for (int phase_index = 0; phase_index < 2; phase_index++) begin
+              probe_phase = phase_index;
+              if (probe_clock_edge(edge_index))
+                core_probe(length, phase_index, length, edge_index, PROBE_QUIET);
+            end
+          probe_script.delete();
+        end
+        // axisweep LENGTH FIRST LAST: AXI4-Lite resets of LENGTH clk_axi edges, a0 from FIRST + 2 to LAST + 2
+        // clk_axi periods after the first probe transfer, whose written data grows by one each time
+        "axisweep": begin
+          void'($sscanf(line, "%s %d %d %d", command, length, first, last));
+          for (int delay = first; delay <= last; delay++)
+            axi_probe(length, delay);
+          probe_script.delete();
+        end
+        "end": begin
+          if (next_file == "")
+            finish_run();
+          $fclose(file);
+          file = $fopen({"tests/cases/", next_file, ".txt"}, "r");
+          if (file == 0) begin
+            fail({"cannot read tests/cases/", next_file, ".txt"});
+            finish_run();
+          end
+          next_file = "";
+        end
         default: fail({"unknown line in the case file: ", line});
       endcase
     end
