@@ -302,16 +302,27 @@ the ``clk_axi`` edges after it. The AXI reset acts from a2. A level given
 from an edge holds in the cycle that begins at that edge.
 
 ``clk_axi`` keeps running through every reset. The divider is cleared at edge
-2. The clear never removes a rising edge that ``axi_phase`` has marked, and it
-lengthens at most one ``clk_axi`` period, by one core cycle. After a core
-reset that ``rst_n`` enters from high, ``clk_axi`` rises at edges 0, 2, 4 and
-so on if it rose at edge 0, and at edges 1, 4, 6 and so on if it rose at edge
-1. After a reset held from power-up its phase may be either.
+2: ``clk_axi`` still rises at edge 2 if ``axi_phase`` marked it, and otherwise
+it next rises at edge 4, so the clear never removes a marked edge and
+lengthens at most one ``clk_axi`` period, by one core cycle. After a single
+core reset that ``rst_n`` enters from high, ``clk_axi`` therefore rises at
+edges 0, 2, 4 and so on if it rose at edge 0, and at edges 1, 4, 6 and so on
+if it rose at edge 1. A second reset whose edge 0 falls before that lengthened
+period has ended follows the same rule from its own edge 2. After a reset held
+from power-up the phase may be either.
 
-Every ready output is forced low by a synchroniser of the port's own from the
-first edge of its clock after the reset is sampled. A beat or notice is
-therefore never accepted at or after the edge at which the reset behind its
-port acts, and an AXI4-Lite request never after it.
+Every ready output is forced low through one gate by a synchroniser of its
+port's own from the first edge of its clock after the reset is sampled, and
+the gated ready is the one that the port's own handshake uses. A beat or
+notice is therefore never accepted at or after the edge at which the reset
+behind its port acts, and an AXI4-Lite request never after it. Each
+synchroniser samples ``rst_n`` with a first stage of its own, and the one for
+the AXI4-Lite readys only at core edges that are not ``clk_axi`` edges. Where
+``rst_n`` falls so close to an edge that two first stages see it an edge
+apart, a port can close one edge of its clock later than the table below
+gives. A beat or notice accepted there is lost, and an AXI4-Lite request
+accepted there is handled as one accepted at the first ``clk_axi`` edge after
+edge 0.
 
 .. list-table::
    :header-rows: 1
@@ -333,21 +344,29 @@ port acts, and an AXI4-Lite request never after it.
      - Not affected.
      - Low from a1 until two ``clk_axi`` edges after the first that samples
        ``s_axi_aresetn`` high. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
-       from a1 until a new transfer is answered.
+       from a1 until a new transfer is answered. Both follow the pin one
+       ``clk_axi`` edge late, as the synchronised reset does, and are not
+       forced low at a0.
      - Configuration and counters keep their values. An AXI4-Lite transfer in
        flight is lost. Its response can still be taken at a1 if it was
        offered from a0, and none is offered after that. A write in flight
        may or may not have taken effect.
 
 Initialisation takes at least 128 core cycles from the edge that first
-samples ``rst_n`` high. Its end is seen as ``STATUS.ready`` = 1 and as the
-ready outputs rising. A beat or notice whose valid is first sampled at edge 2
+samples ``rst_n`` high. Its end is seen as the ready outputs rising, and
+``STATUS.ready`` reads 1 from then on. A beat or notice whose valid is first sampled at edge 2
 or later, an AXI4-Lite request first sampled at a ``clk_axi`` edge after the
 first one that follows edge 0, and an AXI4-Lite request raised from the
 ``clk_axi`` edge that first samples ``s_axi_aresetn`` high each wait with
 their valid held until their ready output rises, and are then accepted like
-any other. After a core reset of two edges or more this includes an access
-offered in the cycle in which ``rst_n`` rises. After a reset of one edge, a
+any other. After a core reset of two edges or more this includes a beat or
+notice offered in the cycle in which ``rst_n`` rises, and an AXI4-Lite request
+offered then when ``clk_axi`` rose at edge 1. When it rose at edge 0, a request
+offered then is sampled at edge 2, the first ``clk_axi`` edge after edge 0,
+where it is accepted and handled as the next paragraph says, because the
+AXI4-Lite readys for the cycles from edge 0 are set at edge 0, before the
+reset can be seen, and cannot change between ``clk_axi`` edges within their
+943 ps budget. After a reset of one edge, a
 beat or notice sampled at edge 1 is accepted there and lost, as the reset
 table says, because the port cannot know of the reset before that edge.
 
@@ -355,13 +374,17 @@ During a core reset the AXI4-Lite slave keeps running, and every request that
 it has accepted gets its response. A read whose data is already offered on the
 R channel keeps that data until it is taken. A read accepted before edge 0
 and answered after it returns either the value before the reset or the reset
-value of its register. A read accepted at edge 0 or at the next ``clk_axi``
-edge, before the ready outputs close, returns the reset value. A write takes
-effect only while the ready outputs are open, so a write accepted before edge
-0 and answered after it either takes effect before edge 2, and is then undone
-by the reset, or has no effect, and a write accepted at edge 0 or at the next
-``clk_axi`` edge has no effect. Either way every register holds its reset
-value after the reset until it is written again.
+value of its register. The registers are read three core cycles after a read
+is accepted, or later when another request is ahead of it, so a read accepted
+at edge 0 or at the next ``clk_axi`` edge, before the ready outputs close,
+returns the reset value. A write is accepted at the later of its AW and W
+handshakes. It takes effect only while ``STATUS.ready`` is 1, from the end of
+initialisation to the next core reset, and is answered with OKAY either way.
+A write accepted before edge 0 and answered after it therefore either takes
+effect before edge 2, and is then undone by the reset, or has no effect, and a
+write accepted at edge 0 or at the next ``clk_axi`` edge has no effect. Either
+way every register holds its reset value after the reset until it is written
+again.
 
 After a core reset each connection is tracked as if it had been opened in
 space 0 with first packet number 0.

@@ -782,14 +782,18 @@ Resets
 
 The core reset ``rst_n`` and the AXI reset ``s_axi_aresetn`` each pass through
 their own two-flop ``reset_sync``. Each bank registers its reset once more
-inside. Each port has a synchroniser of its own besides: one on ``rst_n`` for
-each decoder port and the notice port, and one for the AXI4-Lite readys whose
-first stage runs on ``clk`` between ``clk_axi`` edges and whose second runs on
-``clk_axi``. Their outputs force the ready outputs low through one gate from
-the first edge of their clock after the pin is sampled low, so that no beat or
+inside. Each decoder port and the notice port have a two-flop synchroniser of
+their own, and the AXI4-Lite readys have one whose first stage runs on ``clk``
+between ``clk_axi`` edges and whose second runs on ``clk_axi``. Their outputs
+force the ready outputs low through one gate from the first edge of their
+clock after the pin is sampled low, and
+the gated ready is the one that the port's handshake uses, so that no beat or
 notice is taken at the edge that resets the logic behind its port, and no
 AXI4-Lite request after it. The AXI4-Lite readys and response valids are forced
-low by the AXI synchroniser's output in the same way.
+low by the AXI synchroniser's output in the same way. The event path (T13 and
+E14) and the counters stay in reset for one cycle after the spine's reset,
+because a bank registers its reset once more and an event that it registers at
+the edge at which the spine's reset acts reaches T13 a cycle later.
 
 A reset of ``clk`` alone resets the spine and the banks, reinitialises every
 memory row and returns the configuration and counters to their defaults. The

@@ -63,6 +63,8 @@ module ack_tracker
   logic               rx1_port_reset;
   logic               ntc_port_reset;
   logic               axi_port_reset;
+  logic               rst_previous;
+  logic               events_rst;
   logic               divided;
   logic               clk_axi;
 
@@ -267,9 +269,17 @@ module ack_tracker
   end
 
   // T13 and E14
+  // A bank registers its reset once more, so an event that it registers at the edge at which rst acts
+  // reaches T13 a cycle later. The event path and the counters stay in reset for that cycle as well.
+  always_ff @(posedge clk) begin
+    rst_previous <= rst;
+  end
+
+  assign events_rst = rst || rst_previous;
+
   event_merge u_merge (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (events_rst),
     .ev_valid  (ev_valid),
     .ev_slot   (ev_slot),
     .ev_data   (ev_data),
@@ -339,7 +349,7 @@ module ack_tracker
 
   stats u_stats (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (events_rst),
     .frame_pulse     (frame_pulse),
     .malformed_pulse (malformed_pulse),
     .decoder_valid   (src_valid[1:0]),

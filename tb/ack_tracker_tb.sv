@@ -772,7 +772,8 @@ module ack_tracker_tb;
     if (core_blocked && (rx0_ready !== 1'b0 || rx1_ready !== 1'b0 || ntc_ready !== 1'b0))
       fail($sformatf("rx or notice ready not low in reset or initialisation (%b %b %b)", rx0_ready, rx1_ready,
                      ntc_ready));
-    if (core_blocked && (evt0_valid !== 1'b0 || evt1_valid !== 1'b0))
+    // events stop once the reset acts inside, from edge 2
+    if (core_blocked && cycle >= core_low_since + 3 && (evt0_valid !== 1'b0 || evt1_valid !== 1'b0))
       fail($sformatf("event valid in reset or initialisation (%b %b)", evt0_valid, evt1_valid));
     if (axi_blocked && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
       fail("AXI ready not low in reset or initialisation");
