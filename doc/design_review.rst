@@ -15,7 +15,9 @@ encoder's two candidates tested apart, and the chunk decoded from its start's
 threshold). G1 to G4 come from a review of the later departures (the
 position decoded in B9, the enable copies, the read-data buffers, the ECO
 stage, the tree's spacing, the strap pairs at the memories' rows and the
-fitted wire figures). Each row
+fitted wire figures). H1 to H10 come from a review of the reset change at
+the ports (a synchroniser for each port's readys, the divider's clear that
+keeps a marked edge, writes only while the ports are open). Each row
 gives the failing case, the fix now in the specification and the run that
 covers it. Testbench runs are named by their ``test`` setting and directed
 cases by name.
@@ -422,6 +424,85 @@ cases by name.
      - The loss is measured again with the fitted figures at both levels.
      - ``runs/wire_rc.rst``: bank run 58 routes 15.9 ps better than its global
        route, top run 59 20.8 ps worse
+   * - H1
+     - Each port's synchroniser samples ``rst_n`` with a first stage of its
+       own. Where ``rst_n`` falls next to an edge, the core's stage sees it at
+       edge 0 and ``rx0``'s at edge 1, so ``rx0_ready`` is still high in the
+       cycle that ends at edge 2 and a beat accepted there is lost.
+     - serious
+     - None in the structure: one first stage feeding several second stages
+       fails the sign-off's crossing rule (a first stage feeds one flip-flop
+       and nothing else). The specification states that a port can close one
+       edge late where ``rst_n`` falls next to an edge, and what happens to a
+       transfer accepted there. Listed as a weakness.
+     - None: the bench drives ``rst_n`` between edges, and the spread of the
+       first stages' sampling is read from the routed top
+   * - H2
+     - After a one-edge core reset, an event that a bank registers at edge 2
+       (the bank's reset acts at edge 3) is taken by T13 at edge 3, leaves at
+       edge 4 and is counted.
+     - serious
+     - The event path (T13, E14) and the counters stay in reset for one cycle
+       after the spine's reset.
+     - ``test=core_reset``: ``core_reset_one_edge_mid_traffic``
+   * - H3
+     - The plan did not say whether the slave's own handshake uses the
+       registered ready or the gated one. With the registered one a write is
+       taken inside while the pin shows it refused, and answered twice.
+     - moderate
+     - The gated ready drives both the pin and the port's handshake.
+     - ``test=core_reset``: ``core_reset_*_axi_requests_around_edge_0``
+       (one response per transfer)
+   * - H4
+     - When ``clk_axi`` rose at edge 0, an AXI4-Lite request offered as
+       ``rst_n`` rises after a two-edge reset is sampled at edge 2, where the
+       core's reset acts, and is accepted.
+     - moderate
+     - None within the budget: the readys for the cycles from edge 0 are set
+       at edge 0, and a change between ``clk_axi`` edges cannot meet the
+       943 ps output budget. The request is answered, a write has no effect
+       and a read returns the reset value, as the specification states.
+     - As H3
+   * - H5
+     - The value a read returns around the reset depends on when it samples
+       the registers, which was not stated.
+     - moderate
+     - The specification states that the registers are read three core
+       cycles after the read is accepted, or later.
+     - As H3
+   * - H6
+     - "A write takes effect only while the ready outputs are open" would drop
+       a write made while a decoder port is back-pressured.
+     - moderate
+     - A write takes effect while ``STATUS.ready`` is 1 and is answered OKAY
+       either way.
+     - ``test=registers``, and as H3
+   * - H7
+     - With AW accepted at edge 0 and W after initialisation, the write is not
+       "accepted at edge 0" in any one sense.
+     - minor
+     - A write is accepted at the later of its two handshakes.
+     - As H3
+   * - H8
+     - The list of ``clk_axi`` edges after a reset missed a second reset whose
+       edge 0 falls inside the period that the first clear lengthened.
+     - minor
+     - The clear is stated as a rule from each reset's edge 2.
+     - None: no bench case starts a reset inside the lengthened period
+   * - H9
+     - BVALID, RVALID and the readys stay as they were in the cycle after a0,
+       where AMBA AXI asks a slave to drive the valids low during reset.
+     - minor
+     - None: the slave's reset is synchronised, so they follow the pin one
+       ``clk_axi`` edge late, as the specification states. The master is in
+       reset over the same edge.
+     - ``test=axi_reset``: ``axi_reset_*_transfers_in_flight``
+   * - H10
+     - ``STATUS.ready`` cannot be read as 0 during initialisation, because
+       ARREADY is low then.
+     - minor
+     - The end of initialisation is stated as the ready outputs rising.
+     - None needed
 
 The review also worked through the memory read and write schedule, the count
 of 14 edges, the macro area and bank outline, the bank pins against M4 tracks,
@@ -437,3 +518,11 @@ gate after the access, with masks decoded from B9 registers), the frontier's
 read in B9 and write at edge 11 with forwarding against the single-port
 schedule, other-space, aborted and empty-zone updates, threshold changes and
 the wrap, and found no fault in them.
+
+The review of the reset change also worked through the divider's clear at both
+phases of ``clk_axi``, the decoder, notice and AXI4-Lite readys after resets
+of one, two, three and many edges (closed from edge 1, the extra shut cycle
+covering the banks' late ``st_ready``), the AXI reset's table, core and AXI
+resets overlapping or back to back with queued writes, the four-state
+sequence, test mode, and the port budgets of the gated readys, and found no
+fault in them.
