@@ -767,11 +767,19 @@ if {[llength $block_clocks] > 0} {
 
   # The AXI clock's tree hangs behind the divider flop, so that flop is moved to the tree net whose arrival
   # brings the AXI registers to the spine's mean, or they would be clocked as late again as its tree is deep.
+  # The mux stands by the AXI registers, away from the divider, and the inverter that synthesis puts between
+  # them was sized for one load: an INVx1 drove the 48 um wire with 93 ps and a 184 ps slew in run 68, and the
+  # mux then took 81 ps. Every inverter on that wire becomes a strong one.
+  set strong_inverter [[ord::get_db] findMaster INVx4_ASAP7_75t_SL]
   set net [[[$block findInst u_clock_mux.u_mux] findITerm B1] getNet]
   set divider [[$net getFirstOutput] getInst]
   while {![[$divider getMaster] isSequential]} {
+    if {[string match INV* [[$divider getMaster] getName]]} {
+      $divider swapMaster $strong_inverter
+    }
     set divider [[[[$divider findITerm A] getNet] getFirstOutput] getInst]
   }
+  estimate_parasitics -placement
   set divider_clock [$divider findITerm CLK]
   set divider_pin [sta::find_pin "[$divider getName]/CLK"]
   set axi_pins {}
