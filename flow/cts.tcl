@@ -780,6 +780,7 @@ if {[llength $block_clocks] > 0} {
     set divider [[[[$divider findITerm A] getNet] getFirstOutput] getInst]
   }
   estimate_parasitics -placement
+  sta::worst_slack_cmd max
   set divider_clock [$divider findITerm CLK]
   set divider_pin [sta::find_pin "[$divider getName]/CLK"]
   set axi_pins {}
