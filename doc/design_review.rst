@@ -435,8 +435,9 @@ cases by name.
        and nothing else). The specification states that a port can close one
        edge late where ``rst_n`` falls next to an edge, and what happens to a
        transfer accepted there. Listed as a weakness.
-     - None: the bench drives ``rst_n`` between edges, and the spread of the
-       first stages' sampling is read from the routed top
+     - None: the bench drives ``rst_n`` between edges. In run 69 the five
+       first stages on ``rst_n`` sample within 9.8 ps of one another at SS
+       with extracted wires (``runs/reset_ports.rst``)
    * - H2
      - After a one-edge core reset, an event that a bank registers at edge 2
        (the bank's reset acts at edge 3) is taken by T13 at edge 3, leaves at

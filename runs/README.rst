@@ -676,7 +676,46 @@ area.
      - 0
      - 0 (sign-off)
      - 18,291 (171.07 x 106.92)
-
+   * - 66
+     - ``ack_tracker``, run 64's placement with the tree stage's hold repair kept off the port nets
+     - clock tree, trial, not taken
+     - 42,117
+     - -18.5 (clock tree)
+     - -0.02
+     - -10.3 (SS)
+     - not routed
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 67
+     - ``ack_tracker``, 03f2174 (the ports' reset synchronisers) on bank run 65
+     - global route, stopped for run 68
+     - see record
+     - -16.0 (clock tree)
+     - -0.06
+     - -3.9 (SS)
+     - not reached
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 68
+     - ``ack_tracker``, f62de3a (the event path's reset) on bank run 65
+     - clock tree, stopped for run 69
+     - see record
+     - -51.8 (clock tree)
+     - -0.53
+     - +6.5 (FF)
+     - not routed
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 69
+     - ``ack_tracker``, 0acb7e9 (the AXI clock's inverter resized) on bank run 65
+     - final (ECO result kept), sign-off (SIGNOFF FAIL: slack, clocks)
+     - 42,436
+     - -35.2 (sign-off)
+     - -0.45
+     - +0.4 (FF)
+     - 0
+     - 0 (sign-off)
+     - 173,831 (386.21 x 450.09)
 Records:
 
 - ``first_synthesis.rst``: runs 1 to 3, the first cell counts and the choice
@@ -693,6 +732,8 @@ Records:
   the hold it moved.
 - ``worst_paths.rst``: runs 63 and 64, the worst setup path of each level
   in release 1.1.
+- ``reset_ports.rst``: runs 66 to 69, the reset changes at the ports, the
+  bench cases that cover them and the top built and signed off with them.
 - ``bench.rst``: the testbench, coverage and mutant results, and the open
   survivors.
 - ``top_clock_tree.rst``, section on run 23: the wide trunk on M6 and M7.
@@ -740,4 +781,5 @@ Records:
 
 Pictures of the placed levels: ``ack_bank_place.png`` (run 6) and
 ``ack_tracker_place.png`` (run 9). Pictures of the routed levels:
-``ack_bank_final.png`` and ``ack_tracker_final.png`` (runs 63 and 64, release 1.1, with the window memory mirrored in each bank).
+``ack_bank_final.png`` (run 63, release 1.1, with the window memory mirrored
+in each bank) and ``ack_tracker_final.png`` (run 69, on bank run 65).

@@ -357,3 +357,16 @@ threshold with one new survivor, open:
   fails the design check. The case was not run against the mutant. The
 top's draw after the decoder's rebalance (commit f88cd6b) keeps the four
 survivors listed above and adds none.
+
+Survivor of the reset change
+============================
+
+The top's draw in run 69's sign-off (commit 0acb7e9) passes its threshold
+and adds one survivor, open:
+
+- ``reset_sync_divided.sv:18``, the value of ``meta <= ~rst_n_in`` inverted,
+  in the AXI4-Lite ports' reset synchroniser. The same inversion written into
+  the RTL by hand holds the AXI4-Lite readys low after the first reset and
+  fails every run. The drawn mutant, as the sign-off builds it from Yosys's
+  reading of the RTL, passes every run, so it is not the same change. Its
+  effect was not traced, and no better case has been written yet.

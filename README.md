@@ -8,32 +8,33 @@ update crossbar, the notice port, the event outputs and the AXI4-Lite
 registers. It is built in ASAP7 at 1.06 GHz, from SystemVerilog RTL to GDS,
 with the team's own Yosys and OpenROAD flow.
 
-Neither level is signed off. Release 1.1 is built by one `make signoff` of
-commit 9a8a1e7 from an empty build folder, followed by `signoff run
---release` at both levels (bank run 63, top run 64, `runs/release.rst`).
-The bank is `SIGNOFF OPEN` on setup alone, 4.1 ps short at SS on one
-endpoint, with DRC, LVS and every other check passed. The top's release
-sign-off is `SIGNOFF FAIL` on electrical rules (7 slew pins at SS), setup
-(-23.2 ps at SS), hold (-8.6 ps at SS, -21.7 ps at FF in shift mode), clock
-slew on 8 pins at TT, the sign-off's IR figure at the banks' single nodes,
-`levels` and the recorded figures, with DRC, LVS and every other check
-passed. The top's ECO stage refused its own repair, which read -12.0 ps and
-carried the slew buffers, over a fast-corner hold figure that its two-corner
-session gets wrong. Of the own checks, flat timing and the RTL comparison
-fail, and the top's scan shift passes only with a longer time limit. The
-release is tagged `v1.1` on commit 4fef118, which records it.
+Neither level is signed off. The current layout is bank run 65 and top run
+69, built by `make` at commit 0acb7e9 (`runs/reset_ports.rst`). The bank's
+sign-off passes (`SIGNOFF PASS ack_bank`: setup +2.9 ps at SS, hold +5.1 ps
+at FF, static drop 0.351%). The top's sign-off is `SIGNOFF FAIL` on setup
+(-35.2 ps at SS in the decoders' input paths) and on the clocks check
+(port-register skew of 54.4 ps at SS at one decoder head register, and clock
+slew on 18 pins at TT), with one slew pin and the sign-off's IR figure at the
+banks' single nodes open. Its `levels` check failed in that run, which read
+the bank's sign-off of an earlier commit, and passes when run again after the
+bank's sign-off at 0acb7e9. Hold passes in every mode and corner,
+and DRC, LVS, crossings, equivalence and gate-level simulation pass. Of the
+own checks, flat timing (-70.7 ps), the top cells' drop at two leaf buffers
+(4.242%) and the RTL comparison fail.
 
-Since release 1.1 the bank's held read-data buffers are BUFx12f, and bank
-run 65, built with that setting, passes its sign-off (`SIGNOFF PASS
-ack_bank`: setup +2.9 ps at SS, hold +5.1 ps at FF,
-`runs/bank_closure.rst`). The top's ECO stage now judges FF hold on the core
-clock's paths alone, so that the refusal of release 1.1 does not recur
-(`runs/top_closure.rst`), and the scan shift check allows the top's
-simulation 2,400 s. The top has not been rebuilt with these changes, so
-they are not released and the top's `levels` check has not seen the bank
-pass.
+Run 69 holds the reset changes at the ports: every ready output closes from
+the first edge after the reset pin is sampled low, the AXI4-Lite clock's
+divider keeps every edge that `axi_phase` marks, configuration writes take
+effect only while the ports are open, and the event path stays in reset one
+cycle past the spine's reset. The ECO stage judges FF hold on the core
+clock's paths and kept its repair. These changes need no ECO script or metal
+patch of an earlier layout, since both levels were built again.
 
-![Routed top level of run 64: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
+Release 1.1 (runs 63 and 64, tag `v1.1` on commit 4fef118) is recorded in
+`runs/release.rst`, and release 1.0 (runs 46 and 47, tag `v1.0`) in the same
+file.
+
+![Routed top level of run 69: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -43,27 +44,27 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 ## Targets and results
 
 Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
-28 ps setup uncertainty and extracted parasitics, from release 1.1
-(`runs/release.rst`): the sign-off runs of the bank (run 63) and the top
-(run 64), and flat timing of both. Runs are numbered as in
+28 ps setup uncertainty and extracted parasitics, from the sign-off runs of
+the bank (run 65) and the top (run 69), and flat timing of both
+(`runs/reset_ports.rst`). Runs are numbered as in
 [runs/](runs/README.rst). Paths through the memories rest on their
 typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps (1.06 GHz) | bank WNS -4.1 ps (1 endpoint), top WNS -23.2 ps (TNS -0.33 ns); flat timing -37.7 ps | runs 63 and 64 |
-| AXI4-Lite clock | 1,886 ps, divided and synchronous | divided from the core clock; AXI registers at 442.0 to 531.9 ps (flat) | run 64 |
-| Hold | 8 ps uncertainty, SS and FF | bank +4.7 ps (FF); top -8.6 ps (SS) and -21.7 ps (FF, shift mode); flat -3.6 ps (FF) | runs 63 and 64 |
-| Fixed latency | at most 14 cycles, equal for every bank | 14 cycles for all 8 banks and both decoders | bench `test=latency`, run 64 |
-| Decoder throughput | one update a cycle | 1,000 updates per 1,000 cycles | bench `test=workload`, run 64 |
-| Partition utilisation | 53% | 55.78% with taps placed, in the outline fixed at freeze, after the loss frontier | run 63 |
-| Partition aspect | 1.6:1 | 1.600 (171.072 x 106.920 um) | run 63 |
-| Channels between partitions | at most 12 um | 6.024 um | run 64 |
-| SLVT share | at most 35% of cells | bank 16.1%, top 11.0% of the final netlists (`make slvt-share`'s script) | runs 63 and 64 |
-| Cells | bank about 26,000, spine about 17,000 | bank 41,480, spine 42,117 standard cells after synthesis, 373,957 in all, with `RANGES` = 2 | runs 63 and 64 |
-| Clock insertion delay | at most 595 ps (714 ps behind the divider) | flat: flops 127.8 to 514.9 ps, memories 392.6 to 519.9 ps, AXI registers 442.0 to 531.9 ps | run 64 |
-| Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.379% (VDD) and 0.307% (VSS); top cells 1.611% (VDD) and 1.607% (VSS) from the sign-off IR run; flat analysis of both levels 1.960% (VDD) and 1.470% (VSS) with the memories at the specification's 4 and 2 mW (3.254% and 2.900% at the sign-off's memory power, reported beside), bumps on a 28 um checkerboard; sign-off reads 5.39% at the banks' single nodes | runs 63 and 64 |
-| Sign-off | SIGNOFF PASS at both levels | not signed off: see the status below | runs 63 and 64 |
+| Core clock | 943 ps (1.06 GHz) | bank WNS +2.9 ps, top WNS -35.2 ps (TNS -0.45 ns); flat timing -70.7 ps | runs 65 and 69 |
+| AXI4-Lite clock | 1,886 ps, divided and synchronous | divided from the core clock; AXI registers at 374.7 to 460.9 ps (flat) | run 69 |
+| Hold | 8 ps uncertainty, SS and FF | bank +5.1 ps (FF); top +0.4 ps (FF); flat +0.4 ps (FF) | runs 65 and 69 |
+| Fixed latency | at most 14 cycles, equal for every bank | 14 cycles for all 8 banks and both decoders | bench `test=latency`, run 69 |
+| Decoder throughput | one update a cycle | 1,000 updates per 1,000 cycles | bench `test=workload`, run 69 |
+| Partition utilisation | 53% | 55.82% with taps placed, in the outline fixed at freeze, after the loss frontier | run 65 |
+| Partition aspect | 1.6:1 | 1.600 (171.072 x 106.920 um) | run 65 |
+| Channels between partitions | at most 12 um | 6.024 um | run 69 |
+| SLVT share | at most 35% of cells | bank 15.9%, top 11.1% of the final netlists (`make slvt-share`'s script) | runs 65 and 69 |
+| Cells | bank about 26,000, spine about 17,000 | bank 41,480, spine 42,436 standard cells after synthesis, 374,276 in all, with `RANGES` = 2 | runs 65 and 69 |
+| Clock insertion delay | at most 595 ps (714 ps behind the divider) | flat: flops 148.4 to 487.7 ps, memories 408.4 to 520.7 ps, AXI registers 374.7 to 460.9 ps | run 69 |
+| Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.351% (VDD) and 0.353% (VSS); top cells 4.242% (VDD) and 3.635% (VSS) at two leaf buffers from the sign-off IR run; the flat analysis of both levels was not finished for run 69 (release 1.1: 1.960% on VDD at the specification's memory power); sign-off reads 5.39% at the banks' single nodes | runs 65 and 69 |
+| Sign-off | SIGNOFF PASS at both levels | bank passes, top not signed off: see the status below | runs 65 and 69 |
 
 ## Status
 
@@ -74,62 +75,55 @@ spine 44.064 um wide, the channels 6.024 um, and the die 386.208 x 450.090 um
 frontier, so that the bitmap's write data depends on its own read bit through
 one gate, as [doc/plan.rst](doc/plan.rst) sets out.
 
-Release 1.1 was built by `make signoff` of commit 9a8a1e7 from an empty
-build folder on 2026-12-26 (`runs/release.rst`). Its bank (run 63) repeats
-run 62 to the digit, and its sign-off is `SIGNOFF OPEN` with only setup
-open. Its top (run 64) was built on it with the top flow of run 59. The
-top's sign-off in `make signoff` was stopped by the out-of-memory killer
-before DRC, when a layout picture was drawn beside it, and its release
-sign-off is `SIGNOFF FAIL` on electrical rules, slack, clocks, IR, levels
-and the recorded figures, with DRC and LVS passed. `signoff run --release`
-of the bank fails on its setup alone. Release 1.0 (runs 46 and 47, tag `v1.0`) is
-recorded in the same file.
+The current layout was built by `make` at commit 0acb7e9 from a build folder
+that held bank run 65's results, whose inputs had the same content, so only
+the top was built again (runs 66 to 69, `runs/reset_ports.rst`). It is not a
+release: `make signoff` from an empty folder has not been run at this commit.
+Release 1.1 was built by `make signoff` of commit 9a8a1e7 from an empty build
+folder (`runs/release.rst`).
 
 Closed in this state:
 
-- the specification, the interface and the reviews of the plan and of the
-  closure after the first release (C1 to C9, G1 to G4);
-- the bench (12 runs passing, coverage met, the mutant bars met at both
-  levels, with the surviving mutants argued in `runs/bench.rst`);
-- at the bank's sign-off (run 63): every check but setup, among them
-  placement, grid, routing, DRC, LVS, equivalence, the RTL comparison,
-  gate-level simulation, crossings, electrical rules, clocks (port-register
-  skew 21.5 ps at FF), static drop (0.379%), power and mutants;
-- at the top's sign-off (run 64): placement, grid, routing, DRC, LVS, the
+- the specification, the interface and the reviews of the plan, of the
+  closure after the first release (C1 to C9, G1 to G4) and of the reset
+  change at the ports (H1 to H10);
+- the bench (12 runs passing, with the reset cases at the ports read by the
+  `core_reset` and `axi_reset` runs, coverage met, the mutant bars met at
+  both levels, with the surviving mutants argued in `runs/bench.rst`);
+- at the bank's sign-off (run 65, again at 0acb7e9): every check
+  (`SIGNOFF PASS ack_bank`);
+- at the top's sign-off (run 69): placement, grid, routing, DRC, LVS, the
   macro views, equivalence, the RTL comparison, gate-level simulation,
-  crossings, power, corners, mutants, constraints, and port-register skew
-  at every corner;
-- the own checks of the release run but two: four-state, the bench from
-  every start, scan shift (the top's with a longer time limit), SLVT
-  share, the floorplan check, the hand-off views, the top's cell drop and
-  the flat drop (`runs/release.rst`).
+  crossings, power, corners, mutants, constraints, hold in every mode and
+  corner, and the AXI interface's port-register skew, and `levels` in a
+  run of that check alone after the bank's sign-off;
+- of the own checks: four-state, the bench from every start, scan shift
+  through every chain (the top's in 1,331 s), SLVT share, the floorplan
+  check and the hand-off views.
 
 Open, each listed in `signoff/pending` with its figure, its cause and the
 attempts made on it:
 
-- the bank's setup at SS, -4.1 ps on one endpoint from the window memory's
-  read data into the chunk start's compares, met since by bank run 65
-  (+2.9 ps), which has no pending row;
-- the top's setup at SS, -23.2 ps in the decoders' D1 to D2 paths, and
-  hold at a decoder input and at a scan input, where the ECO stage's
-  refused repair and the tree stage's hold buffers on port nets are the
-  causes;
-- 7 slew pins at the top, which the refused ECO result would have
-  buffered;
-- clock slew of 82.9 ps at TT on 8 pins of one inner net of decoder 1's D2
-  gated subtree;
-- flat timing, which follows both levels' misses;
+- the top's setup at SS, -35.2 ps on 57 endpoints in decoder 0's input
+  paths from the south pins to its head logic;
+- the top's port-register skew at the core clock, 54.4 ps at SS (61.8 ps at
+  FF) at one decoder head register, not traced;
+- clock slew of 89.4 ps at TT on 18 pins;
+- one slew pin at the top (372.1 ps at SS);
+- flat timing, -70.7 ps at SS, which follows the top's misses;
+- the top cells' static drop at two leaf buffers that the tree stage adds
+  for port registers (4.242% on VDD), not traced;
 - the RTL comparison of the received-range memory's write data, which
-  stops on 17 registers in its cone that it does not cut;
-- the top's scan shift within the check's 1,200 s limit beside the
-  release's sign-offs, which it met alone in 1,401 s with the limit that
-  the check now has (2,400 s);
-- the bank's utilisation in its frozen outline (55.78% placed), because
+  stops on registers in its cone that it does not cut, and which cutting
+  every register by name does not mend;
+- the bank's utilisation in its frozen outline (55.82% placed), because
   the loss frontier added 6,835 cells after freeze;
 - the top's IR figure at the banks' single nodes (5.39% on VDD and 5.43%
-  on VSS in run 64), a fault of the sign-off's solver, with `make ir-flat`
+  on VSS in run 69), a fault of the sign-off's solver, with `make ir-flat`
   standing in;
-- the top's `levels` check, which follows the bank's sign-off.
+- the review's finding H1: each port's reset synchroniser has a first stage
+  of its own, so where `rst_n` falls within about 10 ps of a clock edge a
+  port can close one edge late (`doc/design_review.rst`).
 
 ## Building and testing
 
@@ -174,4 +168,6 @@ the IR checks, on 15 cores (`runs/release.rst`).
 
 The bench cases in `tests/cases/` are generated by `python3 model/generate.py`
 from the reference model in `model/`, for the `RANGES` that `rtl/ack_pkg.sv`
-holds.
+holds. The reset cases at the ports, `core_reset_ports.txt` and
+`axi_reset_ports.txt`, are written by hand and read by the `core_reset` and
+`axi_reset` runs after their own case files.
