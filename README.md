@@ -28,7 +28,8 @@ divider keeps every edge that `axi_phase` marks, configuration writes take
 effect only while the ports are open, and the event path stays in reset one
 cycle past the spine's reset. The ECO stage judges FF hold on the core
 clock's paths and kept its repair. These changes need no ECO script or metal
-patch of an earlier layout, since both levels were built again.
+patch of an earlier layout: the top was built again, and the bank's inputs
+did not change.
 
 Release 1.1 (runs 63 and 64, tag `v1.1` on commit 4fef118) is recorded in
 `runs/release.rst`, and release 1.0 (runs 46 and 47, tag `v1.0`) in the same
