@@ -237,6 +237,10 @@ result, and the top's sign-off reads::
    * - Top cells' static drop, VDD (``make ir-cells``)
      - 1.611%
      - 4.242% at ``clkbuf_port_11``
+   * - Flat static drop of both levels, VDD at the specification's memory
+       power (``make ir-flat``)
+     - 1.960%
+     - 4.110% at ``clkbuf_port_11``
 
 Every hold item passes, so the six hold rows left ``signoff/pending``. The
 ``levels`` check of that run read the bank's sign-off at 03f2174 and failed,

@@ -19,8 +19,9 @@ banks' single nodes open. Its `levels` check failed in that run, which read
 the bank's sign-off of an earlier commit, and passes when run again after the
 bank's sign-off at 0acb7e9. Hold passes in every mode and corner,
 and DRC, LVS, crossings, equivalence and gate-level simulation pass. Of the
-own checks, flat timing (-70.7 ps), the top cells' drop at two leaf buffers
-(4.242%) and the RTL comparison fail.
+own checks, flat timing (-70.7 ps), the static drop at two leaf buffers of
+the top (4.242% in the cell check, 4.110% in the flat analysis) and the RTL
+comparison fail.
 
 Run 69 holds the reset changes at the ports: every ready output closes from
 the first edge after the reset pin is sampled low, the AXI4-Lite clock's
@@ -64,7 +65,7 @@ typical-only views and are estimates.
 | SLVT share | at most 35% of cells | bank 15.9%, top 11.1% of the final netlists (`make slvt-share`'s script) | runs 65 and 69 |
 | Cells | bank about 26,000, spine about 17,000 | bank 41,480, spine 42,436 standard cells after synthesis, 374,276 in all, with `RANGES` = 2 | runs 65 and 69 |
 | Clock insertion delay | at most 595 ps (714 ps behind the divider) | flat: flops 148.4 to 487.7 ps, memories 408.4 to 520.7 ps, AXI registers 374.7 to 460.9 ps | run 69 |
-| Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.351% (VDD) and 0.353% (VSS); top cells 4.242% (VDD) and 3.635% (VSS) at two leaf buffers from the sign-off IR run; the flat analysis of both levels was not finished for run 69 (release 1.1: 1.960% on VDD at the specification's memory power); sign-off reads 5.39% at the banks' single nodes | runs 65 and 69 |
+| Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.351% (VDD) and 0.353% (VSS); top cells 4.242% (VDD) and 3.635% (VSS) at two leaf buffers from the sign-off IR run; flat analysis of both levels 4.110% (VDD) and 3.502% (VSS) at the same buffers with the memories at the specification's 4 and 2 mW (4.140% at the sign-off's memory power), the banks' cells at most 1.956%; sign-off reads 5.39% at the banks' single nodes | runs 65 and 69 |
 | Sign-off | SIGNOFF PASS at both levels | bank passes, top not signed off: see the status below | runs 65 and 69 |
 
 ## Status
@@ -113,7 +114,8 @@ attempts made on it:
 - one slew pin at the top (372.1 ps at SS);
 - flat timing, -70.7 ps at SS, which follows the top's misses;
 - the top cells' static drop at two leaf buffers that the tree stage adds
-  for port registers (4.242% on VDD), not traced;
+  for port registers (4.242% on VDD), which the flat analysis of both levels
+  reads at 4.110%, not traced;
 - the RTL comparison of the received-range memory's write data, which
   stops on registers in its cone that it does not cut, and which cutting
   every register by name does not mend;
