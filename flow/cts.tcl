@@ -402,6 +402,7 @@ if {[info exists port_reach]} {
   set removed 0
   set index 0
   set emptied {}
+  set port_buffers {}
   set tree_master [[ord::get_db] findMaster $tree_buffer]
   foreach move $moves {
     lassign $move inst interface distance feed offset
@@ -438,20 +439,37 @@ if {[info exists port_reach]} {
       incr moved
       set target [$best getName]
     } elseif {$sibling ne ""} {
-      # a leaf buffer of its own beside the sibling, on the sibling's branch
-      set best_branch [dict get $leaves $sibling parent]
+      # A leaf buffer of its own beside the sibling, on the sibling's branch, shared by the later registers
+      # within port_reach of its first one. With a buffer for each register, 51 registers of one late leaf
+      # hung 51 buffers on its branch, which put them 76 ps after their median and stacked the buffers in
+      # one spot (run 71).
       lassign [dict get $leaves $sibling place] sibling_x sibling_y
-      set buffer [odb::dbInst_create $block $tree_master clkbuf_port_$index]
-      $buffer setLocation [expr {round($sibling_x)}] [expr {round($sibling_y) + [[$inst getMaster] getHeight]}]
-      $buffer setPlacementStatus PLACED
-      set leaf_net [odb::dbNet_create $block clknet_port_$index]
-      $leaf_net setSigType CLOCK
-      [$buffer findITerm A] connect $best_branch
-      [$buffer findITerm Y] connect $leaf_net
+      set leaf_net ""
+      if {[dict exists $port_buffers $sibling]} {
+        foreach {candidate anchor_x anchor_y} [dict get $port_buffers $sibling] {
+          set loads [expr {[llength [$candidate getITerms]] - 1}]
+          set reach [expr {double(abs($x - $anchor_x) + abs($y - $anchor_y)) / $dbu}]
+          if {$loads < $leaf_loads && $reach <= $port_reach} {
+            set leaf_net $candidate
+            break
+          }
+        }
+      }
+      if {$leaf_net eq ""} {
+        set best_branch [dict get $leaves $sibling parent]
+        set buffer [odb::dbInst_create $block $tree_master clkbuf_port_$index]
+        $buffer setLocation [expr {round($sibling_x)}] [expr {round($sibling_y) + [[$inst getMaster] getHeight]}]
+        $buffer setPlacementStatus PLACED
+        set leaf_net [odb::dbNet_create $block clknet_port_$index]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm A] connect $best_branch
+        [$buffer findITerm Y] connect $leaf_net
+        dict lappend port_buffers $sibling $leaf_net $x $y
+        incr index
+      }
       $pin disconnect
       $pin connect $leaf_net
       incr buffered
-      incr index
       set target [format "%s beside %s, %.1f um from it" [$leaf_net getName] [$sibling getName] \
         [expr {double(abs($x - $sibling_x) + abs($y - $sibling_y)) / $dbu}]]
     } else {
@@ -467,7 +485,7 @@ if {[info exists port_reach]} {
     incr removed [remove_unloaded $net]
   }
   set leaves [find_leaves]
-  port_summary $leaves [format "with %d moved to a nearer leaf and %d to leaves of their own, %d buffers removed" $moved $buffered $removed]
+  port_summary $leaves [format "with %d moved to a nearer leaf and %d to %d leaves of their own, %d buffers removed" $moved $buffered $index $removed]
 }
 
 # bank trunk
