@@ -129,11 +129,13 @@ foreach net [$block getNets] {
 # On a routed database the resizer builds the buffer tree of a net from its global route, and the
 # stored guides miss pins that the router now places in the next gcell, which stops the repair
 # (RSZ-0074). Setup repair therefore runs without the moves that build such trees (buffering and
-# buffer removal) and keeps sizing, threshold swaps, pin swaps and cloning.
+# buffer removal) and keeps sizing, threshold swaps and pin swaps. Cloning is left out as well: a clone
+# takes some of its gate's loads, and where one of them was the scan input of a held flop the repair
+# stopped (ODB-0370, run 73).
 set setup_margin 5
 set hold_margin 5
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
 
 foreach object $held_sinks {
   $object setDoNotTouch 0
