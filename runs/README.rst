@@ -716,6 +716,66 @@ area.
      - 0
      - 0 (sign-off)
      - 173,831 (386.21 x 450.09)
+   * - 70
+     - ``ack_bank``, 7555562 by ``make signoff`` from an empty build folder, the ECO stage again at d7e0faa
+     - final, sign-off (SIGNOFF PASS), the same database as run 65
+     - 41,480
+     - +2.9 (sign-off)
+     - 0.00
+     - +5.1 (FF)
+     - 0
+     - 0 (sign-off)
+     - 18,291 (171.07 x 106.92)
+   * - 71
+     - ``ack_tracker``, 54d22cf on bank run 70's placed views
+     - clock tree, its port registers' step read, stopped (RSZ-0060)
+     - 42,436
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 72
+     - ``ack_tracker``, run 71 with the port registers' own leaves shared (7555562)
+     - clock tree, its port registers' step read, stopped
+     - 42,436
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 73
+     - ``ack_tracker``, 7555562 on bank run 70 by ``make signoff``, the ECO stage again at d7e0faa
+     - final (ECO result kept), sign-off (SIGNOFF FAIL: clocks, and record against run 69's figures)
+     - 42,436
+     - -83.4 (sign-off)
+     - -0.91
+     - +2.2 (FF)
+     - 0
+     - 0 (sign-off)
+     - 173,831 (386.21 x 450.09)
+   * - 74
+     - ``ack_tracker``, run 73's placement with wide leaves split after the wide leaves' move
+     - clock tree, stopped (new leaves up to +63.3 ps late)
+     - 42,436
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 75
+     - ``ack_tracker``, run 73's placement with wide leaves split before the late leaves are fed again
+     - global route, trial, not taken
+     - 42,436
+     - -105.0 (global route)
+     - -1.37
+     - +10.6 (SS)
+     - 0
+     - not routed
+     - 173,831 (386.21 x 450.09)
 Records:
 
 - ``first_synthesis.rst``: runs 1 to 3, the first cell counts and the choice
@@ -778,8 +838,12 @@ Records:
   signoff``.
 - ``release.rst``: runs 45 to 47, 63 and 64, ``make signoff`` from an
   empty build folder and ``signoff run --release`` for releases 1.0 and 1.1.
+- ``port_leaves.rst``: runs 70 to 75, both levels built again from an
+  empty build folder, the port registers' own leaves shared, the ECO
+  stage's setup repair without cloning, and the trial of splitting wide
+  clock leaves.
 
 Pictures of the placed levels: ``ack_bank_place.png`` (run 6) and
 ``ack_tracker_place.png`` (run 9). Pictures of the routed levels:
 ``ack_bank_final.png`` (run 63, release 1.1, with the window memory mirrored
-in each bank) and ``ack_tracker_final.png`` (run 69, on bank run 65).
+in each bank) and ``ack_tracker_final.png`` (run 73, on bank run 70).

@@ -18,16 +18,16 @@ ack_tracker,bench_decoder_updates_per_kcycle,1000
 ack_tracker,bench_latency_max_cycles,14
 ack_tracker,bench_latency_min_cycles,14
 ack_tracker,bench_latency_spread_cycles,0
-ack_tracker,cell_area_um2,7851.48
+ack_tracker,cell_area_um2,7777.18
 ack_tracker,core_area_um2,172160
 ack_tracker,die_area_um2,173828
 ack_tracker,excepted_endpoints,40
 ack_tracker,exceptions,9
-ack_tracker,hold_slack_ns,0.000393
+ack_tracker,hold_slack_ns,0.002207
 ack_tracker,max_delays_ns,0.943
 ack_tracker,period_ns,0.943
-ack_tracker,power_mw,321.433
-ack_tracker,setup_slack_ns,-0.035239
+ack_tracker,power_mw,319.897
+ack_tracker,setup_slack_ns,-0.08338
 ack_tracker,synth_cells,42428
 ack_tracker,timed_endpoints,36400
-ack_tracker,wire_length_um,817165
+ack_tracker,wire_length_um,813411
