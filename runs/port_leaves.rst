@@ -170,6 +170,27 @@ Scan shift passes through every chain (the top's in 780 s), and the RTL
 comparison, four-state, the bench from every start, the SLVT share (bank
 15.9%, top 11.1%), the floorplan check and the hand-off views pass.
 
+RTL comparison
+==============
+
+The comparison of the received-range memory's write data had stopped since
+release 1.1 on registers in the write data's cone that it did not cut. Their
+names had misled the earlier attempt to cut every register: ``r8_data[6]``
+to ``[15]`` have no flop of that name because synthesis names those flops
+``r8_conn`` and ``r8_space``, the wires that the bank reads them by. The
+check now finds the registers that the write data's logic reads by a cone
+search on both sides, pairs them by every name on their output wire, cuts
+them on both sides with the QN outputs inverted back, and stops on any
+register in either cone that has no partner. On bank run 70's netlist it
+cuts 18 registers (``r9_pn``, ``u_init.active`` and the window's open-row
+register) and proves all 256 bits in 36 s::
+
+    PASS /var/cache/bornholm-ack/main-build/ack_bank/final.v: 256 of 256 write data bits of the received-range memory proved equal to the RTL (224 carry logic, 18 registers cut)
+
+Its bad case, a model without the length limit, still gives a MISS with a
+counterexample. The proof is combinational: each cut register is taken as
+equal to its RTL partner, and its own next-state logic is not proved here.
+
 Wide leaves split (not taken)
 =============================
 

@@ -102,8 +102,8 @@ Closed in this state:
   check, the hand-off views, the top cells' static drop (1.692% on VDD),
   the flat static drop of both levels (1.960% on VDD at the specification's
   memory power) and the RTL comparison of the received-range memory's
-  write data (256 of 256 bits, with every register that its logic reads
-  cut on both sides).
+  write data (256 of 256 bits of bank run 70's netlist, with every
+  register that its logic reads cut on both sides).
 
 Open, each listed in `signoff/pending` with its figure, its cause and the
 attempts made on it:
