@@ -59,6 +59,7 @@ module ack_tracker
 
   logic               rst;
   logic               rst_axi;
+  logic               axi_response_reset;
   logic               rx0_port_reset;
   logic               rx1_port_reset;
   logic               ntc_port_reset;
@@ -127,6 +128,14 @@ module ack_tracker
     .clk      (clk_axi),
     .rst_n_in (s_axi_aresetn),
     .rst      (rst_axi)
+  );
+
+  // The response valids must be low from the first clk_axi edge that samples the pin low, a0, and the
+  // synchroniser acts only from a1. A master that is out of reset at a1 would take a response offered there.
+  reset_sample u_reset_axi_response (
+    .clk      (clk_axi),
+    .rst_n_in (s_axi_aresetn),
+    .rst      (axi_response_reset)
   );
 
   // port resets
@@ -296,6 +305,7 @@ module ack_tracker
   axi_regs u_axi (
     .clk             (clk_axi),
     .rst             (rst_axi),
+    .response_reset  (axi_response_reset),
     .ports_open      (ports_open),
     .core_rst        (rst),
     .core_port_reset (axi_port_reset),

@@ -449,7 +449,7 @@ module ack_bank import ack_pkg::*; (
 
   ack_summary u_summary (
     .clk            (clk),
-    .sent_check     (r10_sent_apply),
+    .sent_check     (r10_sent_apply && !rst_q),
     .newly          (r10_newly),
     .newly_wrapped  (r10_newly_wrapped),
     .lost           (r10_lost),

@@ -1,6 +1,7 @@
 module axi_regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        response_reset,
   input  logic        ports_open,
   input  logic        core_rst,
   input  logic        core_port_reset,
@@ -57,19 +58,19 @@ module axi_regs (
   logic        rvalid_q;
   logic        shut;
 
-  // Both synchronisers shut the port one clk_axi edge before their reset acts: the AXI reset's for
-  // the readys and response valids, the core reset's own copy for the readys, since nothing may be
-  // accepted at or after the edge that resets the logic behind the port.
+  // Both synchronisers shut the readys one clk_axi edge before their reset acts, the AXI reset's and
+  // the core reset's own copy, since nothing may be accepted at or after the edge that resets the logic
+  // behind the port. The response valids are low from the edge that first samples the AXI reset.
   assign shut = rst || core_port_reset;
   assign s_axi_awready = awready_q && !shut;
   assign s_axi_wready = wready_q && !shut;
   assign s_axi_arready = arready_q && !shut;
-  assign s_axi_bvalid = bvalid_q && !rst;
-  assign s_axi_rvalid = rvalid_q && !rst;
+  assign s_axi_bvalid = bvalid_q && !rst && !response_reset;
+  assign s_axi_rvalid = rvalid_q && !rst && !response_reset;
 
   // one request at a time, write and read taking turns when both wait
-  assign write_go = aw_full && w_full && !s_axi_bvalid;
-  assign read_go = ar_full && !s_axi_rvalid;
+  assign write_go = aw_full && w_full && !bvalid_q;
+  assign read_go = ar_full && !rvalid_q;
   assign issue = !req_valid && (write_go || read_go);
   assign issue_write = write_go && (!read_go || !last_write);
   assign write_done = req_valid && req_write;
