@@ -344,12 +344,10 @@ edge 0.
      - Not affected.
      - Low from a1 until two ``clk_axi`` edges after the first that samples
        ``s_axi_aresetn`` high. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
-       from a1 until a new transfer is answered. Both follow the pin one
-       ``clk_axi`` edge late, as the synchronised reset does, and are not
-       forced low at a0.
+       from a0 until a new transfer is answered, for a reset of one edge as
+       for a longer one.
      - Configuration and counters keep their values. An AXI4-Lite transfer in
-       flight is lost. Its response can still be taken at a1 if it was
-       offered from a0, and none is offered after that. A write in flight
+       flight is lost, and no response is offered for it. A write in flight
        may or may not have taken effect.
 
 Initialisation takes at least 128 core cycles from the edge that first
@@ -474,7 +472,8 @@ time base value at that edge, which for a sent notice is the send time.
    * - 31:0
      - pn
      - Open: first packet number to be sent (normally 0). Sent: the packet
-       sent. Received: the packet received. Report: ignored.
+       sent, within 2^31 of the connection's window base. Received: the packet
+       received. Report: ignored.
    * - 40:32
      - conn
      - Connection.

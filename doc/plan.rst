@@ -77,7 +77,8 @@ Spine units
    * - ``time_base``
      - 16-bit time stamp, advanced once every ``TICK_CYCLES`` core cycles.
    * - wrappers
-     - ``reset_sync`` (one per domain), ``clock_divider``, ``clock_mux`` (test
+     - ``reset_sync`` (one per domain), ``reset_sync_divided`` (the AXI4-Lite
+       readys' and response valids' own), ``clock_divider``, ``clock_mux`` (test
        bypass of the divider), ``clock_gate`` (ICG with test enable),
        ``sram_64x256``, ``sram_128x64``.
 
@@ -789,11 +790,20 @@ force the ready outputs low through one gate from the first edge of their
 clock after the pin is sampled low, and
 the gated ready is the one that the port's handshake uses, so that no beat or
 notice is taken at the edge that resets the logic behind its port, and no
-AXI4-Lite request after it. The AXI4-Lite readys and response valids are forced
-low by the AXI synchroniser's output in the same way. The event path (T13 and
+AXI4-Lite request after it. The AXI4-Lite readys are forced low by the AXI
+synchroniser's output in the same way. The response valids are forced low from
+a0, the ``clk_axi`` edge that first samples ``s_axi_aresetn`` low, because a
+master that sees a reset of one edge is out of reset at a1, where the AXI
+synchroniser's output first acts. They have a synchroniser of their own whose
+first stage samples the pin at the core edge before each ``clk_axi`` edge,
+where the pin has settled within its 943 ps, and whose second stage runs on
+``clk_axi``. The event path (T13 and
 E14) and the counters stay in reset for one cycle after the spine's reset,
 because a bank registers its reset once more and an event that it registers at
-the edge at which the spine's reset acts reaches T13 a cycle later.
+the edge at which the spine's reset acts reaches T13 a cycle later. Inside the
+bank, every flag that reaches an output without a reset of its own (the window
+overflow that the summary stage registers) takes its condition only while the
+bank's registered reset is low.
 
 A reset of ``clk`` alone resets the spine and the banks, reinitialises every
 memory row and returns the configuration and counters to their defaults. The

@@ -130,12 +130,15 @@ module ack_tracker
     .rst      (rst_axi)
   );
 
-  // The response valids must be low from the first clk_axi edge that samples the pin low, a0, and the
-  // synchroniser acts only from a1. A master that is out of reset at a1 would take a response offered there.
-  reset_sample u_reset_axi_response (
-    .clk      (clk_axi),
-    .rst_n_in (s_axi_aresetn),
-    .rst      (axi_response_reset)
+  // The response valids must be low from a0, the first clk_axi edge that samples the pin low, since a master
+  // out of reset at a1 would take a response offered there. The pin settles within half a clk_axi period, so
+  // this synchroniser's first stage samples it at the core edge before each clk_axi edge.
+  reset_sync_divided u_reset_axi_response (
+    .clk         (clk),
+    .clk_divided (clk_axi),
+    .sample      (!axi_phase),
+    .rst_n_in    (s_axi_aresetn),
+    .rst         (axi_response_reset)
   );
 
   // port resets
