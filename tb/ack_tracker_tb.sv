@@ -1054,14 +1054,17 @@ module ack_tracker_tb;
     if (last_rvalid === 1'b1 && s_axi_rready)
       probe_response(1'b0, edge_index);
 
-    // an offered response stays until it is taken
-    if (!(probe_kind == PROBE_AXI && edge_index >= 2)) begin
+    // an offered response stays until it is taken, or until a0 of an AXI4-Lite reset, where both valids fall
+    if (!(probe_kind == PROBE_AXI && edge_index >= 0)) begin
       if (last_bvalid === 1'b1 && !s_axi_bready && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== last_bresp))
         probe_fail_once(11, $sformatf("write response withdrawn at edge %0d before it was taken", edge_index));
       if (last_rvalid === 1'b1 && !s_axi_rready &&
           (s_axi_rvalid !== 1'b1 || s_axi_rdata !== last_rdata || s_axi_rresp !== last_rresp))
         probe_fail_once(12, $sformatf("read response changed at edge %0d before it was taken", edge_index));
     end
+    if (probe_kind == PROBE_AXI && edge_index == 0 && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+      probe_fail_once(13, $sformatf("bvalid %b rvalid %b in the cycle from a0, low from a0", s_axi_bvalid,
+                                    s_axi_rvalid));
 
     // AXI4-Lite reset: valids drop with s_axi_aresetn, and a transfer still in flight at a1 is lost
     if (probe_kind == PROBE_AXI) begin
