@@ -303,6 +303,8 @@ module ack_tracker_tb;
   int          probe_hold;
   logic        probe_after_reset;
   logic        probe_new_answered;
+  int          probe_early_accept;
+  int          probe_early_answer;
   logic        probe_readback;
   logic [2:0]  probe_port_open;
   logic [2:0]  probe_axi_open;
@@ -948,6 +950,8 @@ module ack_tracker_tb;
   function automatic void probe_accept(input int edge_index);
     probe_accepted = 1'b1;
     probe_accept_edge = edge_index;
+    if (!probe_after_reset)
+      probe_early_accept = edge_index;
     last_activity = cycle;
   endfunction
 
@@ -1048,6 +1052,12 @@ module ack_tracker_tb;
       s_axi_arvalid = 1'b0;
       if (probe_busy && !probe_item.write && !probe_accepted)
         probe_accept(edge_index);
+    end
+    if (probe_kind == PROBE_AXI && edge_index >= 2 && probe_busy && !probe_after_reset) begin
+      if (last_bvalid === 1'b1 && s_axi_bready)
+        probe_fail_once(14, $sformatf("write response taken at a%0d for a transfer lost at a0", edge_index / 2));
+      if (last_rvalid === 1'b1 && s_axi_rready)
+        probe_fail_once(15, $sformatf("read response taken at a%0d for a transfer lost at a0", edge_index / 2));
     end
     if (last_bvalid === 1'b1 && s_axi_bready)
       probe_response(1'b1, edge_index);
@@ -1150,6 +1160,8 @@ module ack_tracker_tb;
       probe_answer_edge = int'(cycle - probe_zero);
       if (probe_after_reset)
         probe_new_answered = 1'b1;
+      else
+        probe_early_answer = probe_answer_edge;
     end
   endfunction
 
@@ -1164,6 +1176,8 @@ module ack_tracker_tb;
     probe_readback = 1'b0;
     probe_new_answered = 1'b0;
     probe_after_reset = 1'b0;
+    probe_early_accept = NO_EDGE;
+    probe_early_answer = NO_EDGE;
     probe_port_open = '0;
     probe_axi_open = '0;
     probe_reported = '0;
@@ -1288,6 +1302,40 @@ module ack_tracker_tb;
     launch = (axi_phase === 1'b1 ? cycle + 1 : cycle + 2) + 2;
     probe_zero = launch - probe_launch_edge;
     probe_run(PROBE_QUIET);
+  endtask
+
+  // AXI4-Lite resets as axisweep for a single transfer, whose response must fall due at a0 in one round; the
+  // edges from acceptance to response are taken from the rounds answered before a0
+  task automatic response_sweep(input int length, input int first, input int last);
+    int accepted [$];
+    int latency;
+    logic due;
+    if (probe_script.size() != 1) begin
+      fail("axiresponse takes exactly one probe transfer");
+      return;
+    end
+    latency = NO_EDGE;
+    for (int delay = first; delay <= last; delay++) begin
+      axi_probe(length, delay);
+      accepted.push_back(probe_early_accept);
+      if (probe_early_accept != NO_EDGE && probe_early_answer < 0) begin
+        if (latency != NO_EDGE && probe_early_answer - probe_early_accept != latency)
+          fail($sformatf("response %0d core edges after acceptance, %0d in an earlier round",
+                         probe_early_answer - probe_early_accept, latency));
+        latency = probe_early_answer - probe_early_accept;
+      end
+    end
+    due = 1'b0;
+    foreach (accepted[i])
+      if (latency != NO_EDGE && accepted[i] != NO_EDGE && accepted[i] + latency == 0) begin
+        due = 1'b1;
+        if (verbose)
+          $display("response due at a0 with a0 %0d clk_axi periods after the request", first + i + 2);
+      end
+    if (latency == NO_EDGE)
+      fail("no round was answered before a0, so no response is known to fall due at a0");
+    else if (!due)
+      fail($sformatf("no round had its response due at a0 (%0d core edges from acceptance)", latency));
   endtask
 
   task automatic step();
@@ -1426,6 +1474,7 @@ module ack_tracker_tb;
     case (name)
       "core_reset": return "core_reset_ports";
       "axi_reset": return "axi_reset_ports";
+      "axi_reset_ports": return "axi_reset_responses";
       default: return "";
     endcase
   endfunction
@@ -1715,6 +1764,12 @@ module ack_tracker_tb;
             axi_probe(length, delay);
           probe_script.delete();
         end
+        // axiresponse LENGTH FIRST LAST: axisweep for one transfer, with its response due at a0 in one round
+        "axiresponse": begin
+          void'($sscanf(line, "%s %d %d %d", command, length, first, last));
+          response_sweep(length, first, last);
+          probe_script.delete();
+        end
         "end": begin
           if (next_file == "")
             finish_run();
@@ -1724,7 +1779,7 @@ module ack_tracker_tb;
             fail({"cannot read tests/cases/", next_file, ".txt"});
             finish_run();
           end
-          next_file = "";
+          next_file = follower(next_file);
         end
         default: fail({"unknown line in the case file: ", line});
       endcase
