@@ -1338,6 +1338,64 @@ module ack_tracker_tb;
       fail($sformatf("no round had its response due at a0 (%0d core edges from acceptance)", latency));
   endtask
 
+  // core reset of length edges with the queued notice accepted at edge accept_edge, at or before edge 0; the
+  // registers of the probe script are read once initialisation has ended
+  task automatic notice_probe(input int length, input int phase, input int accept_edge);
+    longint drop;
+    int taken;
+    string clock_text;
+    probe_phase = phase;
+    if (phase == 0)
+      clock_text = "rising";
+    else
+      clock_text = "not rising";
+    probe_begin(PROBE_CORE, $sformatf("%0d-edge core reset, clk_axi %s at edge 0, notice accepted at edge %0d",
+                                      length, clock_text, accept_edge));
+    probe_queue.delete();
+    probe_length = length;
+    probe_launch_edge = 0;
+    probe_offer = 0;
+    probe_offset = 0;
+
+    drop = cycle + 10 - accept_edge;
+    if ((axi_phase === 1'b1) != ((phase == 0) == ((drop - cycle) % 2 == 0)))
+      drop++;
+    probe_zero = drop + 1;
+    hold_off = int'(probe_zero + accept_edge - 1 - cycle);
+
+    // nothing may be offered after edge 0, so a notice still waiting there is withdrawn
+    taken = NO_EDGE;
+    while (cycle < probe_zero) begin
+      step();
+      if (taken == NO_EDGE && source_size(2) == 0)
+        taken = int'(cycle - probe_zero);
+    end
+    if (taken == NO_EDGE) begin
+      probe_fail("notice not accepted by edge 0");
+      flush_source(2);
+      ntc_valid = 1'b0;
+    end else if (taken != accept_edge)
+      probe_fail($sformatf("notice accepted at edge %0d", taken));
+    probe_run(QUIET_CYCLES);
+  endtask
+
+  task automatic notice_sweep(input int length, input int first, input int last);
+    item_t notices [$];
+    notices = notice_queue;
+    notice_queue.delete();
+    if (notices.size() == 0 || source_size(0) > 0 || source_size(1) > 0 || last > 0) begin
+      fail("rstnotice takes queued notices only, accepted at or before edge 0");
+      return;
+    end
+    for (int edge_index = first; edge_index <= last; edge_index++) begin
+      for (int i = 0; i < notices.size() - 1; i++)
+        notice_queue.push_back(notices[i]);
+      run_segment(PROBE_CORE_TIMEOUT);
+      notice_queue.push_back(notices[notices.size() - 1]);
+      notice_probe(length, edge_index & 1, edge_index);
+    end
+  endtask
+
   task automatic step();
     logic marked;
     @(negedge clk);
@@ -1475,6 +1533,7 @@ module ack_tracker_tb;
       "core_reset": return "core_reset_ports";
       "axi_reset": return "axi_reset_ports";
       "axi_reset_ports": return "axi_reset_responses";
+      "core_reset_ports": return "core_reset_overflow";
       default: return "";
     endcase
   endfunction
@@ -1768,6 +1827,14 @@ module ack_tracker_tb;
         "axiresponse": begin
           void'($sscanf(line, "%s %d %d %d", command, length, first, last));
           response_sweep(length, first, last);
+          probe_script.delete();
+        end
+        // rstnotice LENGTH FIRST LAST: core resets of LENGTH edges, one for each edge from FIRST to LAST at or before
+        // edge 0, at which the last queued notice is accepted; the notices queued before it are applied ahead of
+        // every round, and the registers of the probe script are read after initialisation
+        "rstnotice": begin
+          void'($sscanf(line, "%s %d %d %d", command, length, first, last));
+          notice_sweep(length, first, last);
           probe_script.delete();
         end
         "end": begin
