@@ -444,8 +444,12 @@ cases by name.
        edge 4 and is counted.
      - serious
      - The event path (T13, E14) and the counters stay in reset for one cycle
-       after the spine's reset.
-     - ``test=core_reset``: ``core_reset_one_edge_mid_traffic``
+       after the spine's reset. The bank's window-overflow flag, which its
+       summary stage registers without a reset, takes its sent check only
+       while the bank's registered reset is low, since a SENT held in B10 at
+       edge 3 otherwise reached ``st_overflow`` at edge 4 and was counted.
+     - ``test=core_reset``: ``core_reset_one_edge_mid_traffic`` and
+       ``core_reset_one_edge_window_overflow_in_flight``
    * - H3
      - The plan did not say whether the slave's own handshake uses the
        registered ready or the gated one. With the registered one a write is
@@ -492,12 +496,17 @@ cases by name.
      - None: no bench case starts a reset inside the lengthened period
    * - H9
      - BVALID, RVALID and the readys stay as they were in the cycle after a0,
-       where AMBA AXI asks a slave to drive the valids low during reset.
-     - minor
-     - None: the slave's reset is synchronised, so they follow the pin one
-       ``clk_axi`` edge late, as the specification states. The master is in
-       reset over the same edge.
-     - ``test=axi_reset``: ``axi_reset_*_transfers_in_flight``
+       where AMBA AXI asks a slave to drive the valids low during reset. After
+       a reset of one edge the master takes a response offered there at a1.
+     - moderate
+     - The response valids have a synchroniser of their own, whose first
+       stage samples the pin at the core edge before each ``clk_axi`` edge, so
+       they are low from a0. A master that sees a reset of one edge is out of
+       reset at a1 and would otherwise take a response of a lost transfer.
+       The readys stay as they were, since the master drives no valid during
+       its reset.
+     - ``test=axi_reset``: ``axi_reset_*_transfers_in_flight`` and
+       ``axi_reset_*_response_due_at_a0``
    * - H10
      - ``STATUS.ready`` cannot be read as 0 during initialisation, because
        ARREADY is low then.
