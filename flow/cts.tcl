@@ -1076,6 +1076,47 @@ proc timing_figures {label} {
 }
 timing_figures cts_tree
 
+# clock gate enables
+# The tree builder places each clock gate and each of its copies among the gate's registers, which can stand
+# far from the logic that drives the enable. In run 73 decoder 0's skid gate stood 92 um below its enable's
+# AND gate, which stays with the port's ready register beside the crossbar, so rx0_valid ran 227 um north
+# and back. The first gate ahead of such an enable, past any buffers, gets a copy beside the clock gate.
+if {[info exists enable_reach]} {
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm ENA]
+    set driver [[$enable getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    if {[[$source getMaster] isSequential] || [[$source getMaster] getType] ne "CORE"} continue
+    lassign [centre [$inst getBBox]] gate_x gate_y
+    lassign [centre [$source getBBox]] source_x source_y
+    if {abs($gate_x - $source_x) + abs($gate_y - $source_y) < $enable_reach * $dbu} continue
+    set copy [odb::dbInst_create $block [$source getMaster] enable_copy_$copies]
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block enable_copy_net_$copies]
+    [$copy findITerm [[$driver getMTerm] getName]] connect $net
+    $enable disconnect
+    $enable connect $net
+    $copy setLocation [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]
+    $copy setPlacementStatus PLACED
+    puts [format "cts: %s enable from %s %.1f um away, now from enable_copy_%d beside it" [$inst getName] [$source getName] \
+      [expr {(abs($gate_x - $source_x) + abs($gate_y - $source_y)) / double($dbu)}] $copies]
+    incr copies
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # timing repair at both corners
 # Hold keeps a margin because a bank's hold reads a few ps worse in flat timing than alone.
 repair_timing -setup -setup_margin 5 -verbose

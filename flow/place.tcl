@@ -16,6 +16,61 @@ buffer_ports -buffer_cell [lindex $buffer_cell 0]
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 global_placement -timing_driven -routability_driven -density $place_density
 
+# south port buffers at the spine
+# A south pin under a bank reaches the spine over the bank on M6 and M7, where no cell can stand. With its
+# buffer among its loads, the net crossed the bank on a diagonal, and the repair's buffers on it were
+# legalised into the channel above the bank, up to 70 um off the path (run 73: 284 ps from rx0_data[31]
+# to its buffer). Each such port's buffer moves to the spine's edge beside the pin, nearest pins lowest.
+if {[info exists spine_ports_row]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  set spine_left [$die xMin]
+  set spine_right [$die xMax]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= $centre} {
+      set spine_left [expr {max($spine_left, [$box xMax])}]
+    } elseif {[$box xMin] >= $centre} {
+      set spine_right [expr {min($spine_right, [$box xMin])}]
+    }
+  }
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    if {[$box yMin] > [$die yMin] || [$bterm getNet] eq "NULL"} continue
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$x >= $spine_left && $x <= $spine_right} continue
+    set buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[string match {input*} [[$iterm getInst] getName]] || [string match {output*} [[$iterm getInst] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} continue
+    lappend buffers [list [expr {$x < $spine_left ? $spine_left - $x : $x - $spine_right}] [expr {$x < $spine_left}] $buffer]
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set count {0 0 1 0}
+  foreach item [lsort -real -index 0 $buffers] {
+    lassign $item distance left buffer
+    set rank [dict get $count $left]
+    dict set count $left [expr {$rank + 1}]
+    set y [expr {[$core yMin] + ($rank % $spine_ports_row) * $row_height}]
+    set step [expr {($rank / $spine_ports_row) * [[$buffer getMaster] getWidth] * 2}]
+    if {$left} {
+      set x [expr {$spine_left + $step}]
+    } else {
+      set x [expr {$spine_right - $step - [[$buffer getMaster] getWidth]}]
+    }
+    $buffer setLocation $x $y
+  }
+  puts "place: [llength $buffers] south port buffers moved to the spine's edge"
+}
+
 # other uses of the window memory's read data behind a buffer at its pins
 if {[info exists window_read_buffer]} {
   source flow/window_read.tcl

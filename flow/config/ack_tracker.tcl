@@ -37,6 +37,8 @@ set port_reach 20.0
 set port_band 20.0
 set test_ports {scan_en test_mode}
 set port_fanout 64
+# A clock gate more than 30 um from the gate that drives its enable gets a copy of that gate beside it.
+set enable_reach 30.0
 
 # global route
 # Setup repair keeps its buffers: with the leaves balanced, a removed buffer that the repair put back
@@ -61,6 +63,8 @@ set sync_first_stages {u_reset_core.meta* u_reset_axi.meta* u_reset_rx0.meta* u_
 
 # placement
 set place_density 0.60
+# buffers of south ports outside the spine stand in columns of 60 rows at its edges
+set spine_ports_row 60
 
 # bank views from its placed database, an estimate until the bank is routed
 set block_views [list [dict create lef build/ack_bank/ack_bank.lef slow build/ack_bank/ack_bank_slow.lib typical build/ack_bank/ack_bank_typical.lib fast build/ack_bank/ack_bank_fast.lib]]
