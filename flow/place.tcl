@@ -69,6 +69,17 @@ if {[info exists spine_ports_row]} {
     $buffer setLocation $x $y
   }
   puts "place: [llength $buffers] south port buffers moved to the spine's edge"
+
+  # The repairs would still buffer the pin's net over the bank, for its length or for hold, and their
+  # buffers would land in the channel above it again (run 79: 316 ps from rx0_data[47] to its buffer).
+  foreach item $buffers {
+    foreach iterm [[lindex $item 2] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+        $net setDoNotTouch 1
+      }
+    }
+  }
 }
 
 # other uses of the window memory's read data behind a buffer at its pins
