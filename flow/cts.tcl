@@ -1118,9 +1118,11 @@ if {[info exists enable_reach]} {
 }
 
 # timing repair at both corners
-# Hold keeps a margin because a bank's hold reads a few ps worse in flat timing than alone.
+# Hold keeps a margin because a bank's hold reads a few ps worse in flat timing than alone. Its buffers may
+# reach 40% of the instances, since the top's reached the default 20% (RSZ-0060, run 80) with the south
+# pins' nets held from the repairs.
 repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
 
 # hold misses left by the repair
 # The repair gave up on the scan input of an AXI register that a chain's first port reaches (RSZ-0064,
