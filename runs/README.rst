@@ -776,6 +776,66 @@ area.
      - 0
      - not routed
      - 173,831 (386.21 x 450.09)
+   * - 76
+     - ``ack_bank``, bc84cd7 (the overflow flag's reset) by ``make bank-final``, signed off at f57ff3e
+     - final, sign-off (SIGNOFF FAIL: electrical, 8 pins on one tie cell's net)
+     - 41,477
+     - +3.2 (sign-off)
+     - 0.00
+     - +4.3 (FF)
+     - 0
+     - 0 (sign-off)
+     - 18,291 (171.07 x 106.92)
+   * - 77
+     - ``ack_tracker``, run 73's placement with copies of the clock gates' enable gates
+     - global route, trial
+     - 42,436
+     - -83.3 (global route)
+     - -1.31
+     - +10.0 (FF)
+     - 0
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 78
+     - ``ack_tracker``, run 73's netlist placed again with the south port buffers at the spine's edge, and run 77's copies
+     - global route, trial
+     - 42,436
+     - -64.9 (global route)
+     - -0.84
+     - +10.0 (FF)
+     - 0
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 79
+     - ``ack_tracker``, f57ff3e on bank run 76 by ``make signoff``
+     - detailed route, stopped (-299.3 ps at global route after its repair)
+     - 42,203
+     - -299.3 (global route)
+     - -4.09
+     - -122.6 (FF)
+     - 0
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 80
+     - ``ack_tracker``, 7f69470 on bank run 76 (south port buffers at the spine's edge, their nets held, enable copies)
+     - final, sign-off (SIGNOFF FAIL: routing, and a pending row and the record that it asked to renew)
+     - 42,203
+     - -6.0 (sign-off)
+     - -0.03
+     - +2.3 (FF)
+     - 0
+     - 0 (sign-off), 2 routing markers on M7
+     - 173,831 (386.21 x 450.09)
+   * - 81
+     - ``ack_tracker``, run 80 without the south port buffers' move (enable copies alone), in a build folder of its own
+     - ECO stage, stopped for run 80
+     - 42,203
+     - -10.5 (flow's report after the ECO stage)
+     - -0.01
+     - +3.5 (FF)
+     - 0
+     - not checked
+     - 173,831 (386.21 x 450.09)
 Records:
 
 - ``first_synthesis.rst``: runs 1 to 3, the first cell counts and the choice
@@ -842,6 +902,9 @@ Records:
   empty build folder, the port registers' own leaves shared, the ECO
   stage's setup repair without cloning, and the trial of splitting wide
   clock leaves.
+- ``reset_responses.rst``: runs 76 to 81, the response valids low from a0
+  and the overflow flag's reset, the bank built again, and the trials of
+  the top's clock gate enables and south port buffers.
 
 Pictures of the placed levels: ``ack_bank_place.png`` (run 6) and
 ``ack_tracker_place.png`` (run 9). Pictures of the routed levels:

@@ -370,3 +370,35 @@ and adds one survivor, open:
   fails every run. The drawn mutant, as the sign-off builds it from Yosys's
   reading of the RTL, passes every run, so it is not the same change. Its
   effect was not traced, and no better case has been written yet.
+
+Response valids and the overflow flag
+=====================================
+
+Two hand-written case files were added, read after the reset cases at the
+ports by the same runs, so the bench keeps its twelve runs:
+``axi_reset_responses.txt`` (command ``axiresponse``: one write or read a
+round with both response readys held high, swept until a round has its
+response due at a0, for AXI resets of one and two edges) and
+``core_reset_overflow.txt`` (command ``rstnotice``: a SENT that slides the
+window past eight outstanding packets, accepted at each edge from 14 before
+edge 0 to edge 0 of a one-edge core reset, and every counter read after
+initialisation). The AXI4-Lite reset probe now expects both response valids
+low from a0. On e4cd2d6 the new cases fail with the valid high in the cycle
+from a0, the response taken at a1, and ``WINDOW_OVERFLOWS`` reading 1 after
+the SENT at edge -4. Each new command was seen to fail on a bad case file
+(no round due at a0, no round answered before a0, more than one transfer)
+and on a notice port changed by hand to accept late or early.
+
+The draws at commit 9f832b8 pass both levels' thresholds. Their survivors
+are open: at the top ``reset_sync_divided.sv:18`` (the AXI4-Lite ports'
+synchroniser, above), ``decoder_delay.sv:19`` (above), ``sram_128x64.sv:10``
+(a window memory's enable stuck at 1), ``frame_decoder.sv:573``
+(decoder 0's ``more`` stuck at 0 in the carried byte), ``frame_decoder.sv:608``
+(decoder 1's ``bias``, of the kind argued above for ``frame_decoder.sv:555``), and in the bank ``loss_frontier.sv:49`` (above),
+``sram_64x256.sv:10`` (the bitmap memory's clock inverted) and
+``ack_bank.sv:287`` (``r8_valid`` stuck at 1 in the received-range read). No
+better case has been written for those not argued above. The simulation of
+all twelve runs took 33.4 s and 44.6 s on a loaded machine against the
+sign-off's 40 s, so the bar is not assured under load. A wider sweep of core
+resets of one to six edges with every kind of traffic, outside the bench,
+found no other event or count that escapes a reset.

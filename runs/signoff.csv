@@ -2,32 +2,32 @@ name,figure,value
 ack_bank,bench_decoder_updates_per_kcycle,1000
 ack_bank,bench_latency_max_cycles,14
 ack_bank,bench_latency_min_cycles,14
-ack_bank,cell_area_um2,5166.99
+ack_bank,cell_area_um2,5163.71
 ack_bank,core_area_um2,17992
 ack_bank,die_area_um2,18291
 ack_bank,excepted_endpoints,0
 ack_bank,exceptions,4
-ack_bank,hold_slack_ns,0.005086
+ack_bank,hold_slack_ns,0.004344
 ack_bank,period_ns,0.943
-ack_bank,power_mw,36.9549
-ack_bank,setup_slack_ns,0.002898
-ack_bank,synth_cells,41476
+ack_bank,power_mw,36.9848
+ack_bank,setup_slack_ns,0.00318
+ack_bank,synth_cells,41477
 ack_bank,timed_endpoints,15320
-ack_bank,wire_length_um,353416
+ack_bank,wire_length_um,351967
 ack_tracker,bench_decoder_updates_per_kcycle,1000
 ack_tracker,bench_latency_max_cycles,14
 ack_tracker,bench_latency_min_cycles,14
 ack_tracker,bench_latency_spread_cycles,0
-ack_tracker,cell_area_um2,7777.18
+ack_tracker,cell_area_um2,7904.82
 ack_tracker,core_area_um2,172160
 ack_tracker,die_area_um2,173828
-ack_tracker,excepted_endpoints,40
+ack_tracker,excepted_endpoints,44
 ack_tracker,exceptions,9
-ack_tracker,hold_slack_ns,0.002207
+ack_tracker,hold_slack_ns,0.002323
 ack_tracker,max_delays_ns,0.943
 ack_tracker,period_ns,0.943
-ack_tracker,power_mw,319.897
-ack_tracker,setup_slack_ns,-0.08338
-ack_tracker,synth_cells,42428
-ack_tracker,timed_endpoints,36400
-ack_tracker,wire_length_um,813411
+ack_tracker,power_mw,319.690
+ack_tracker,setup_slack_ns,-0.006043
+ack_tracker,synth_cells,42195
+ack_tracker,timed_endpoints,36406
+ack_tracker,wire_length_um,826601

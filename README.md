@@ -8,25 +8,31 @@ update crossbar, the notice port, the event outputs and the AXI4-Lite
 registers. It is built in ASAP7 at 1.06 GHz, from SystemVerilog RTL to GDS,
 with the team's own Yosys and OpenROAD flow.
 
-Neither level is signed off. The current layout is bank run 70 and top run
-73, built by `make signoff` from an empty build folder with the inputs of
-commit d7e0faa (`runs/port_leaves.rst`). Bank run 70 repeats run 65, and its
-sign-off passes (`SIGNOFF PASS ack_bank`: setup +2.9 ps at SS, hold +5.1 ps
-at FF, static drop 0.353%). The top's sign-off is `SIGNOFF FAIL` on the clocks
-check (port-register skew of 50.2 ps at FF at one decoder register, and
-clock slew of 84.6 ps at TT on 17 AXI register pins), with setup (-83.4 ps
-at SS, from `rx0_valid` into the enable of decoder 0's skid clock gate), two
-slew pins and the sign-off's IR figure at the banks' single nodes open. Hold passes in every mode and corner, and DRC, LVS, crossings,
-equivalence, gate-level simulation and `levels` pass. Of the own checks,
-flat timing (-102.9 ps) fails, and every other passes, among them the
-top cells' static drop (1.692%) and the flat drop of both levels (1.960%).
+Neither level is signed off. The current layout is bank run 76 and top run
+80 (`runs/reset_responses.rst`). Bank run 76 was built by `make` from
+synthesis with the RTL of commit bc84cd7, and its sign-off fails only on the
+slew of one tie cell's net (eight pins at 386 ps against 320 ps), listed as
+open, so it reads `SIGNOFF OPEN ack_bank`, with setup +3.2 ps at SS, hold
++4.3 ps at FF and a static drop of 0.355%. Top run 80 was built by `make`
+with the inputs of commit 7f69470 on bank run 76. Its sign-off is `SIGNOFF FAIL` on routing (two spacing markers on M7
+between two nets of the bank trunk, now listed as open), and on two things it
+asked to be brought up to date, the pending row of port-register skew, which
+no longer fails, and the record of the top's figures, both since done. Setup
+(-6.0 ps at SS on 8 endpoints inside decoder 0), clock slew (170.6 ps at TT
+on 31 pins), one slew pin and the sign-off's IR figure at the banks' single
+nodes are open. Port-register skew now passes at every corner, and
+hold, DRC, LVS, crossings, equivalence and gate-level simulation pass, while
+`levels` follows the bank's open row. Of the own checks, flat timing (-75.8 ps, with the port
+budgets' reference register in a bank) fails, and every other passes, among them the top cells' static drop (1.699%) and
+the flat drop of both levels (FLATIR).
 
-The layout holds the reset changes at the ports: every ready output closes from
-the first edge after the reset pin is sampled low, the AXI4-Lite clock's
-divider keeps every edge that `axi_phase` marks, configuration writes take
-effect only while the ports are open, and the event path stays in reset one
-cycle past the spine's reset. The ECO stage judges FF hold on the core
-clock's paths, runs its setup repair without cloning, and kept its repair.
+The layout holds the reset changes: every ready output closes from the first
+edge after the reset pin is sampled low, the AXI4-Lite clock's divider keeps
+every edge that `axi_phase` marks, configuration writes take effect only
+while the ports are open, the event path stays in reset one cycle past the
+spine's reset, the AXI4-Lite response valids are low from the first
+`clk_axi` edge that samples `s_axi_aresetn` low, and the bank's
+window-overflow flag takes no SENT at the edge where the bank's reset acts.
 These changes need no ECO script or metal patch of an earlier layout,
 because both levels were built again.
 
@@ -34,7 +40,7 @@ Release 1.1 (runs 63 and 64, tag `v1.1` on commit 4fef118) is recorded in
 `runs/release.rst`, and release 1.0 (runs 46 and 47, tag `v1.0`) in the same
 file.
 
-![Routed top level of run 73: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
+![Routed top level of run 80: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -45,26 +51,26 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
 28 ps setup uncertainty and extracted parasitics, from the sign-off runs of
-the bank (run 70) and the top (run 73), and flat timing of both
-(`runs/port_leaves.rst`). Runs are numbered as in
+the bank (run 76) and the top (run 80), and flat timing of both
+(`runs/reset_responses.rst`). Runs are numbered as in
 [runs/](runs/README.rst). Paths through the memories rest on their
 typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps (1.06 GHz) | bank WNS +2.9 ps, top WNS -83.4 ps (TNS -0.91 ns); flat timing -102.9 ps | runs 70 and 73 |
-| AXI4-Lite clock | 1,886 ps, divided and synchronous | divided from the core clock; AXI registers at 356.8 to 442.8 ps (flat) | run 73 |
-| Hold | 8 ps uncertainty, SS and FF | bank +5.1 ps (FF); top +2.2 ps (FF); flat +4.2 ps (FF) | runs 70 and 73 |
-| Fixed latency | at most 14 cycles, equal for every bank | 14 cycles for all 8 banks and both decoders | bench `test=latency`, run 73 |
-| Decoder throughput | one update a cycle | 1,000 updates per 1,000 cycles | bench `test=workload`, run 73 |
-| Partition utilisation | 53% | 55.82% with taps placed, in the outline fixed at freeze, after the loss frontier | runs 65 and 70 |
-| Partition aspect | 1.6:1 | 1.600 (171.072 x 106.920 um) | run 70 |
-| Channels between partitions | at most 12 um | 6.024 um | run 73 |
-| SLVT share | at most 35% of cells | bank 15.9%, top 11.1% of the final netlists (`make slvt-share`'s script) | runs 70 and 73 |
-| Cells | bank about 26,000, spine about 17,000 | bank 41,480, spine 42,436 standard cells after synthesis, 374,276 in all, with `RANGES` = 2 | runs 70 and 73 |
-| Clock insertion delay | at most 595 ps (714 ps behind the divider) | flat: flops 135.0 to 470.8 ps, memories 394.7 to 503.8 ps, AXI registers 356.8 to 442.8 ps | run 73 |
-| Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.351% (VDD) and 0.353% (VSS); top cells 1.692% (VDD) and 1.471% (VSS) from the sign-off IR run; flat analysis of both levels 1.960% (VDD) and 1.330% (VSS) with the memories at the specification's 4 and 2 mW (3.252% and 2.900% at the sign-off's memory power); sign-off reads 5.39% at the banks' single nodes | runs 70 and 73 |
-| Sign-off | SIGNOFF PASS at both levels | bank passes, top not signed off: see the status below | runs 70 and 73 |
+| Core clock | 943 ps (1.06 GHz) | bank WNS +3.2 ps, top WNS -6.0 ps (TNS -26.5 ps); flat timing -75.8 ps | runs 76 and 80 |
+| AXI4-Lite clock | 1,886 ps, divided and synchronous | divided from the core clock; AXI registers at 346.1 to 433.4 ps (flat) | run 80 |
+| Hold | 8 ps uncertainty, SS and FF | bank +4.3 ps (FF); top +2.3 ps (FF); flat +0.5 ps (FF) | runs 76 and 80 |
+| Fixed latency | at most 14 cycles, equal for every bank | 14 cycles for all 8 banks and both decoders | bench `test=latency`, run 80 |
+| Decoder throughput | one update a cycle | 1,000 updates per 1,000 cycles | bench `test=workload`, run 80 |
+| Partition utilisation | 53% | 55.74% with taps placed, in the outline fixed at freeze, after the loss frontier | run 76 |
+| Partition aspect | 1.6:1 | 1.600 (171.072 x 106.920 um) | run 76 |
+| Channels between partitions | at most 12 um | 6.024 um | run 80 |
+| SLVT share | at most 35% of cells | bank 16.5%, top 10.6% of the final netlists (`make slvt-share`'s script) | runs 76 and 80 |
+| Cells | bank about 26,000, spine about 17,000 | bank 41,477, spine 42,195 standard cells after synthesis, 374,011 in all, with `RANGES` = 2 | runs 76 and 80 |
+| Clock insertion delay | at most 595 ps (714 ps behind the divider) | flat: flops 139.9 to 494.7 ps, memories 396.6 to 494.2 ps, AXI registers 346.1 to 433.4 ps | run 80 |
+| Static IR drop | at most 3% (0.5% bank, 2.5% top) | IRFIGURES | runs 76 and 80 |
+| Sign-off | SIGNOFF PASS at both levels | neither level signed off: see the status below | runs 76 and 80 |
 
 ## Status
 
@@ -75,52 +81,52 @@ spine 44.064 um wide, the channels 6.024 um, and the die 386.208 x 450.090 um
 frontier, so that the bitmap's write data depends on its own read bit through
 one gate, as [doc/plan.rst](doc/plan.rst) sets out.
 
-The current layout was built from an empty build folder by `make signoff`,
-which stopped in the top's ECO stage at commit 7555562 and was run again at
-d7e0faa, whose only change to the flow is that stage's (runs 70 to 73,
-`runs/port_leaves.rst`). Every stage of both levels therefore has the inputs
-of d7e0faa. It is not a release, because the top does not pass its
-sign-off. Release 1.1 was built by `make signoff` of commit 9a8a1e7 from an
-empty build folder (`runs/release.rst`).
+The current layout was built by `make` in a build folder that held the
+earlier runs' stages: the bank from synthesis with the RTL of bc84cd7 (run
+76), and the top from synthesis with the inputs of 7f69470 (run 80), whose
+flow and RTL the later commits leave as they are. It is not a release,
+because neither level passes its sign-off. Release 1.1 was built by `make
+signoff` of commit 9a8a1e7 from an empty build folder (`runs/release.rst`).
 
 Closed in this state:
 
 - the specification, the interface and the reviews of the plan, of the
   closure after the first release (C1 to C9, G1 to G4) and of the reset
-  change at the ports (H1 to H10);
-- the bench (12 runs passing, with the reset cases at the ports read by the
+  change at the ports (H1 to H10, with H2 and H9 mended again);
+- the bench (12 runs passing, with the reset cases read by the
   `core_reset` and `axi_reset` runs, coverage met, the mutant bars met at
-  both levels, with the surviving mutants argued in `runs/bench.rst`);
-- at the bank's sign-off (run 70): every check (`SIGNOFF PASS ack_bank`);
-- at the top's sign-off (run 73): placement, grid, routing, DRC, LVS, the
-  macro views, equivalence, the RTL comparison, gate-level simulation,
-  crossings, power, corners, mutants, constraints, `levels`, hold in every
-  mode and corner, and port-register skew at SS and TT;
+  both levels, with the surviving mutants listed in `runs/bench.rst`);
+- at the bank's sign-off (run 76): every check but the slew of one tie net;
+- at the top's sign-off (run 80): placement, grid, DRC, LVS, the macro
+  views, equivalence, the RTL comparison, gate-level simulation, crossings,
+  power, corners, mutants, constraints, hold in every mode and corner, and
+  port-register skew at every corner;
 - of the own checks: four-state, the bench from every start, scan shift
-  through every chain (the top's in 780 s), SLVT share, the floorplan
-  check, the hand-off views, the top cells' static drop (1.692% on VDD),
-  the flat static drop of both levels (1.960% on VDD at the specification's
-  memory power) and the RTL comparison of the received-range memory's
-  write data (256 of 256 bits of bank run 70's netlist, with every
-  register that its logic reads cut on both sides).
+  through every chain, SLVT share, the floorplan check, the hand-off views,
+  the top cells' static drop (1.699% on VDD), the flat static drop of both
+  levels (FLATIR) and the RTL comparison of the received-range memory's
+  write data (256 of 256 bits of bank run 76's netlist).
 
 Open, each listed in `signoff/pending` with its figure, its cause and the
 attempts made on it:
 
-- the top's setup at SS, -83.4 ps on 46 endpoints in decoder 0's input
-  paths from the south pins, the worst into the enable of its skid clock
-  gate, which is clocked about 210 ps before the port budget's reference
-  register;
-- the top's port-register skew at FF, 50.2 ps at `u_decoder1.skid_select[3]`,
-  which the tree stage left on its leaf, fed over 213 um below its branch;
-- clock slew of 84.6 ps at TT on 17 pins of the AXI registers, whose leaf
-  spreads over 62 um of the channel between two banks;
-- two slew pins at the top (395.3 ps and 322.9 ps at SS), not traced;
-- flat timing, -102.9 ps at SS, which follows the top's setup miss;
-- the bank's utilisation in its frozen outline (55.82% placed), because
+- the top's setup at SS, -6.0 ps on 8 endpoints inside decoder 0, from a
+  head register into D1's field total;
+- two spacing markers on M7 between the bank trunk's nets
+  `clknet_trunk_lower` and `clknet_trunk_middle` in the spine, which the
+  routing-rule repair stage's checker did not report;
+- clock slew of 170.6 ps at TT on 31 clock pins of the top, the worst a bank
+  feed register fed over 146 um from a wire buffer below its branch;
+- one slew pin at the top (`output929/Y`, 397.8 ps at SS), not traced;
+- the slew of one tie cell's net in the bank (8 pins at 386 ps), which
+  synthesis maps to a single TIELO cell for 47 loads;
+- flat timing, -75.8 ps at SS in the decoders' input paths, because the
+  flat run's port budget reference is a bank register, 132 ps after the
+  head registers;
+- the bank's utilisation in its frozen outline (55.74% placed), because
   the loss frontier added 6,835 cells after freeze;
-- the top's IR figure at the banks' single nodes (5.39% on VDD and 5.42%
-  on VSS in run 73), a fault of the sign-off's solver, with `make ir-flat`
+- the top's IR figure at the banks' single nodes (5.39% on VDD and 5.43%
+  on VSS in run 80), a fault of the sign-off's solver, with `make ir-flat`
   standing in;
 - the review's finding H1: each port's reset synchroniser has a first stage
   of its own, so where `rst_n` falls within about 10 ps of a clock edge a
@@ -169,6 +175,6 @@ the IR checks, on 15 cores (`runs/release.rst`).
 
 The bench cases in `tests/cases/` are generated by `python3 model/generate.py`
 from the reference model in `model/`, for the `RANGES` that `rtl/ack_pkg.sv`
-holds. The reset cases at the ports, `core_reset_ports.txt` and
-`axi_reset_ports.txt`, are written by hand and read by the `core_reset` and
-`axi_reset` runs after their own case files.
+holds. The reset cases, `core_reset_ports.txt`, `core_reset_overflow.txt`,
+`axi_reset_ports.txt` and `axi_reset_responses.txt`, are written by hand and
+read by the `core_reset` and `axi_reset` runs after their own case files.
