@@ -300,3 +300,42 @@ buffer on that path is still the BUFx2 that placement gave it, driving
    * - Flat timing, setup at SS (ps)
      - -102.9
      - -75.8
+
+Own checks on runs 76 and 80
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Run 73 with bank run 70
+     - Run 80 with bank run 76
+   * - Flat timing, setup at SS (ps)
+     - -102.9 (miss)
+     - -75.8 (miss)
+   * - Flat timing, hold at FF (ps)
+     - +4.2
+     - +0.5
+   * - Top cells' static drop, VDD and VSS
+     - 1.692% and 1.471%
+     - 1.699% and 1.530%
+   * - Flat drop of both levels at 4 and 2 mW, VDD and VSS
+     - 1.960% and 1.330%
+     - 1.974% and 1.320%
+   * - Flat drop at the sign-off's memory power (reported)
+     - 3.252% and 2.900%
+     - 3.280% and 2.912%
+   * - SLVT share, bank and top
+     - 15.9% and 11.1%
+     - 16.5% and 10.6%
+   * - Scan shift, four-state, bench from every start, floorplan, hand-off
+     - pass
+     - pass
+   * - RTL comparison of the received-range memory's write data
+     - 256 of 256 bits
+     - 256 of 256 bits
+
+The hand-off views were written from a checkout whose records were still
+being brought up to date, and the script printed that seven paths differed
+from commit 7f69470. None of them is an input of the views.

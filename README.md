@@ -24,7 +24,7 @@ nodes are open. Port-register skew now passes at every corner, and
 hold, DRC, LVS, crossings, equivalence and gate-level simulation pass, while
 `levels` follows the bank's open row. Of the own checks, flat timing (-75.8 ps, with the port
 budgets' reference register in a bank) fails, and every other passes, among them the top cells' static drop (1.699%) and
-the flat drop of both levels (FLATIR).
+the flat drop of both levels (1.974%).
 
 The layout holds the reset changes: every ready output closes from the first
 edge after the reset pin is sampled low, the AXI4-Lite clock's divider keeps
@@ -69,7 +69,7 @@ typical-only views and are estimates.
 | SLVT share | at most 35% of cells | bank 16.5%, top 10.6% of the final netlists (`make slvt-share`'s script) | runs 76 and 80 |
 | Cells | bank about 26,000, spine about 17,000 | bank 41,477, spine 42,195 standard cells after synthesis, 374,011 in all, with `RANGES` = 2 | runs 76 and 80 |
 | Clock insertion delay | at most 595 ps (714 ps behind the divider) | flat: flops 139.9 to 494.7 ps, memories 396.6 to 494.2 ps, AXI registers 346.1 to 433.4 ps | run 80 |
-| Static IR drop | at most 3% (0.5% bank, 2.5% top) | IRFIGURES | runs 76 and 80 |
+| Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.355% (VDD) and 0.353% (VSS); top cells 1.699% (VDD) and 1.530% (VSS) from the sign-off IR run; flat analysis of both levels 1.974% (VDD) and 1.320% (VSS) with the memories at the specification's 4 and 2 mW (3.280% and 2.912% at the sign-off's memory power); sign-off reads 5.39% at the banks' single nodes | runs 76 and 80 |
 | Sign-off | SIGNOFF PASS at both levels | neither level signed off: see the status below | runs 76 and 80 |
 
 ## Status
@@ -104,7 +104,7 @@ Closed in this state:
 - of the own checks: four-state, the bench from every start, scan shift
   through every chain, SLVT share, the floorplan check, the hand-off views,
   the top cells' static drop (1.699% on VDD), the flat static drop of both
-  levels (FLATIR) and the RTL comparison of the received-range memory's
+  levels (1.974% on VDD at the specification's memory power) and the RTL comparison of the received-range memory's
   write data (256 of 256 bits of bank run 76's netlist).
 
 Open, each listed in `signoff/pending` with its figure, its cause and the
