@@ -5,8 +5,8 @@ Response valids at a0, the overflow flag and the gates
 Two reset faults remained after the reset change at the ports, and the top
 that carried that change (run 73) read -83.4 ps of setup at SS against
 release 1.1's -23.2 ps. This record covers the RTL mends, their bench cases,
-two trials of the top's tree and placement stages (runs 77 and 78), and the
-rebuild of both levels (bank run 76, top run 79).
+the trials of the top's tree and placement stages (runs 77, 78, 79 and 81),
+and the rebuild of both levels (bank run 76, top run 80).
 
 Response valids during a one-edge AXI reset
 ===========================================
@@ -22,7 +22,8 @@ core edge before each ``clk_axi`` edge, where the pin has settled within its
 The request issue now reads the response registers rather than the gated
 valids, so the gating issues no request of its own. A single flop on
 ``clk_axi`` that samples the pin was tried first (bc84cd7), but the sign-off's
-crossing check accepts a reset synchroniser of two stages or more only.
+configuration takes no reset crossing of fewer than two stages, so it could
+not be listed as one.
 
 The bench's AXI4-Lite reset probe expected the valids to follow the pin one
 edge late, and failed on the mended RTL with "write response withdrawn at edge
