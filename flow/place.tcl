@@ -82,6 +82,14 @@ if {[info exists spine_ports_row]} {
   }
 }
 
+# one tie cell per load
+# Synthesis gives each constant one tie cell, and no repair buffers a tie net: in bank run 76 a single
+# TIELOx1 drove 47 inputs with a 386 ps slew. Each load gets its own tie cell beside it.
+foreach {cell port} [concat $tie_low $tie_high] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
+
 # other uses of the window memory's read data behind a buffer at its pins
 if {[info exists window_read_buffer]} {
   source flow/window_read.tcl
