@@ -528,11 +528,15 @@ if {[llength $block_clocks] > 0} {
   set middle [expr {([lindex $heights 0] + [lindex $heights 1] + [lindex $heights 2] + [lindex $heights 3]) / 4.0}]
   lassign [centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] port_x port_y
 
+  # The buffers above the taps stand 4 um beside the taps' column. In one column, the middle branch ran past
+  # the lower and upper taps, and the routes into those taps left an M7 spacing error and an M6 notch
+  # against it (run 80).
+  set branch_x [expr {$spine_x - 4.0}]
   set root [trunk_buffer trunk_root [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu + 2.0}] $port_net]
-  set repeat [trunk_buffer trunk_repeat $spine_x [expr {$middle / 2.0}] $root]
-  set centre_net [trunk_buffer trunk_middle $spine_x $middle $repeat]
-  set lower [trunk_buffer trunk_lower $spine_x [expr {([lindex $heights 0] + [lindex $heights 1]) / 2.0}] $centre_net]
-  set upper [trunk_buffer trunk_upper $spine_x [expr {([lindex $heights 2] + [lindex $heights 3]) / 2.0}] $centre_net]
+  set repeat [trunk_buffer trunk_repeat $branch_x [expr {$middle / 2.0}] $root]
+  set centre_net [trunk_buffer trunk_middle $branch_x $middle $repeat]
+  set lower [trunk_buffer trunk_lower $branch_x [expr {([lindex $heights 0] + [lindex $heights 1]) / 2.0}] $centre_net]
+  set upper [trunk_buffer trunk_upper $branch_x [expr {([lindex $heights 2] + [lindex $heights 3]) / 2.0}] $centre_net]
   set index 0
   foreach height $heights {
     set tap [trunk_buffer trunk_tap_$index $spine_x $height [expr {$index < 2 ? $lower : $upper}]]
@@ -810,14 +814,16 @@ if {[llength $block_clocks] > 0} {
   puts "cts: divider [$divider getName], [llength $axi_pins] AXI registers"
   set axi_depth [expr {[mean_arrival $axi_pins slow clk_axi] - [mean_arrival [list $divider_pin] slow]}]
   # The divider is fed from the tree net chosen by its arrival, by the wire from there to the divider,
-  # taken at 0.4 ps a micron, and by its two buffers, taken at 40 ps.
+  # taken at 0.4 ps a micron, and by its two buffers, taken at 40 ps. The bank trunk's nets are left out here
+  # and for the bypass below, since a load on one tap would clock its pair's banks apart from the others.
   set wanted [expr {$spine - $axi_depth - 40.0}]
   lassign [centre [$divider getBBox]] divider_x divider_y
   set best ""
   set best_time -inf
   set best_score inf
   foreach candidate [$block getNets] {
-    if {[$candidate getSigType] ne "CLOCK" || [$candidate getFirstOutput] eq "NULL"} continue
+    if {[$candidate getSigType] ne "CLOCK" || [$candidate getFirstOutput] eq "NULL"
+        || [string match clknet_trunk_* [$candidate getName]]} continue
     set driver [[$candidate getFirstOutput] getInst]
     if {[[$driver getMaster] getName] ni [list $tree_buffer $trunk_buffer [lindex $buffer_cell 0]]} continue
     if {[catch {mean_arrival [list [sta::find_pin "[$driver getName]/Y"]] slow} time]} continue
@@ -888,7 +894,8 @@ if {[llength $block_clocks] > 0} {
   set best ""
   set best_score inf
   foreach candidate [$block getNets] {
-    if {[$candidate getSigType] ne "CLOCK" || [$candidate getFirstOutput] eq "NULL"} continue
+    if {[$candidate getSigType] ne "CLOCK" || [$candidate getFirstOutput] eq "NULL"
+        || [string match clknet_trunk_* [$candidate getName]]} continue
     set driver [[$candidate getFirstOutput] getInst]
     if {[[$driver getMaster] getName] ni [list $tree_buffer $trunk_buffer [lindex $buffer_cell 0]]} continue
     if {![ungated $candidate]} continue
@@ -1115,6 +1122,66 @@ if {[info exists enable_reach]} {
   global_connect
   detailed_placement
   estimate_parasitics -placement
+}
+
+# far clock sinks
+# A clock buffer can stand far from some of its sinks: in run 80 a wire repeater of the tree builder drove a
+# bank feed register 146 um away at 171 ps of slew at TT, and u_decoder0.skid_valid was fed over 91 um at
+# 94 ps, against 60. The sinks of a net that stand further than clock_reach from its driver, within 30 um of
+# each other, get a tree buffer among them. Clock gates are left where the step above put them, since their
+# clock pins bear no slew limit and a buffer ahead of one would clock its registers late.
+if {[info exists clock_reach]} {
+  set added 0
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![string match clknet_trunk_* [$net getName]]} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
+    set far {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [string match BUF* [$master getName]] || [string match ICG* [$master getName]]} continue
+      lassign [centre [[$iterm getInst] getBBox]] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_reach * $dbu} {
+        lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $far] == 0} continue
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span > 30.0} {
+      puts [format "cts: %s has %d sinks past %.0f um over %.1f um, left" [$net getName] [llength $far] $clock_reach $span]
+      continue
+    }
+    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0 / $dbu}]
+    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $tree_buffer -net [$net getName] -load_pins $far -location [list $x $y] \
+      -buffer_name clkbuf_far_$added -net_name clknet_far_$added
+    set slash [string last / [lindex $far 0]]
+    set sink [[$block findInst [string range [lindex $far 0] 0 [expr {$slash - 1}]]] findITerm [string range [lindex $far 0] [expr {$slash + 1}] end]]
+    set far_net [$sink getNet]
+    $far_net setSigType CLOCK
+    puts [format "cts: %s: %d sinks %.1f um from its driver, now on %s" [$net getName] [llength $far] \
+      [expr {(abs($x * $dbu - $driver_x) + abs($y * $dbu - $driver_y)) / double($dbu)}] [$far_net getName]]
+    incr added
+  }
+  puts "cts: $added buffers beside far clock sinks"
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+
+  # The port budgets count from a register that stood at the mean arrival when the constraints were read, and
+  # the steps since have moved registers against it: in run 83 the buffer beside it took it 30 ps past the mean.
+  read_sdc constraints/$top.sdc
 }
 
 # timing repair at both corners

@@ -210,6 +210,21 @@ if {[info exists eco_slew_target]} {
     puts "eco: $long_nets nets into the banks longer than $eco_bank_wire um"
   }
 
+  # An output port's buffer stands by its logic, and the AXI outputs cross a bank to the west edge: in run 80
+  # a BUFx2 drove s_axi_rdata[0] over 246 um with a 398 ps slew. Such a buffer takes the slew buffer's size.
+  set resized {}
+  set slew_master [[ord::get_db] findMaster $slew_buffer]
+  dict for {name net} $slew_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]] == 0} continue
+    set inst [$driver getInst]
+    if {[string match {BUFx2_*} [[$inst getMaster] getName]] || [string match {BUFx3_*} [[$inst getMaster] getName]]} {
+      $inst swapMaster $slew_master
+      lappend resized [$inst getName]
+    }
+  }
+  puts "eco: [llength $resized] port buffers resized to $slew_buffer: $resized"
+
   set index 0
   set skipped {}
   set failed {}

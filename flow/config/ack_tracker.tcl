@@ -39,6 +39,8 @@ set test_ports {scan_en test_mode}
 set port_fanout 64
 # A clock gate more than 30 um from the gate that drives its enable gets a copy of that gate beside it.
 set enable_reach 30.0
+# Clock sinks more than 50 um from their buffer get a buffer of their own.
+set clock_reach 50.0
 
 # global route
 # Setup repair keeps its buffers: with the leaves balanced, a removed buffer that the repair put back
@@ -70,10 +72,13 @@ set spine_ports_row 60
 set block_views [list [dict create lef build/ack_bank/ack_bank.lef slow build/ack_bank/ack_bank_slow.lib typical build/ack_bank/ack_bank_typical.lib fast build/ack_bank/ack_bank_fast.lib]]
 
 # clock tree
-# The tree step estimates its wires from placement. Against the extracted run 35 its estimate put the
-# banks' flops 47.6 ps late (the trunk's wide M6 and M7 wires are faster than the M5 estimate) and the
-# spine's flops 47.1 ps early, so the spine's tree is balanced to 94.7 ps below the banks' estimate.
-set spine_correlation 94.7
+# The tree step estimates its wires from placement. Against the flat timing of the extracted run 80, its
+# estimate put the banks' flops 30.5 ps late and the spine's 38.3 ps late, where the 94.7 ps that runs 35 and
+# 36 had called for left the spine's flops 98.2 ps before the banks'. The spine is balanced to 17.2 ps below
+# the banks' estimate, which should clock its flops about 25 ps before the banks', within the 30 ps that the
+# plan allows. A full balance cost the top 30 ps of setup after the tree (run 84, a trial), in the wider clock
+# derate of the deeper tree and in hold buffers on the input ports' nets.
+set spine_correlation 17.2
 
 # ECO
 set eco_repair 1
