@@ -1189,6 +1189,39 @@ if {[info exists clock_reach]} {
 # reach 40% of the instances, since the top's reached the default 20% (RSZ-0060, run 80) with the south
 # pins' nets held from the repairs.
 repair_timing -setup -setup_margin 5 -verbose
+
+# input hold ahead of the repair
+# The repair puts its hold buffers where a port's net leaves its buffer, ahead of every load: in run 85 three
+# of them (137 ps at SS) stood on rx1_data[79]'s net ahead of both u_decoder1.skid[79], which takes the pin
+# directly, and the head logic, whose setup they took to -19.7 ps. Every endpoint that an input reaches short
+# of the hold margin, with setup slack to spare, first gets a delay cell in front of its own pin.
+if {[info exists hold_delay_cell]} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set candidates {}
+  foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 10] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      lappend candidates [get_full_name $pin]
+    }
+  }
+  set input_pins {}
+  foreach name [lsort -unique $candidates] {
+    set setup [find_timing_paths -path_delay max -to [get_pins $name]]
+    if {[llength $setup] > 0 && [get_property [lindex $setup 0] slack] >= $hold_delay_room} {
+      lappend input_pins $name
+    }
+  }
+  set index 0
+  foreach name $input_pins {
+    lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+    insert_buffer -buffer_cell $hold_delay_cell -load_pins $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name input_hold_$index -net_name input_hold_net_$index
+    incr index
+  }
+  puts "cts: $index delay cells before input hold endpoints"
+  estimate_parasitics -placement
+}
+
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
 
 # hold misses left by the repair

@@ -74,11 +74,9 @@ set block_views [list [dict create lef build/ack_bank/ack_bank.lef slow build/ac
 # clock tree
 # The tree step estimates its wires from placement. Against the flat timing of the extracted run 80, its
 # estimate put the banks' flops 30.5 ps late and the spine's 38.3 ps late, where the 94.7 ps that runs 35 and
-# 36 had called for left the spine's flops 98.2 ps before the banks'. The spine is balanced to 17.2 ps below
-# the banks' estimate, which should clock its flops about 25 ps before the banks', within the 30 ps that the
-# plan allows. A full balance cost the top 30 ps of setup after the tree (run 84, a trial), in the wider clock
-# derate of the deeper tree and in hold buffers on the input ports' nets.
-set spine_correlation 17.2
+# 36 had called for left the spine's flops 98.2 ps before the banks'. The spine is balanced to 7.8 ps above
+# the banks' estimate, so that both are clocked together.
+set spine_correlation -7.8
 
 # ECO
 set eco_repair 1
