@@ -378,11 +378,13 @@ database, measures these arrivals in ``func``:
      - 246.5
      - 303.7
 
-The tree step balances the spine against the banks with a correlation
-measured on run 35, because its estimate put the wide trunk 47.6 ps late and
-the spine's own tree 47.1 ps early (``runs/top_eco.rst``). Before that, in
-run 36, the spine ran 90 ps behind the banks and 206 spine flops passed
-595 ps (635.0 ps at most).
+The tree step balances the spine against the banks' flops as its estimate
+gives them, less a correlation measured in flat timing. Against run 80 the
+estimate put the banks' flops 30.5 ps late and the spine's 38.3 ps late, so
+the correlation is -7.8 ps (``runs/spine_balance.rst``). The earlier figure of
+94.7 ps, measured on run 35, had left the spine 98.2 ps before the banks in
+run 80. With -7.8 ps, run 87 clocked the spine's flops 76.8 ps after the
+banks' at SS and 18.8 ps after at FF, so the correlation is not settled.
 
 Resets
 ======

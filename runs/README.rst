@@ -836,6 +836,66 @@ area.
      - 0
      - not checked
      - 173,831 (386.21 x 450.09)
+   * - 82
+     - ``ack_bank``, 5075886 (a tie cell per load) by ``make bank-final``
+     - final, sign-off (SIGNOFF PASS)
+     - 41,477
+     - +5.0 (sign-off)
+     - 0.00
+     - +8.0 (FF)
+     - 0
+     - 0 (sign-off)
+     - 18,291 (171.07 x 106.92)
+   * - 83
+     - ``ack_tracker``, run 80's placement, spine correlation -7.8 ps and buffers at far clock sinks, in a build folder of its own
+     - clock tree, trial
+     - 42,203
+     - -28.5 (tree stage)
+     - -0.06
+     - -152.6 (FF, the AXI scan input)
+     - not routed
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 84
+     - ``ack_tracker``, as run 83 with the constraints read again after the tree's edits
+     - clock tree, trial
+     - 42,203
+     - -27.7 (tree stage)
+     - -0.08
+     - -127.0 (FF, the AXI scan input)
+     - not routed
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 85
+     - ``ack_tracker``, as run 84 with the spine 17.2 ps below the banks' estimate
+     - clock tree, trial
+     - 42,203
+     - -19.7 (tree stage)
+     - -0.09
+     - -129.1 (FF, the AXI scan input)
+     - not routed
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 86
+     - ``ack_tracker``, as run 85 with delay cells in front of input hold endpoints
+     - clock tree, trial
+     - 42,203
+     - +5.1 (tree stage)
+     - 0.00
+     - -141.7 (FF, the AXI scan input)
+     - not routed
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 87
+     - ``ack_tracker``, 55b88ba on bank run 82 (spine balanced with the banks, delay cells at input hold endpoints) by ``make top-final``
+     - final, sign-off (SIGNOFF FAIL: setup, hold at SS, one M6 marker, and five pending rows it asked to remove)
+     - 42,195
+     - -10.2 (sign-off)
+     - -0.04
+     - -1.3 (SS), +1.0 (FF)
+     - 0
+     - 0 (sign-off), 1 routing marker on M6
+     - 173,831 (386.21 x 450.09)
 Records:
 
 - ``first_synthesis.rst``: runs 1 to 3, the first cell counts and the choice
@@ -905,8 +965,11 @@ Records:
 - ``reset_responses.rst``: runs 76 to 81, the response valids low from a0
   and the overflow flag's reset, the bank built again, and the trials of
   the top's clock gate enables and south port buffers.
+- ``spine_balance.rst``: runs 82 to 87, a tie cell per load in the bank, the
+  spine's clock balanced with the banks', the trials of the top's tree
+  stage, and the top built again.
 
 Pictures of the placed levels: ``ack_bank_place.png`` (run 6) and
 ``ack_tracker_place.png`` (run 9). Pictures of the routed levels:
 ``ack_bank_final.png`` (run 63, release 1.1, with the window memory mirrored
-in each bank) and ``ack_tracker_final.png`` (run 73, on bank run 70).
+in each bank) and ``ack_tracker_final.png`` (run 87, on bank run 82).

@@ -8,23 +8,25 @@ update crossbar, the notice port, the event outputs and the AXI4-Lite
 registers. It is built in ASAP7 at 1.06 GHz, from SystemVerilog RTL to GDS,
 with the team's own Yosys and OpenROAD flow.
 
-Neither level is signed off. The current layout is bank run 76 and top run
-80 (`runs/reset_responses.rst`). Bank run 76 was built by `make` from
-synthesis with the RTL of commit bc84cd7, and its sign-off fails only on the
-slew of one tie cell's net (eight pins at 386 ps against 320 ps), listed as
-open, so it reads `SIGNOFF OPEN ack_bank`, with setup +3.2 ps at SS, hold
-+4.3 ps at FF and a static drop of 0.355%. Top run 80 was built by `make`
-with the inputs of commit 7f69470 on bank run 76. Its sign-off is `SIGNOFF FAIL` on routing (two spacing markers on M7
-between two nets of the bank trunk, now listed as open), and on two things it
-asked to be brought up to date, the pending row of port-register skew, which
-no longer fails, and the record of the top's figures, both since done. Setup
-(-6.0 ps at SS on 8 endpoints inside decoder 0), clock slew (170.6 ps at TT
-on 31 pins), one slew pin and the sign-off's IR figure at the banks' single
-nodes are open. Port-register skew now passes at every corner, and
-hold, DRC, LVS, crossings, equivalence and gate-level simulation pass, while
-`levels` follows the bank's open row. Of the own checks, flat timing (-75.8 ps, with the port
-budgets' reference register in a bank) fails, and every other passes, among them the top cells' static drop (1.699%) and
-the flat drop of both levels (1.974%).
+The bank is signed off and the top is not. The current layout is bank run 82
+and top run 87 (`runs/spine_balance.rst`). Bank run 82 was built by `make`
+with the inputs of commit 5075886, which places a tie cell beside each
+constant input, and reads `SIGNOFF PASS ack_bank`, with setup +5.0 ps at SS, hold
++8.0 ps at FF and a static drop of 0.358%. Top run 87 was built by `make` with
+the inputs of commit 55b88ba on bank run 82, with the spine's clock balanced
+against the banks' and delay cells in front of the input hold endpoints. Its
+sign-off reads `SIGNOFF FAIL`: setup (-10.2 ps at SS inside decoder 0), hold
+(-1.3 ps at SS, one input into a decoder's skid register), one M6 spacing
+marker between two wide clock nets in the spine, and the sign-off's IR figure
+at the banks' single nodes are open, and it asked that five pending rows that
+no longer fail (clock slew, the top's slew pin and the M7 markers) be removed,
+since done. Port-register skew, clock slew, every slew limit, DRC, LVS,
+crossings, equivalence and gate-level simulation pass. Flat timing of both
+levels reads -10.2 ps of setup at SS, the top's own worst path, against
+-75.8 ps in run 80, and misses hold (-47.9 ps at SS, -8.6 ps at FF) on the
+decoders' inputs, because the spine's clock now arrives 77 ps after the
+banks' at SS. Every other own
+check passes.
 
 The layout holds the reset changes: every ready output closes from the first
 edge after the reset pin is sampled low, the AXI4-Lite clock's divider keeps
@@ -40,7 +42,7 @@ Release 1.1 (runs 63 and 64, tag `v1.1` on commit 4fef118) is recorded in
 `runs/release.rst`, and release 1.0 (runs 46 and 47, tag `v1.0`) in the same
 file.
 
-![Routed top level of run 80: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
+![Routed top level of run 87: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -51,26 +53,26 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
 28 ps setup uncertainty and extracted parasitics, from the sign-off runs of
-the bank (run 76) and the top (run 80), and flat timing of both
-(`runs/reset_responses.rst`). Runs are numbered as in
+the bank (run 82) and the top (run 87), and flat timing of both
+(`runs/spine_balance.rst`). Runs are numbered as in
 [runs/](runs/README.rst). Paths through the memories rest on their
 typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps (1.06 GHz) | bank WNS +3.2 ps, top WNS -6.0 ps (TNS -26.5 ps); flat timing -75.8 ps | runs 76 and 80 |
-| AXI4-Lite clock | 1,886 ps, divided and synchronous | divided from the core clock; AXI registers at 346.1 to 433.4 ps (flat) | run 80 |
-| Hold | 8 ps uncertainty, SS and FF | bank +4.3 ps (FF); top +2.3 ps (FF); flat +0.5 ps (FF) | runs 76 and 80 |
-| Fixed latency | at most 14 cycles, equal for every bank | 14 cycles for all 8 banks and both decoders | bench `test=latency`, run 80 |
-| Decoder throughput | one update a cycle | 1,000 updates per 1,000 cycles | bench `test=workload`, run 80 |
-| Partition utilisation | 53% | 55.74% with taps placed, in the outline fixed at freeze, after the loss frontier | run 76 |
-| Partition aspect | 1.6:1 | 1.600 (171.072 x 106.920 um) | run 76 |
-| Channels between partitions | at most 12 um | 6.024 um | run 80 |
-| SLVT share | at most 35% of cells | bank 16.5%, top 10.6% of the final netlists (`make slvt-share`'s script) | runs 76 and 80 |
-| Cells | bank about 26,000, spine about 17,000 | bank 41,477, spine 42,195 standard cells after synthesis, 374,011 in all, with `RANGES` = 2 | runs 76 and 80 |
-| Clock insertion delay | at most 595 ps (714 ps behind the divider) | flat: flops 139.9 to 494.7 ps, memories 396.6 to 494.2 ps, AXI registers 346.1 to 433.4 ps | run 80 |
-| Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.355% (VDD) and 0.353% (VSS); top cells 1.699% (VDD) and 1.530% (VSS) from the sign-off IR run; flat analysis of both levels 1.974% (VDD) and 1.320% (VSS) with the memories at the specification's 4 and 2 mW (3.280% and 2.912% at the sign-off's memory power); sign-off reads 5.39% at the banks' single nodes | runs 76 and 80 |
-| Sign-off | SIGNOFF PASS at both levels | neither level signed off: see the status below | runs 76 and 80 |
+| Core clock | 943 ps (1.06 GHz) | bank WNS +5.0 ps, top WNS -10.2 ps (TNS -36.0 ps); flat timing -10.2 ps | runs 82 and 87 |
+| AXI4-Lite clock | 1,886 ps, divided and synchronous | divided from the core clock; AXI registers at 379.0 to 487.5 ps (flat) | run 87 |
+| Hold | 8 ps uncertainty, SS and FF | bank +8.0 ps (FF); top -1.3 ps (SS, one input), +1.0 ps (FF); flat -47.9 ps (SS) and -8.6 ps (FF) on the decoders' inputs | runs 82 and 87 |
+| Fixed latency | at most 14 cycles, equal for every bank | 14 cycles for all 8 banks and both decoders | bench `test=latency`, run 87 |
+| Decoder throughput | one update a cycle | 1,000 updates per 1,000 cycles | bench `test=workload`, run 87 |
+| Partition utilisation | 53% | 55.75% with taps placed, in the outline fixed at freeze, after the loss frontier | run 82 |
+| Partition aspect | 1.6:1 | 1.600 (171.072 x 106.920 um) | run 82 |
+| Channels between partitions | at most 12 um | 6.024 um | run 87 |
+| SLVT share | at most 35% of cells | bank 16.3%, top 11.7% of the final netlists (`make slvt-share`'s script) | runs 82 and 87 |
+| Cells | bank about 26,000, spine about 17,000 | bank 41,477, spine 42,195 standard cells after synthesis, 374,011 in all, with `RANGES` = 2 | runs 82 and 87 |
+| Clock insertion delay | at most 595 ps (714 ps behind the divider) | flat: flops 165.3 to 552.2 ps, memories 390.8 to 478.6 ps, AXI registers 379.0 to 487.5 ps | run 87 |
+| Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.358% (VDD) and 0.356% (VSS); top cells 1.989% (VDD) and 1.712% (VSS) from the sign-off IR run; flat analysis of both levels 1.990% (VDD) and 1.691% (VSS) with the memories at the specification's 4 and 2 mW (3.280% and 2.913% at the sign-off's memory power); sign-off reads 5.39% at the banks' single nodes | runs 82 and 87 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF FAIL: see the status below | runs 82 and 87 |
 
 ## Status
 
@@ -82,11 +84,11 @@ frontier, so that the bitmap's write data depends on its own read bit through
 one gate, as [doc/plan.rst](doc/plan.rst) sets out.
 
 The current layout was built by `make` in a build folder that held the
-earlier runs' stages: the bank from synthesis with the RTL of bc84cd7 (run
-76), and the top from synthesis with the inputs of 7f69470 (run 80), whose
-flow and RTL the later commits leave as they are. It is not a release,
-because neither level passes its sign-off. Release 1.1 was built by `make
-signoff` of commit 9a8a1e7 from an empty build folder (`runs/release.rst`).
+earlier runs' stages: the bank with the inputs of 5075886 (run 82), and the
+top with the inputs of 55b88ba (run 87), whose flow and RTL the later commits
+leave as they are. It is not a release, because the top does not pass its
+sign-off. Release 1.1 was built by `make signoff` of commit 9a8a1e7 from an
+empty build folder (`runs/release.rst`).
 
 Closed in this state:
 
@@ -96,37 +98,34 @@ Closed in this state:
 - the bench (12 runs passing, with the reset cases read by the
   `core_reset` and `axi_reset` runs, coverage met, the mutant bars met at
   both levels, with the surviving mutants listed in `runs/bench.rst`);
-- at the bank's sign-off (run 76): every check but the slew of one tie net;
-- at the top's sign-off (run 80): placement, grid, DRC, LVS, the macro
+- the bank's sign-off (run 82), every check;
+- at the top's sign-off (run 87): placement, grid, DRC, LVS, the macro
   views, equivalence, the RTL comparison, gate-level simulation, crossings,
-  power, corners, mutants, constraints, hold in every mode and corner, and
-  port-register skew at every corner;
+  power, corners, mutants, constraints, hold at FF and TT, port-register skew
+  at every corner (43.3 ps at SS), clock slew (52.3 ps at TT) and every
+  slew, capacitance and fanout limit;
 - of the own checks: four-state, the bench from every start, scan shift
   through every chain, SLVT share, the floorplan check, the hand-off views,
-  the top cells' static drop (1.699% on VDD), the flat static drop of both
-  levels (1.974% on VDD at the specification's memory power) and the RTL comparison of the received-range memory's
-  write data (256 of 256 bits of bank run 76's netlist).
+  the top cells' static drop (1.989% on VDD), the flat static drop of both
+  levels (1.990% on VDD at the specification's memory power) and the RTL comparison of the
+  received-range memory's write data.
 
 Open, each listed in `signoff/pending` with its figure, its cause and the
 attempts made on it:
 
-- the top's setup at SS, -6.0 ps on 8 endpoints inside decoder 0, from a
-  head register into D1's field total;
-- two spacing markers on M7 between the bank trunk's nets
-  `clknet_trunk_lower` and `clknet_trunk_middle` in the spine, which the
-  routing-rule repair stage's checker did not report;
-- clock slew of 170.6 ps at TT on 31 clock pins of the top, the worst a bank
-  feed register fed over 146 um from a wire buffer below its branch;
-- one slew pin at the top (`output929/Y`, 397.8 ps at SS), not traced;
-- the slew of one tie cell's net in the bank (8 pins at 386 ps), which
-  synthesis maps to a single TIELO cell for 47 loads;
-- flat timing, -75.8 ps at SS in the decoders' input paths, because the
-  flat run's port budget reference is a bank register, 132 ps after the
-  head registers;
-- the bank's utilisation in its frozen outline (55.74% placed), because
+- the top's setup at SS, -10.2 ps on 12 endpoints inside decoder 0, from a
+  head register into D1;
+- the top's hold at SS, -1.3 ps at one input into a decoder's skid
+  register;
+- one spacing marker on M6 between two nets of the wide clock rule in the
+  spine, after the routing-rule repair stage routed one of them again;
+- flat timing, -10.2 ps of setup at SS (the top's own path), and hold on
+  the decoders' inputs at -47.9 ps at SS and -8.6 ps at FF, because the
+  spine's clock arrives 77 ps after the banks' at SS;
+- the bank's utilisation in its frozen outline (55.75% placed), because
   the loss frontier added 6,835 cells after freeze;
 - the top's IR figure at the banks' single nodes (5.39% on VDD and 5.43%
-  on VSS in run 80), a fault of the sign-off's solver, with `make ir-flat`
+  on VSS in run 87), a fault of the sign-off's solver, with `make ir-flat`
   standing in;
 - the review's finding H1: each port's reset synchroniser has a first stage
   of its own, so where `rst_n` falls within about 10 ps of a clock edge a
