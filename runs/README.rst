@@ -896,6 +896,7 @@ area.
      - 0
      - 0 (sign-off), 1 routing marker on M6
      - 173,831 (386.21 x 450.09)
+
 Records:
 
 - ``first_synthesis.rst``: runs 1 to 3, the first cell counts and the choice
