@@ -186,13 +186,14 @@ inputs into their skid registers. The spine now runs late of the banks:
 
 The tree stage's estimate put the spine 37.3 ps early at SS, where in run 80
 it had put it 38.3 ps late, so the correlation taken from run 80 moved the
-spine 75 ps past the banks. The six buffers ahead of the spine's tree are
-the level's plain BUFx2 (LVT), which took 144 ps at SS and 71 ps at FF in
-flat timing, and the spine's offset from the banks is 77 ps at SS but 19 ps
-at FF. What else moved the estimate's error between the two runs was not
-traced. The next step is a chain of the tree's own SLVT buffer and a
-correlation measured on run 87, with the tree step's figure checked against
-flat timing before routing.
+spine 75 ps past the banks. The six buffers ahead of the spine's tree were
+estimated within 6 ps (185.9 ps at the chain's end after the tree, 180.0 ps
+extracted), so the error lies in the tree below them, which was not traced.
+The chain is the level's plain BUFx2 (LVT), which took 144 ps at SS and 71 ps
+at FF, and that accounts for much of the spread between the spine's offset
+at SS (77 ps) and at FF (19 ps). The next step is a chain of the tree's own
+SLVT buffer and a correlation measured on run 87, with the tree step's figure
+checked against flat timing before routing.
 
 Sign-off of runs 82 and 87
 ==========================
