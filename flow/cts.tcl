@@ -765,9 +765,13 @@ if {[llength $block_clocks] > 0} {
   lassign [centre [[[lindex $spine_roots 0] getInst] getBBox]] root_x root_y
   set stages 0
   set spine [mean_arrival $spine_pins slow]
+  set spine_unchained $spine
   puts [format "cts: banks' flops at %.1f ps on average (pins %.1f, inside %.1f), spine %.1f ps, its target %.1f ps" \
     [expr {$target + $correlation}] [expr {$target + $correlation - $bank_inside}] $bank_inside $spine $target]
-  set delay_master [[ord::get_db] findMaster [lindex $buffer_cell 0]]
+  # The chain is built of the tree's own buffer, so that it scales between corners as the banks' trees do. A
+  # chain of the level's LVT BUFx2 took 144 ps at SS and 71 ps at FF in run 87, which left the spine 77 ps past
+  # the banks at SS and 19 ps at FF.
+  set delay_master [[ord::get_db] findMaster $tree_buffer]
   while {$spine < $target - 10.0 && $stages < 40} {
     set inst [odb::dbInst_create $block $delay_master spine_delay_$stages]
     $inst setLocation $root_x [expr {$root_y + ($stages + 1) * round($row_height * $dbu)}]
@@ -786,6 +790,7 @@ if {[llength $block_clocks] > 0} {
     incr stages
   }
   puts [format "cts: %d buffers ahead of the spine's tree, spine at %.1f ps against %.1f" $stages $spine $target]
+  set stage_delay [expr {$stages > 0 ? ($spine - $spine_unchained) / $stages : 0.0}]
 
   # The AXI clock's tree hangs behind the divider flop, so that flop is moved to the tree net whose arrival
   # brings the AXI registers to the spine's mean, or they would be clocked as late again as its tree is deep.
@@ -1181,6 +1186,75 @@ if {[info exists clock_reach]} {
 
   # The port budgets count from a register that stood at the mean arrival when the constraints were read, and
   # the steps since have moved registers against it: in run 83 the buffer beside it took it 30 ps past the mean.
+  read_sdc constraints/$top.sdc
+}
+
+# spine balanced again
+# The steps since the chain was built move the spine's registers: the gated groups, which the tree builder
+# clocks early, are brought to the mean of the others, and in run 87 that put the spine 33 ps past its target.
+# Stages are taken from or added to the chain's port end until the spine is within half a stage of the target.
+if {[llength $block_clocks] > 0} {
+  estimate_parasitics -placement
+  set spine [mean_arrival $spine_pins slow]
+  set spine_before $spine
+  set port_net [[$block findBTerm clk] getNet]
+  set removed 0
+  set added 0
+  while {$removed + $added < 40} {
+    set head ""
+    foreach iterm [$port_net getITerms] {
+      if {[string match spine_delay_* [[$iterm getInst] getName]]} {
+        set head [$iterm getInst]
+      }
+    }
+    if {$head ne "" && $added == 0 && $spine > $target + $stage_delay / 2.0} {
+      set head_net [[$head findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$head_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $port_net
+      }
+      odb::dbInst_destroy $head
+      odb::dbNet_destroy $head_net
+      incr removed
+    } elseif {$removed == 0 && $spine < $target - max($stage_delay / 2.0, 5.0)} {
+      set inst [odb::dbInst_create $block $delay_master spine_delay_$stages]
+      $inst setLocation $root_x [expr {$root_y + ($stages + 1) * round($row_height * $dbu)}]
+      $inst setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clknet_spine_delay_$stages]
+      $net setSigType CLOCK
+      set loads {}
+      foreach iterm [$port_net getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "trunk_root"} {
+          lappend loads $iterm
+        }
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$inst findITerm A] connect $port_net
+      [$inst findITerm Y] connect $net
+      incr stages
+      incr added
+    } else {
+      break
+    }
+    estimate_parasitics -placement
+    set previous $spine
+    set spine [mean_arrival $spine_pins slow]
+    set stage_delay [expr {abs($previous - $spine)}]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set spine [mean_arrival $spine_pins slow]
+  puts [format "cts: spine at %.1f ps after the tree's edits, %d stages taken from the chain and %d added, now %.1f ps against %.1f" \
+    $spine_before $removed $added $spine $target]
   read_sdc constraints/$top.sdc
 }
 

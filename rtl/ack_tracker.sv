@@ -131,14 +131,12 @@ module ack_tracker
   );
 
   // The response valids must be low from a0, the first clk_axi edge that samples the pin low, since a master
-  // out of reset at a1 would take a response offered there. The pin settles within half a clk_axi period, so
-  // this synchroniser's first stage samples it at the core edge before each clk_axi edge.
-  reset_sync_divided u_reset_axi_response (
-    .clk         (clk),
-    .clk_divided (clk_axi),
-    .sample      (!axi_phase),
-    .rst_n_in    (s_axi_aresetn),
-    .rst         (axi_response_reset)
+  // out of reset at a1 would take a response offered there. The pin may fall anywhere before a0, so the valids
+  // are gated by a sample of the pin taken at each clk_axi edge.
+  reset_sample u_reset_axi_response (
+    .clk      (clk_axi),
+    .rst_n_in (s_axi_aresetn),
+    .rst      (axi_response_reset)
   );
 
   // port resets

@@ -72,11 +72,11 @@ set spine_ports_row 60
 set block_views [list [dict create lef build/ack_bank/ack_bank.lef slow build/ack_bank/ack_bank_slow.lib typical build/ack_bank/ack_bank_typical.lib fast build/ack_bank/ack_bank_fast.lib]]
 
 # clock tree
-# The tree step estimates its wires from placement. Against the flat timing of the extracted run 80, its
-# estimate put the banks' flops 30.5 ps late and the spine's 38.3 ps late, where the 94.7 ps that runs 35 and
-# 36 had called for left the spine's flops 98.2 ps before the banks'. The spine is balanced to 7.8 ps above
-# the banks' estimate, so that both are clocked together.
-set spine_correlation -7.8
+# The tree step estimates its wires from placement. At the end of the tree step of run 87, its estimate put
+# the banks' flops 32.3 ps late against the flat timing of the extracted run (the trunk, estimated on M5, runs
+# on M6 and M7) and the spine's 4.0 ps early. The spine is therefore balanced to 36.3 ps below the banks'
+# estimate, so that both are clocked together.
+set spine_correlation 36.3
 
 # ECO
 set eco_repair 1
