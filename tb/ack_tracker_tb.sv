@@ -293,6 +293,7 @@ module ack_tracker_tb;
   int          probe_offer = 0;
   longint      probe_zero = 0;
   string       probe_label = "";
+  logic        probe_late_fall = 1'b0;
   logic        probe_busy = 1'b0;
   logic        probe_aw_taken;
   logic        probe_w_taken;
@@ -924,8 +925,20 @@ module ack_tracker_tb;
     end
   endtask
 
+  // s_axi_aresetn of an AXI4-Lite probe, and the master's valids with it
+  function automatic void probe_axi_fall();
+    s_axi_aresetn = 1'b0;
+    axi_low_since = cycle;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+  endfunction
+
   // rst_n of a core probe
   task automatic probe_control();
+    // a late fall is driven here because the probe master steps only after clk_axi edges
+    if (probe_kind == PROBE_AXI && probe_late_fall && cycle == probe_zero - 1)
+      probe_axi_fall();
     if (probe_kind != PROBE_CORE)
       return;
     if (cycle == probe_zero - 1) begin
@@ -1078,13 +1091,8 @@ module ack_tracker_tb;
 
     // AXI4-Lite reset: valids drop with s_axi_aresetn, and a transfer still in flight at a1 is lost
     if (probe_kind == PROBE_AXI) begin
-      if (edge_index == -2) begin
-        s_axi_aresetn = 1'b0;
-        axi_low_since = cycle;
-        s_axi_awvalid = 1'b0;
-        s_axi_wvalid = 1'b0;
-        s_axi_arvalid = 1'b0;
-      end
+      if (edge_index == -2 && !probe_late_fall)
+        probe_axi_fall();
       if (edge_index == 2 * (probe_length - 1))
         s_axi_aresetn = 1'b1;
       if (edge_index == 2 && probe_busy) begin
@@ -1294,8 +1302,8 @@ module ack_tracker_tb;
   // AXI4-Lite reset of length clk_axi edges, with a0 at delay clk_axi periods after the probe transfers start
   task automatic axi_probe(input int length, input int delay);
     longint launch;
-    probe_begin(PROBE_AXI, $sformatf("%0d-edge AXI4-Lite reset, a0 %0d clk_axi periods after the first request",
-                                     length, delay + 2));
+    probe_begin(PROBE_AXI, $sformatf("%0d-edge AXI4-Lite reset, a0 %0d clk_axi periods after the first request%s",
+                                     length, delay + 2, probe_late_fall ? ", pin falling after edge -1" : ""));
     probe_length = length;
     probe_launch_edge = -2 * (delay + 2);
     probe_offset = delay;
@@ -1533,6 +1541,7 @@ module ack_tracker_tb;
       "core_reset": return "core_reset_ports";
       "axi_reset": return "axi_reset_ports";
       "axi_reset_ports": return "axi_reset_responses";
+      "axi_reset_responses": return "axi_reset_late_fall";
       "core_reset_ports": return "core_reset_overflow";
       default: return "";
     endcase
@@ -1827,6 +1836,15 @@ module ack_tracker_tb;
         "axiresponse": begin
           void'($sscanf(line, "%s %d %d %d", command, length, first, last));
           response_sweep(length, first, last);
+          probe_script.delete();
+        end
+        // axilatefall LENGTH FIRST LAST: axiresponse with s_axi_aresetn falling after the core edge between a-1 and
+        // a0 rather than after a-1
+        "axilatefall": begin
+          void'($sscanf(line, "%s %d %d %d", command, length, first, last));
+          probe_late_fall = 1'b1;
+          response_sweep(length, first, last);
+          probe_late_fall = 1'b0;
           probe_script.delete();
         end
         // rstnotice LENGTH FIRST LAST: core resets of LENGTH edges, one for each edge from FIRST to LAST at or before
