@@ -61,7 +61,7 @@ set mesh_pitch 20.0
 
 # scan
 set scan_chains 16
-set sync_first_stages {u_reset_core.meta* u_reset_axi.meta* u_reset_rx0.meta* u_reset_rx1.meta* u_reset_ntc.meta* u_reset_axi_port.meta* u_reset_axi_response.meta*}
+set sync_first_stages {u_reset_core.meta* u_reset_axi.meta* u_reset_rx0.meta* u_reset_rx1.meta* u_reset_ntc.meta* u_reset_axi_port.meta*}
 
 # placement
 set place_density 0.60
