@@ -499,14 +499,15 @@ cases by name.
        where AMBA AXI asks a slave to drive the valids low during reset. After
        a reset of one edge the master takes a response offered there at a1.
      - moderate
-     - The response valids have a synchroniser of their own, whose first
-       stage samples the pin at the core edge before each ``clk_axi`` edge, so
-       they are low from a0. A master that sees a reset of one edge is out of
+     - The response valids are gated by a ``clk_axi`` flop that samples the
+       pin at every ``clk_axi`` edge, so they are low from a0 wherever before
+       it the pin falls. A master that sees a reset of one edge is out of
        reset at a1 and would otherwise take a response of a lost transfer.
        The readys stay as they were, since the master drives no valid during
        its reset.
-     - ``test=axi_reset``: ``axi_reset_*_transfers_in_flight`` and
-       ``axi_reset_*_response_due_at_a0``
+     - ``test=axi_reset``: ``axi_reset_*_transfers_in_flight``,
+       ``axi_reset_*_response_due_at_a0`` and
+       ``axi_reset_one_edge_late_fall_response_due_at_a0``
    * - H10
      - ``STATUS.ready`` cannot be read as 0 during initialisation, because
        ARREADY is low then.

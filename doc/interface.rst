@@ -146,7 +146,8 @@ Input and output delays are the budgets given to the logic outside the block.
      - 1
      - ``clk_axi``
      - 943 ps
-     - AXI4-Lite reset, active low, synchronised inside.
+     - AXI4-Lite reset, active low. It may be asserted asynchronously, and
+       is released synchronously with a rising edge of ``clk_axi``.
    * - ``s_axi_awvalid``
      - in
      - 1
@@ -344,8 +345,8 @@ edge 0.
      - Not affected.
      - Low from a1 until two ``clk_axi`` edges after the first that samples
        ``s_axi_aresetn`` high. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
-       from a0 until a new transfer is answered, for a reset of one edge as
-       for a longer one.
+       from a0 until a new transfer is answered, wherever before a0 the pin
+       falls, for a reset of one edge as for a longer one.
      - Configuration and counters keep their values. An AXI4-Lite transfer in
        flight is lost, and no response is offered for it. A write in flight
        may or may not have taken effect.

@@ -78,7 +78,8 @@ Spine units
      - 16-bit time stamp, advanced once every ``TICK_CYCLES`` core cycles.
    * - wrappers
      - ``reset_sync`` (one per domain), ``reset_sync_divided`` (the AXI4-Lite
-       readys' and response valids' own), ``clock_divider``, ``clock_mux`` (test
+       readys' own), ``reset_sample`` (the AXI4-Lite response valids' own),
+       ``clock_divider``, ``clock_mux`` (test
        bypass of the divider), ``clock_gate`` (ICG with test enable),
        ``sram_64x256``, ``sram_128x64``.
 
@@ -794,10 +795,12 @@ AXI4-Lite request after it. The AXI4-Lite readys are forced low by the AXI
 synchroniser's output in the same way. The response valids are forced low from
 a0, the ``clk_axi`` edge that first samples ``s_axi_aresetn`` low, because a
 master that sees a reset of one edge is out of reset at a1, where the AXI
-synchroniser's output first acts. They have a synchroniser of their own whose
-first stage samples the pin at the core edge before each ``clk_axi`` edge,
-where the pin has settled within its 943 ps, and whose second stage runs on
-``clk_axi``. The event path (T13 and
+synchroniser's output first acts. The pin may be asserted at any time before
+a0, so the valids are gated by ``reset_sample``, a single ``clk_axi`` flop that
+samples the pin at every ``clk_axi`` edge and drives nothing but the gates of
+the two valid outputs. A sample taken while the pin falls has a whole
+``clk_axi`` period to settle before the master samples the valids, and a
+two-flop chain could not act before a1. The event path (T13 and
 E14) and the counters stay in reset for one cycle after the spine's reset,
 because a bank registers its reset once more and an event that it registers at
 the edge at which the spine's reset acts reaches T13 a cycle later. Inside the
