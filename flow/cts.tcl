@@ -806,6 +806,18 @@ if {[llength $block_clocks] > 0} {
     }
     set divider [[[[$divider findITerm A] getNet] getFirstOutput] getInst]
   }
+
+  # The divider flop and the mux take their SLVT twins. With the spine's chain built of tree buffers, the
+  # earliest tree net could not bring the AXI registers to the spine's mean: in run 88 they stood 62 ps after
+  # it, with 81 ps in the divider's clock-to-output and 81 ps in the mux, and the AXI4-Lite registers' paths
+  # into the core read -60.8 ps after the tree's repair.
+  foreach inst [list $divider [$block findInst u_clock_mux.u_mux]] {
+    set master [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin
+    if {$twin ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+    }
+  }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set divider_clock [$divider findITerm CLK]
