@@ -402,3 +402,26 @@ all twelve runs took 33.4 s and 44.6 s on a loaded machine against the
 sign-off's 40 s, so the bar is not assured under load. A wider sweep of core
 resets of one to six edges with every kind of traffic, outside the bench,
 found no other event or count that escapes a reset.
+
+AXI reset asserted late in the clk_axi cycle
+============================================
+
+One hand-written case file was added, read after ``axi_reset_responses.txt``
+by the ``axi_reset`` run: ``axi_reset_late_fall.txt`` (command
+``axilatefall``: the ``axiresponse`` sweep with ``s_axi_aresetn`` falling
+after the core edge between a-1 and a0, for an AXI reset of one edge, a write
+and a read of LOSS_THRESHOLD with both response readys held high). On the RTL
+of d8d1689 it fails with each valid high in the cycle from a0 and its
+response taken at a1::
+
+    BENCH FAIL at cycle 6813 (axi_reset_one_edge_late_fall_response_due_at_a0): 1-edge AXI4-Lite reset, a0 3 clk_axi periods after the first request, pin falling after edge -1: bvalid 1 rvalid 0 in the cycle from a0, low from a0
+    BENCH FAIL at cycle 6815 (axi_reset_one_edge_late_fall_response_due_at_a0): 1-edge AXI4-Lite reset, a0 3 clk_axi periods after the first request, pin falling after edge -1: write response taken at a1 for a transfer lost at a0
+
+With the valids gated by ``reset_sample`` (commit 021ad57) the whole
+``axi_reset`` run passes from the all-zero, all-one and random starts. The
+run grew from 6,769 to 7,065 core cycles. The top's draw at commit bd0adbf
+passes its threshold and keeps the five survivors listed above
+(``reset_sync_divided.sv:18``, ``decoder_delay.sv:19``, ``sram_128x64.sv:10``,
+``frame_decoder.sv:573`` and ``frame_decoder.sv:608``), all open. The twelve
+runs took 48 s of simulation on a machine loaded by a flow run, against the
+sign-off's 40 s.
