@@ -379,12 +379,12 @@ database, measures these arrivals in ``func``:
      - 303.7
 
 The tree step balances the spine against the banks' flops as its estimate
-gives them, less a correlation measured in flat timing. Against run 80 the
-estimate put the banks' flops 30.5 ps late and the spine's 38.3 ps late, so
-the correlation is -7.8 ps (``runs/spine_balance.rst``). The earlier figure of
-94.7 ps, measured on run 35, had left the spine 98.2 ps before the banks in
-run 80. With -7.8 ps, run 87 clocked the spine's flops 76.8 ps after the
-banks' at SS and 18.8 ps after at FF, so the correlation is not settled.
+gives them, less a correlation measured in flat timing, and measures the spine
+again after its other edits of the tree. At the end of run 87's tree step the
+estimate put the banks' flops 32.3 ps late and the spine's 4.0 ps early, so
+the correlation is 36.3 ps (``runs/late_reset.rst``). Run 88 clocked the
+spine's flops 11.8 ps after the banks' at SS and 13.4 ps before them at FF,
+within the 30 ps that the plan allows.
 
 Resets
 ======

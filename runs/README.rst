@@ -896,6 +896,46 @@ area.
      - 0
      - 0 (sign-off), 1 routing marker on M6
      - 173,831 (386.21 x 450.09)
+   * - 88
+     - ``ack_tracker``, d82d4e1 on bank run 82 (response valids gated by a ``clk_axi`` sample, the spine's chain of SLVT tree buffers rebalanced after the tree's edits) by ``make top-final``
+     - final, sign-off (SIGNOFF FAIL: setup, hold at FF, slew, port-register skew at SS)
+     - 42,467
+     - -75.5 (sign-off)
+     - -2.48
+     - +8.5 (SS), -6.4 (FF)
+     - 0
+     - 0
+     - 173,831 (386.21 x 450.09)
+   * - 89
+     - ``ack_tracker``, run 88's tree stage with early leaves re-fed like late ones
+     - clock tree, trial
+     - 42,467
+     - -38.0 (tree stage)
+     - -0.41
+     - +10.5 (SS)
+     - not routed
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 90
+     - ``ack_tracker``, run 88's tree stage with early register leaves delayed by tree buffers
+     - clock tree, trial
+     - 42,467
+     - -48.4 (tree stage)
+     - -0.59
+     - +10.4 (SS)
+     - not routed
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 91
+     - ``ack_tracker``, as run 90 after the tree's other edits
+     - clock tree, trial
+     - 42,467
+     - -48.4 (tree stage)
+     - -0.71
+     - +10.4 (SS)
+     - not routed
+     - not routed
+     - 173,831 (386.21 x 450.09)
 
 Records:
 
@@ -969,8 +1009,11 @@ Records:
 - ``spine_balance.rst``: runs 82 to 87, a tie cell per load in the bank, the
   spine's clock balanced with the banks', the trials of the top's tree
   stage, and the top built again.
+- ``late_reset.rst``: runs 88 to 91, the response valids gated by a sample
+  of the AXI reset pin, the spine's chain rebalanced after the tree's edits,
+  the top built again and the trials of early clock leaves.
 
 Pictures of the placed levels: ``ack_bank_place.png`` (run 6) and
 ``ack_tracker_place.png`` (run 9). Pictures of the routed levels:
 ``ack_bank_final.png`` (run 63, release 1.1, with the window memory mirrored
-in each bank) and ``ack_tracker_final.png`` (run 87, on bank run 82).
+in each bank) and ``ack_tracker_final.png`` (run 88, on bank run 82).

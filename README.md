@@ -9,40 +9,43 @@ registers. It is built in ASAP7 at 1.06 GHz, from SystemVerilog RTL to GDS,
 with the team's own Yosys and OpenROAD flow.
 
 The bank is signed off and the top is not. The current layout is bank run 82
-and top run 87 (`runs/spine_balance.rst`). Bank run 82 was built by `make`
+and top run 88 (`runs/late_reset.rst`). Bank run 82 was built by `make`
 with the inputs of commit 5075886, which places a tie cell beside each
-constant input, and reads `SIGNOFF PASS ack_bank`, with setup +5.0 ps at SS, hold
-+8.0 ps at FF and a static drop of 0.358%. Top run 87 was built by `make` with
-the inputs of commit 55b88ba on bank run 82, with the spine's clock balanced
-against the banks' and delay cells in front of the input hold endpoints. Its
-sign-off reads `SIGNOFF FAIL`: setup (-10.2 ps at SS inside decoder 0), hold
-(-1.3 ps at SS, one input into a decoder's skid register), one M6 spacing
-marker between two wide clock nets in the spine, and the sign-off's IR figure
-at the banks' single nodes are open, and it asked that five pending rows that
-no longer fail (clock slew, the top's slew pin and the M7 markers) be removed,
-since done. Port-register skew, clock slew, every slew limit, DRC, LVS,
-crossings, equivalence and gate-level simulation pass. Flat timing of both
-levels reads -10.2 ps of setup at SS, the top's own worst path, against
--75.8 ps in run 80, and misses hold (-47.9 ps at SS, -8.6 ps at FF) on the
-decoders' inputs, because the spine's clock now arrives 77 ps after the
-banks' at SS. Every other own
-check passes.
+constant input, and reads `SIGNOFF PASS ack_bank` on this tree, with setup
++5.0 ps at SS, hold +8.0 ps at FF and a static drop of 0.358%. Top run 88 was
+built by `make` with the inputs of commit d82d4e1 on bank run 82, with the
+response valids gated by a `clk_axi` sample of `s_axi_aresetn` and the
+spine's clock chain rebalanced after the tree's edits. Its sign-off reads
+`SIGNOFF FAIL`: setup (-75.5 ps at SS inside decoder 0, from its head
+registers into a D1 leaf clocked 87 ps before the head leaf), hold at FF
+(-6.4 ps on four endpoints inside decoder 1), eight slew pins, port-register
+skew at SS (56.2 ps at one decoder 1 skid register) and the sign-off's IR
+figure at the banks' single nodes are open. The ECO stage's result, which
+raised setup to -67.5 ps, met hold at FF and buffered the slew nets, was
+refused by the stage's own acceptance, so the routed database went on
+unchanged. DRC, LVS, routing, crossings, equivalence and gate-level
+simulation pass. Flat timing of both levels clocks the spine's flops 11.8 ps
+after the banks' at SS and 13.4 ps before them at FF (77 ps after in run 87),
+and reads hold +2.8 ps at SS (-47.9 ps in run 87) and -6.4 ps at FF, the
+top's own four endpoints, with setup at the top's -75.5 ps.
 
 The layout holds the reset changes: every ready output closes from the first
 edge after the reset pin is sampled low, the AXI4-Lite clock's divider keeps
 every edge that `axi_phase` marks, configuration writes take effect only
 while the ports are open, the event path stays in reset one cycle past the
 spine's reset, the AXI4-Lite response valids are low from the first
-`clk_axi` edge that samples `s_axi_aresetn` low, and the bank's
+`clk_axi` edge that samples `s_axi_aresetn` low, wherever before it the pin
+falls, and the bank's
 window-overflow flag takes no SENT at the edge where the bank's reset acts.
 These changes need no ECO script or metal patch of an earlier layout,
-because both levels were built again.
+because the top was built again and the bank's RTL is unchanged since bank
+run 82.
 
 Release 1.1 (runs 63 and 64, tag `v1.1` on commit 4fef118) is recorded in
 `runs/release.rst`, and release 1.0 (runs 46 and 47, tag `v1.0`) in the same
 file.
 
-![Routed top level of run 87: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
+![Routed top level of run 88: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -53,26 +56,26 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
 28 ps setup uncertainty and extracted parasitics, from the sign-off runs of
-the bank (run 82) and the top (run 87), and flat timing of both
-(`runs/spine_balance.rst`). Runs are numbered as in
+the bank (run 82) and the top (run 88), and flat timing of both
+(`runs/late_reset.rst`). Runs are numbered as in
 [runs/](runs/README.rst). Paths through the memories rest on their
 typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps (1.06 GHz) | bank WNS +5.0 ps, top WNS -10.2 ps (TNS -36.0 ps); flat timing -10.2 ps | runs 82 and 87 |
-| AXI4-Lite clock | 1,886 ps, divided and synchronous | divided from the core clock; AXI registers at 379.0 to 487.5 ps (flat) | run 87 |
-| Hold | 8 ps uncertainty, SS and FF | bank +8.0 ps (FF); top -1.3 ps (SS, one input), +1.0 ps (FF); flat -47.9 ps (SS) and -8.6 ps (FF) on the decoders' inputs | runs 82 and 87 |
-| Fixed latency | at most 14 cycles, equal for every bank | 14 cycles for all 8 banks and both decoders | bench `test=latency`, run 87 |
-| Decoder throughput | one update a cycle | 1,000 updates per 1,000 cycles | bench `test=workload`, run 87 |
+| Core clock | 943 ps (1.06 GHz) | bank WNS +5.0 ps, top WNS -75.5 ps (TNS -2.48 ns); flat timing -75.5 ps | runs 82 and 88 |
+| AXI4-Lite clock | 1,886 ps, divided and synchronous | divided from the core clock; AXI registers at 349.8 to 455.7 ps (flat) | run 88 |
+| Hold | 8 ps uncertainty, SS and FF | bank +8.0 ps (FF); top +8.5 ps (SS), -6.4 ps (FF, four endpoints in decoder 1); flat +2.8 ps (SS) and -6.4 ps (FF) | runs 82 and 88 |
+| Fixed latency | at most 14 cycles, equal for every bank | 14 cycles for all 8 banks and both decoders | bench `test=latency`, run 88 |
+| Decoder throughput | one update a cycle | 1,000 updates per 1,000 cycles | bench `test=workload`, run 88 |
 | Partition utilisation | 53% | 55.75% with taps placed, in the outline fixed at freeze, after the loss frontier | run 82 |
 | Partition aspect | 1.6:1 | 1.600 (171.072 x 106.920 um) | run 82 |
-| Channels between partitions | at most 12 um | 6.024 um | run 87 |
-| SLVT share | at most 35% of cells | bank 16.3%, top 11.7% of the final netlists (`make slvt-share`'s script) | runs 82 and 87 |
-| Cells | bank about 26,000, spine about 17,000 | bank 41,477, spine 42,195 standard cells after synthesis, 374,011 in all, with `RANGES` = 2 | runs 82 and 87 |
-| Clock insertion delay | at most 595 ps (714 ps behind the divider) | flat: flops 165.3 to 552.2 ps, memories 390.8 to 478.6 ps, AXI registers 379.0 to 487.5 ps | run 87 |
+| Channels between partitions | at most 12 um | 6.024 um | run 88 |
+| SLVT share | at most 35% of cells | bank 16.3%, top 12.6% of the final netlists (`make slvt-share`'s script) | runs 82 and 88 |
+| Cells | bank about 26,000, spine about 17,000 | bank 41,477, spine 42,467 standard cells after synthesis, 374,283 in all, with `RANGES` = 2 | runs 82 and 88 |
+| Clock insertion delay | at most 595 ps (714 ps behind the divider) | flat: flops 141.2 to 514.0 ps, memories 396.6 to 480.3 ps, AXI registers 349.8 to 455.7 ps | run 88 |
 | Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.358% (VDD) and 0.356% (VSS); top cells 1.989% (VDD) and 1.712% (VSS) from the sign-off IR run; flat analysis of both levels 1.990% (VDD) and 1.691% (VSS) with the memories at the specification's 4 and 2 mW (3.280% and 2.913% at the sign-off's memory power); sign-off reads 5.39% at the banks' single nodes | runs 82 and 87 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF FAIL: see the status below | runs 82 and 87 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF FAIL: see the status below | runs 82 and 88 |
 
 ## Status
 
@@ -85,7 +88,7 @@ one gate, as [doc/plan.rst](doc/plan.rst) sets out.
 
 The current layout was built by `make` in a build folder that held the
 earlier runs' stages: the bank with the inputs of 5075886 (run 82), and the
-top with the inputs of 55b88ba (run 87), whose flow and RTL the later commits
+top with the inputs of d82d4e1 (run 88), whose flow and RTL the later commits
 leave as they are. It is not a release, because the top does not pass its
 sign-off. Release 1.1 was built by `make signoff` of commit 9a8a1e7 from an
 empty build folder (`runs/release.rst`).
@@ -98,34 +101,33 @@ Closed in this state:
 - the bench (12 runs passing, with the reset cases read by the
   `core_reset` and `axi_reset` runs, coverage met, the mutant bars met at
   both levels, with the surviving mutants listed in `runs/bench.rst`);
-- the bank's sign-off (run 82), every check;
-- at the top's sign-off (run 87): placement, grid, DRC, LVS, the macro
-  views, equivalence, the RTL comparison, gate-level simulation, crossings,
-  power, corners, mutants, constraints, hold at FF and TT, port-register skew
-  at every corner (43.3 ps at SS), clock slew (52.3 ps at TT) and every
-  slew, capacitance and fanout limit;
-- of the own checks: four-state, the bench from every start, scan shift
-  through every chain, SLVT share, the floorplan check, the hand-off views,
-  the top cells' static drop (1.989% on VDD), the flat static drop of both
-  levels (1.990% on VDD at the specification's memory power) and the RTL comparison of the
-  received-range memory's write data.
+- the bank's sign-off (run 82, run again on this tree), every check;
+- at the top's sign-off (run 88): placement, grid, routing, DRC, LVS, the
+  macro views, equivalence, the RTL comparison, gate-level simulation,
+  crossings (the response valids' sample is listed under scheme `other`,
+  which the check prints as not verified), power, corners, mutants,
+  constraints, hold at SS and TT, port-register skew at TT and FF, and clock
+  slew;
+- of the own checks on run 88: four-state, SLVT share, the floorplan check
+  and flat timing's clock balance (the spine's flops within 13.4 ps of the
+  banks' at SS and FF). Scan shift, the flat static drop, the top cells'
+  static drop, the hand-off views and the bench from every start were last
+  run on run 87, and the RTL comparison on bank run 82.
 
 Open, each listed in `signoff/pending` with its figure, its cause and the
 attempts made on it:
 
-- the top's setup at SS, -10.2 ps on 12 endpoints inside decoder 0, from a
-  head register into D1;
-- the top's hold at SS, -1.3 ps at one input into a decoder's skid
-  register;
-- one spacing marker on M6 between two nets of the wide clock rule in the
-  spine, after the routing-rule repair stage routed one of them again;
-- flat timing, -10.2 ps of setup at SS (the top's own path), and hold on
-  the decoders' inputs at -47.9 ps at SS and -8.6 ps at FF, because the
-  spine's clock arrives 77 ps after the banks' at SS;
+- the top's setup at SS, -75.5 ps on 154 endpoints inside decoder 0, from
+  its head registers into a D1 leaf clocked 87 ps before the head leaf;
+- the top's hold at FF, -6.4 ps on four endpoints inside decoder 1;
+- eight slew pins at SS (428.9 ps at worst), and port-register skew at SS
+  (56.2 ps at one decoder 1 skid register), which the ECO stage's refused
+  result had mended in part;
+- flat timing, with the top's setup and its hold at FF;
 - the bank's utilisation in its frozen outline (55.75% placed), because
   the loss frontier added 6,835 cells after freeze;
 - the top's IR figure at the banks' single nodes (5.39% on VDD and 5.43%
-  on VSS in run 87), a fault of the sign-off's solver, with `make ir-flat`
+  on VSS in run 88), a fault of the sign-off's solver, with `make ir-flat`
   standing in;
 - the review's finding H1: each port's reset synchroniser has a first stage
   of its own, so where `rst_n` falls within about 10 ps of a clock edge a
