@@ -382,8 +382,8 @@ The tree step balances the spine against the banks' flops as its estimate
 gives them, less a correlation measured in flat timing, and measures the spine
 again after its other edits of the tree. At the end of run 87's tree step the
 estimate put the banks' flops 32.3 ps late and the spine's 4.0 ps early, so
-the correlation is 36.3 ps (``runs/late_reset.rst``). Run 88 clocked the
-spine's flops 11.8 ps after the banks' at SS and 13.4 ps before them at FF,
+the correlation is 36.3 ps (``runs/late_reset.rst``). Run 92 clocks the
+spine's flops 11.4 ps after the banks' at SS and 13.3 ps before them at FF,
 within the 30 ps that the plan allows.
 
 Resets

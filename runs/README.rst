@@ -936,6 +936,16 @@ area.
      - not routed
      - not routed
      - 173,831 (386.21 x 450.09)
+   * - 92
+     - ``ack_tracker``, run 88's routed database through the ECO, routing-rule repair and final stages of 31ad038 (a met hold slack need only stay met)
+     - final, sign-off (setup, hold at FF, slew, port-register skew at SS)
+     - 42,467
+     - -67.5 (sign-off)
+     - -1.26
+     - met (SS), -0.6 (FF)
+     - 0
+     - see ``late_reset.rst``
+     - 173,831 (386.21 x 450.09)
 
 Records:
 
@@ -1009,11 +1019,12 @@ Records:
 - ``spine_balance.rst``: runs 82 to 87, a tie cell per load in the bank, the
   spine's clock balanced with the banks', the trials of the top's tree
   stage, and the top built again.
-- ``late_reset.rst``: runs 88 to 91, the response valids gated by a sample
+- ``late_reset.rst``: runs 88 to 92, the response valids gated by a sample
   of the AXI reset pin, the spine's chain rebalanced after the tree's edits,
-  the top built again and the trials of early clock leaves.
+  the top built again, the trials of early clock leaves and the ECO stage's
+  acceptance.
 
 Pictures of the placed levels: ``ack_bank_place.png`` (run 6) and
 ``ack_tracker_place.png`` (run 9). Pictures of the routed levels:
 ``ack_bank_final.png`` (run 63, release 1.1, with the window memory mirrored
-in each bank) and ``ack_tracker_final.png`` (run 88, on bank run 82).
+in each bank) and ``ack_tracker_final.png`` (run 92, on bank run 82).

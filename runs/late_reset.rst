@@ -205,13 +205,73 @@ hold +2.8 ps at SS and -6.4 ps at FF, the top's own four endpoints. Of the own
 checks, four-state, SLVT share (top 12.6%) and the floorplan check pass on run
 88.
 
+The ECO stage's acceptance and run 92
+=====================================
+
+The acceptance counted a hold slack above the repair's 5 ps margin as 5 ps and
+refused a result more than 1 ps below that, so run 88's result was refused
+although hold at SS stayed met. A met hold slack now counts as 1 ps, so a
+result is refused only when hold goes negative. Run 92 is run 88's routed
+database taken through the ECO, routing-rule repair and final stages of
+commit 31ad038, the scripts that ``make`` runs for them, in a build folder of
+its own. Since ``flow/eco.tcl`` is an input of the bank's ECO stage too, a
+``make`` from this tree runs the bank's ECO stage again. Its figures in run 82
+(setup -0.2 to +5.0 ps, hold met throughout) pass both rules, but that stage
+has not been run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's report
+     - Routed
+     - After the ECO stage
+     - Final
+   * - setup at SS (ps)
+     - -75.5 (TNS -2.48 ns)
+     - -67.5 (TNS -1.25 ns)
+     - -67.5
+   * - hold at SS (ps)
+     - +8.5
+     - +3.1
+     - +2.6
+   * - hold at FF (ps)
+     - -6.4
+     - +0.4
+     - -9.7 (the two-corner session)
+
+The routing-rule repair found 10 markers under both region grids on six nets
+and left 4. The top's sign-off of run 92 reads::
+
+    SIGNOFF OPEN ack_tracker (not signed off): 25 passed; open: ir, slack, clocks, electrical
+
+with routing and DRC passing, and setup -67.5 ps at SS (73
+endpoints, TNS -1.26 ns), from ``u_decoder1.head_first`` into
+``u_decoder1.count_sum[4]``, the same head-to-D1 skew in the other decoder
+(the D1 leaf clocked 99 ps before the head leaf);
+hold met at SS and -0.6 ps at FF on one input (``rx0_data[70]`` into
+``u_decoder0.skid[70]``); four slew pins at SS (428.1 ps at
+``place18579/A``); port-register skew of 59.3 ps at SS at
+``u_decoder1.skid[264]``; and the IR tool rows as before. A first sign-off
+of run 92 in its own build folder was stopped: that folder lacked the bank's
+own sign-off run, so the IR check took the banks' power as nil and passed
+(1.68 mA of largest node current against 6.82 mA). Run 92 was then copied
+into the project's build folder and signed off there.
+
+Flat timing of runs 92 and 82 reads setup -67.5 ps at SS, hold -7.4 ps at SS
+on two decoder 0 inputs into their skid registers and +3.0 ps at FF, with the
+spine's flops 11.4 ps after the banks' at SS and 13.3 ps before them at FF.
+Scan shift through all 16 chains, the SLVT share (top 12.9%), the top cells'
+static drop (1.451% on VDD, 1.288% on VSS) and the flat static drop of both
+levels (1.973% on VDD, 1.320% on VSS at the specification's memory power)
+pass on run 92, and the bench passes from every start on this RTL.
+
 What failed or went unchecked
 =============================
 
-- Top setup regressed from run 87's -10.2 ps. The head-to-D1 skew inside
-  decoder 0 was found but not mended.
-- The ECO stage's acceptance refused a result that was better in every
-  figure but hold at SS, which stayed met.
-- Scan shift, the flat static drop, the top cells' static drop, the hand-off
-  views and the bench from every start were not run on run 88 before this
-  record.
+- The head-to-D1 skew inside both decoders was found but not mended.
+- In run 88 the ECO stage's acceptance refused a result that was better in
+  every figure but hold at SS, which stayed met. Run 92 takes it with the
+  mended acceptance, by the stage scripts outside ``make``.
+- Top setup regressed from run 87's -10.2 ps to -67.5 ps in run 92.
+- The hand-off views were not built on runs 88 or 92, and scan shift and
+  the static drop checks were not run on run 88.

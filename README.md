@@ -9,25 +9,25 @@ registers. It is built in ASAP7 at 1.06 GHz, from SystemVerilog RTL to GDS,
 with the team's own Yosys and OpenROAD flow.
 
 The bank is signed off and the top is not. The current layout is bank run 82
-and top run 88 (`runs/late_reset.rst`). Bank run 82 was built by `make`
+and top run 92 (`runs/late_reset.rst`). Bank run 82 was built by `make`
 with the inputs of commit 5075886, which places a tie cell beside each
 constant input, and reads `SIGNOFF PASS ack_bank` on this tree, with setup
 +5.0 ps at SS, hold +8.0 ps at FF and a static drop of 0.358%. Top run 88 was
 built by `make` with the inputs of commit d82d4e1 on bank run 82, with the
 response valids gated by a `clk_axi` sample of `s_axi_aresetn` and the
-spine's clock chain rebalanced after the tree's edits. Its sign-off reads
-`SIGNOFF FAIL`: setup (-75.5 ps at SS inside decoder 0, from its head
-registers into a D1 leaf clocked 87 ps before the head leaf), hold at FF
-(-6.4 ps on four endpoints inside decoder 1), eight slew pins, port-register
-skew at SS (56.2 ps at one decoder 1 skid register) and the sign-off's IR
-figure at the banks' single nodes are open. The ECO stage's result, which
-raised setup to -67.5 ps, met hold at FF and buffered the slew nets, was
-refused by the stage's own acceptance, so the routed database went on
-unchanged. DRC, LVS, routing, crossings, equivalence and gate-level
-simulation pass. Flat timing of both levels clocks the spine's flops 11.8 ps
-after the banks' at SS and 13.4 ps before them at FF (77 ps after in run 87),
-and reads hold +2.8 ps at SS (-47.9 ps in run 87) and -6.4 ps at FF, the
-top's own four endpoints, with setup at the top's -75.5 ps.
+spine's clock chain rebalanced after the tree's edits. Run 92 is its routed
+database taken through the ECO, routing-rule repair and final stages of
+commit 31ad038, whose ECO stage keeps a result while hold stays met. The
+top's sign-off of run 92 reads `SIGNOFF OPEN`, every miss on the pending
+list: setup (-67.5 ps at SS, from decoder 1's head
+registers into a D1 leaf clocked 99 ps before the head leaf), hold at FF (-0.6 ps at one
+input into a skid register), four slew pins, port-register skew at SS (59.3
+ps at one decoder 1 skid register) and the sign-off's IR figure at the banks'
+single nodes. Routing, DRC, LVS, crossings, equivalence and gate-level
+simulation pass. Flat timing of both levels clocks the spine's flops 11.4 ps after the
+banks' at SS and 13.3 ps before them at FF (77 ps after in run 87), and reads
+hold -7.4 ps at SS on two inputs (-47.9 ps in run 87) and +3.0 ps at FF,
+with setup at the top's -67.5 ps.
 
 The layout holds the reset changes: every ready output closes from the first
 edge after the reset pin is sampled low, the AXI4-Lite clock's divider keeps
@@ -45,7 +45,7 @@ Release 1.1 (runs 63 and 64, tag `v1.1` on commit 4fef118) is recorded in
 `runs/release.rst`, and release 1.0 (runs 46 and 47, tag `v1.0`) in the same
 file.
 
-![Routed top level of run 88: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
+![Routed top level of run 92: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -56,26 +56,26 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
 28 ps setup uncertainty and extracted parasitics, from the sign-off runs of
-the bank (run 82) and the top (run 88), and flat timing of both
+the bank (run 82) and the top (run 92), and flat timing of both
 (`runs/late_reset.rst`). Runs are numbered as in
 [runs/](runs/README.rst). Paths through the memories rest on their
 typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps (1.06 GHz) | bank WNS +5.0 ps, top WNS -75.5 ps (TNS -2.48 ns); flat timing -75.5 ps | runs 82 and 88 |
-| AXI4-Lite clock | 1,886 ps, divided and synchronous | divided from the core clock; AXI registers at 349.8 to 455.7 ps (flat) | run 88 |
-| Hold | 8 ps uncertainty, SS and FF | bank +8.0 ps (FF); top +8.5 ps (SS), -6.4 ps (FF, four endpoints in decoder 1); flat +2.8 ps (SS) and -6.4 ps (FF) | runs 82 and 88 |
-| Fixed latency | at most 14 cycles, equal for every bank | 14 cycles for all 8 banks and both decoders | bench `test=latency`, run 88 |
-| Decoder throughput | one update a cycle | 1,000 updates per 1,000 cycles | bench `test=workload`, run 88 |
+| Core clock | 943 ps (1.06 GHz) | bank WNS +5.0 ps, top WNS -67.5 ps (TNS -1.26 ns); flat timing -67.5 ps | runs 82 and 92 |
+| AXI4-Lite clock | 1,886 ps, divided and synchronous | divided from the core clock; AXI registers at 347.8 to 454.8 ps (flat) | run 92 |
+| Hold | 8 ps uncertainty, SS and FF | bank +8.0 ps (FF); top met at SS, -0.6 ps at FF (one input); flat -7.4 ps at SS (two inputs) and +3.0 ps at FF | runs 82 and 92 |
+| Fixed latency | at most 14 cycles, equal for every bank | 14 cycles for all 8 banks and both decoders | bench `test=latency`, run 92 |
+| Decoder throughput | one update a cycle | 1,000 updates per 1,000 cycles | bench `test=workload`, run 92 |
 | Partition utilisation | 53% | 55.75% with taps placed, in the outline fixed at freeze, after the loss frontier | run 82 |
 | Partition aspect | 1.6:1 | 1.600 (171.072 x 106.920 um) | run 82 |
-| Channels between partitions | at most 12 um | 6.024 um | run 88 |
-| SLVT share | at most 35% of cells | bank 16.3%, top 12.6% of the final netlists (`make slvt-share`'s script) | runs 82 and 88 |
+| Channels between partitions | at most 12 um | 6.024 um | run 92 |
+| SLVT share | at most 35% of cells | bank 16.3%, top 12.9% of the final netlists (`make slvt-share`'s script) | runs 82 and 92 |
 | Cells | bank about 26,000, spine about 17,000 | bank 41,477, spine 42,467 standard cells after synthesis, 374,283 in all, with `RANGES` = 2 | runs 82 and 88 |
-| Clock insertion delay | at most 595 ps (714 ps behind the divider) | flat: flops 141.2 to 514.0 ps, memories 396.6 to 480.3 ps, AXI registers 349.8 to 455.7 ps | run 88 |
-| Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.358% (VDD) and 0.356% (VSS); top cells 1.989% (VDD) and 1.712% (VSS) from the sign-off IR run; flat analysis of both levels 1.990% (VDD) and 1.691% (VSS) with the memories at the specification's 4 and 2 mW (3.280% and 2.913% at the sign-off's memory power); sign-off reads 5.39% at the banks' single nodes | runs 82 and 87 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF FAIL: see the status below | runs 82 and 88 |
+| Clock insertion delay | at most 595 ps (714 ps behind the divider) | flat: flops 140.1 to 515.6 ps, memories 395.3 to 477.2 ps, AXI registers 347.8 to 454.8 ps | run 92 |
+| Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.358% (VDD) and 0.356% (VSS); top cells 1.451% (VDD) and 1.288% (VSS) from the sign-off IR run; flat analysis of both levels 1.973% (VDD) and 1.320% (VSS) with the memories at the specification's 4 and 2 mW (3.280% and 2.913% at the sign-off's memory power); sign-off reads 5.39% at the banks' single nodes | runs 82 and 92 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF OPEN: see the status below | runs 82 and 92 |
 
 ## Status
 
@@ -88,8 +88,10 @@ one gate, as [doc/plan.rst](doc/plan.rst) sets out.
 
 The current layout was built by `make` in a build folder that held the
 earlier runs' stages: the bank with the inputs of 5075886 (run 82), and the
-top with the inputs of d82d4e1 (run 88), whose flow and RTL the later commits
-leave as they are. It is not a release, because the top does not pass its
+top with the inputs of d82d4e1 (run 88) through routing, and the top's ECO,
+routing-rule repair and final stages with the scripts of 31ad038 (run 92),
+whose flow and RTL the later commits leave as they are. A `make` from this
+tree also runs the bank's ECO stage again, since its script changed. It is not a release, because the top does not pass its
 sign-off. Release 1.1 was built by `make signoff` of commit 9a8a1e7 from an
 empty build folder (`runs/release.rst`).
 
@@ -102,32 +104,33 @@ Closed in this state:
   `core_reset` and `axi_reset` runs, coverage met, the mutant bars met at
   both levels, with the surviving mutants listed in `runs/bench.rst`);
 - the bank's sign-off (run 82, run again on this tree), every check;
-- at the top's sign-off (run 88): placement, grid, routing, DRC, LVS, the
-  macro views, equivalence, the RTL comparison, gate-level simulation,
-  crossings (the response valids' sample is listed under scheme `other`,
-  which the check prints as not verified), power, corners, mutants,
-  constraints, hold at SS and TT, port-register skew at TT and FF, and clock
-  slew;
-- of the own checks on run 88: four-state, SLVT share, the floorplan check
-  and flat timing's clock balance (the spine's flops within 13.4 ps of the
-  banks' at SS and FF). Scan shift, the flat static drop, the top cells'
-  static drop, the hand-off views and the bench from every start were last
-  run on run 87, and the RTL comparison on bank run 82.
+- at the top's sign-off (run 92): placement, grid, routing, DRC, LVS, the macro
+  views, equivalence, the RTL comparison, gate-level simulation, crossings
+  (the response valids' sample is listed under scheme `other`, which the
+  check prints as not verified), power, corners, mutants, constraints, hold
+  at SS and TT, port-register skew at TT and FF, and clock slew;
+- of the own checks: four-state and the bench from every start (on this
+  RTL), scan shift through all 16 chains, SLVT share, the top cells' static
+  drop (1.451% on VDD) and the flat static drop of both levels (1.973% on VDD
+  at the specification's memory power) on run 92, and the floorplan check
+  (run 88's placement, which run 92 keeps). The hand-off views were last
+  built on run 87, and the RTL comparison on bank run 82.
 
 Open, each listed in `signoff/pending` with its figure, its cause and the
 attempts made on it:
 
-- the top's setup at SS, -75.5 ps on 154 endpoints inside decoder 0, from
-  its head registers into a D1 leaf clocked 87 ps before the head leaf;
-- the top's hold at FF, -6.4 ps on four endpoints inside decoder 1;
-- eight slew pins at SS (428.9 ps at worst), and port-register skew at SS
-  (56.2 ps at one decoder 1 skid register), which the ECO stage's refused
-  result had mended in part;
-- flat timing, with the top's setup and its hold at FF;
+- the top's setup at SS, -67.5 ps on 73 endpoints inside the decoders, from
+  their head registers into D1 leaves clocked up to 87 ps earlier (run 87:
+  -10.2 ps);
+- the top's hold at FF, -0.6 ps at one input into a skid register;
+- four slew pins at SS (428.1 ps at worst), and port-register skew at SS
+  (59.3 ps at one decoder 1 skid register);
+- flat timing, with the top's setup and -7.4 ps of hold at SS on two
+  inputs;
 - the bank's utilisation in its frozen outline (55.75% placed), because
   the loss frontier added 6,835 cells after freeze;
 - the top's IR figure at the banks' single nodes (5.39% on VDD and 5.43%
-  on VSS in run 88), a fault of the sign-off's solver, with `make ir-flat`
+  on VSS in run 92), a fault of the sign-off's solver, with `make ir-flat`
   standing in;
 - the review's finding H1: each port's reset synchroniser has a first stage
   of its own, so where `rst_n` falls within about 10 ps of a clock edge a
