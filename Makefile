@@ -169,7 +169,7 @@ $(BANK)/final.gds: $(BANK)/final.hash
 	$(call run,$(BANK)/final.odb,$(OPENROAD) flow/finish.tcl,ack_bank)
 	$(call run,$(BANK)/stream.gds,klayout -b -r flow/stream.py -rd in_def=$(BANK)/final.def -rd top=ack_bank -rd output=$@,ack_bank)
 
-$(eval $(call stamp,$(TOP)/cts,$(TOP)/place.odb flow/cts.tcl $(TOP_BACKEND)))
+$(eval $(call stamp,$(TOP)/cts,$(TOP)/place.odb flow/cts.tcl flow/cts_top.tcl $(TOP_BACKEND)))
 $(TOP)/cts.odb: $(TOP)/cts.hash
 	$(call run,$@,$(OPENROAD) flow/cts.tcl,ack_tracker)
 
@@ -181,7 +181,7 @@ $(eval $(call stamp,$(TOP)/route,$(TOP)/groute.odb flow/route.tcl $(TOP_BACKEND)
 $(TOP)/route.odb: $(TOP)/route.hash
 	$(call run,$@,$(OPENROAD) flow/route.tcl,ack_tracker)
 
-$(eval $(call stamp,$(TOP)/eco,$(TOP)/route.odb flow/eco.tcl $(TOP_BACKEND)))
+$(eval $(call stamp,$(TOP)/eco,$(TOP)/route.odb flow/eco.tcl flow/eco_top.tcl $(TOP_BACKEND)))
 $(TOP)/eco.odb: $(TOP)/eco.hash
 	$(call run,$@,$(OPENROAD) flow/eco.tcl,ack_tracker)
 

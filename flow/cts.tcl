@@ -1201,6 +1201,11 @@ if {[info exists clock_reach]} {
   read_sdc constraints/$top.sdc
 }
 
+# the level's own steps on its tree, where its configuration names a script of them
+if {[info exists tree_steps]} {
+  source $tree_steps
+}
+
 # spine balanced again
 # The steps since the chain was built move the spine's registers: the gated groups, which the tree builder
 # clocks early, are brought to the mean of the others, and in run 87 that put the spine 33 ps past its target.

@@ -271,6 +271,11 @@ if {[info exists eco_slew_target]} {
   }
 }
 
+# the level's own repairs ahead of hold repair, where its configuration names a script of them
+if {[info exists eco_steps]} {
+  source $eco_steps
+}
+
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 foreach object $held_tree {
   $object setDoNotTouch 0

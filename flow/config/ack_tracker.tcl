@@ -77,6 +77,8 @@ set block_views [list [dict create lef build/ack_bank/ack_bank.lef slow build/ac
 # on M6 and M7) and the spine's 4.0 ps early. The spine is therefore balanced to 36.3 ps below the banks'
 # estimate, so that both are clocked together.
 set spine_correlation 36.3
+# Leaves of flops that miss setup are moved later where their own paths and hold allow it.
+set tree_steps flow/cts_top.tcl
 
 # ECO
 set eco_repair 1
@@ -88,3 +90,6 @@ set eco_bank_wire 100
 # so its FF hold reads about -185 ps at an AXI register, far below what sign-off reads one corner at a time.
 # The result of run 64 was refused when that figure moved by 2.1 ps, so FF hold is judged on clk's paths alone.
 set eco_fast_hold_groups clk
+# Inputs within 20 ps of hold get a delay cell at their endpoint, since flat timing read them 7.4 ps worse.
+set eco_steps flow/eco_top.tcl
+set input_hold_margin 20
