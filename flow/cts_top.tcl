@@ -1,15 +1,17 @@
 # capture leaves moved later
 # The tree builder spreads the leaves of a gated group, and balancing each group's mean leaves that spread: in
 # run 88 both decoders' head leaves launched into D1 leaves clocked 87 to 99 ps before them, and setup missed by
-# 75.5 ps. A leaf of flops that misses setup at the slow corner is moved later by the miss, or by half its gap
-# to the paths that its flops launch if that is less, where hold into its flops keeps the margin. It is fed from
-# the net of its own tree whose arrival brings it nearest that time, or else through tree buffers of its own.
+# 75.5 ps. A leaf of flops that misses setup at the slow corner wants to move later by the miss, or by half its
+# gap to the paths that its flops launch if that is less, where hold into its flops keeps the margin. Where that
+# is a whole stage or more, a tree buffer goes in ahead of its leaf buffer, beside it, and the search repeats.
+# Fed instead from a far net of the tree, a D1 leaf was estimated on time here and came out of global routing
+# 100 ps late (run 96).
 # Slack before repair reads logic that is not yet sized (-397 ps in run 94), so setup is repaired first.
 repair_timing -setup -setup_margin 5 -verbose
 
 set capture_target 25.0
 set capture_hold_margin 10.0
-set capture_step 8.0
+set capture_stage 20.0
 
 proc leaf_flops {net} {
   set flops {}
@@ -39,20 +41,8 @@ dict for {net leaf} [find_leaves] {
 }
 set capture_moved 0
 set capture_buffers 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set leaves [find_leaves]
-  set feeds {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [dict exists $leaves $net]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![string match BUF* $master] && ![string match ICG* $master]} continue
-    if {[catch {pin_arrival [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]} time]} continue
-    dict set feeds $net [list [tree_root $net] $time {*}[centre [$inst getBBox]]]
-  }
-
   set missed {}
   foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $capture_target] {
     set pin [get_property $path endpoint]
@@ -90,60 +80,23 @@ for {set round 0} {$round < 3} {incr round} {
     set hold [worst_slack [find_timing_paths -to $data_pins -path_delay min -group_path_count 1]]
     set delay [expr {min($capture_target - $capture, ($launch - $capture) / 2.0, $hold - $capture_hold_margin,
       $latest - [dict get $leaf arrival])}]
-    if {$delay < $capture_step} continue
+    if {$delay < $capture_stage} continue
 
     set buffer [dict get $leaf buffer]
     set input [$buffer findITerm A]
-    set own [expr {[dict get $leaf arrival] - [pin_arrival [sta::find_pin "[$buffer getName]/A"]]}]
-    set wanted [expr {[dict get $leaf arrival] + $delay}]
     lassign [dict get $leaf place] x y
-    set best ""
-    set best_error $delay
-    set best_direct 0
-    dict for {feed place} $feeds {
-      lassign $place root time feed_x feed_y
-      if {$root ne [dict get $leaf root] || $feed eq [dict get $leaf parent]} continue
-      set distance [expr {double(abs($feed_x - $x) + abs($feed_y - $y)) / $dbu}]
-      set direct [expr {$distance < $leaf_reach && [llength [$feed getITerms]] <= $branch_loads}]
-      set estimate [expr {$time + 0.4 * $distance + $own + ($direct ? 0.0 : 20.0)}]
-      if {$estimate <= $wanted + 5.0 && abs($estimate - $wanted) < abs($best_error) - 5.0} {
-        set best $feed
-        set best_error [expr {$estimate - $wanted}]
-        set best_direct $direct
-      }
-    }
+    set delay_buffer [odb::dbInst_create $block $tree_master clkbuf_capture_delay_$capture_buffers]
+    $delay_buffer setLocation $x $y
+    $delay_buffer setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block clknet_capture_delay_$capture_buffers]
+    $delay_net setSigType CLOCK
     set parent [$input getNet]
-    if {$best ne ""} {
-      $input disconnect
-      if {$best_direct} {
-        $input connect $best
-      } else {
-        lassign [dict get $feeds $best] root time feed_x feed_y
-        set feed_buffer [odb::dbInst_create $block $tree_master clkbuf_capture_feed_$capture_buffers]
-        $feed_buffer setLocation $feed_x $feed_y
-        $feed_buffer setPlacementStatus PLACED
-        set feed_net [odb::dbNet_create $block clknet_capture_feed_$capture_buffers]
-        $feed_net setSigType CLOCK
-        [$feed_buffer findITerm A] connect $best
-        [$feed_buffer findITerm Y] connect $feed_net
-        $input connect $feed_net
-        incr capture_buffers
-      }
-      remove_unloaded $parent
-    } else {
-      # one tree buffer beside the leaf buffer, ahead of it
-      set delay_buffer [odb::dbInst_create $block $tree_master clkbuf_capture_delay_$capture_buffers]
-      $delay_buffer setLocation $x $y
-      $delay_buffer setPlacementStatus PLACED
-      set delay_net [odb::dbNet_create $block clknet_capture_delay_$capture_buffers]
-      $delay_net setSigType CLOCK
-      $input disconnect
-      [$delay_buffer findITerm A] connect $parent
-      [$delay_buffer findITerm Y] connect $delay_net
-      $input connect $delay_net
-      incr capture_buffers
-    }
-    puts [format "cts: leaf %s (%d flops) at %.1f ps, setup %.1f, launch %.1f, hold %.1f, moved %.1f ps later" [$net getName] \
+    $input disconnect
+    [$delay_buffer findITerm A] connect $parent
+    [$delay_buffer findITerm Y] connect $delay_net
+    $input connect $delay_net
+    incr capture_buffers
+    puts [format "cts: leaf %s (%d flops) at %.1f ps, setup %.1f, launch %.1f, hold %.1f, %.1f ps wanted, one stage added" [$net getName] \
       [llength $flops] [dict get $leaf arrival] $capture $launch $hold $delay]
     incr moved
   }
