@@ -972,7 +972,10 @@ The tree builder's own tree, of SLVT BUFx12, serves the spine behind a chain
 of buffers that moves its mean arrival to that of the banks' flops. Each
 clock gate's clock pin is then moved to the tree net whose arrival brings the
 gate's registers to the mean of the free registers, so the balancing delay
-stands above the gate. The clock divider is fed from the tree net whose
+stands above the gate. The tree builder still spreads the leaves inside a
+gated group, so a leaf of flops that misses setup after the tree's repair gets
+a tree buffer ahead of its leaf buffer, beside it, wherever the paths that its
+flops launch and hold into them leave room for that stage. The clock divider is fed from the tree net whose
 arrival brings the AXI registers to the same mean, through one buffer beside
 that net's driver and one beside the divider. The clock mux's test bypass has
 a buffer of its own, fed from the net that clocks the AXI registers in shift

@@ -946,6 +946,66 @@ area.
      - 0
      - see ``late_reset.rst``
      - 173,831 (386.21 x 450.09)
+   * - 93
+     - ``ack_bank``, 8ed58b4 (the inputs of run 82) by ``make`` from an empty build folder
+     - final, sign-off (SIGNOFF PASS)
+     - 41,477
+     - +5.0 (sign-off)
+     - 0.00
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 18,291 (171.07 x 106.92)
+   * - 94
+     - ``ack_tracker``, tree stage of 8ed58b4 without the capture step, on a trial placement from bank run 93's tree-stage views
+     - clock tree, trial
+     - 42,467
+     - -32.1 (tree stage)
+     - -0.56
+     - +10.6 (SS)
+     - not routed
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 95
+     - ``ack_tracker``, as run 94 with capture leaves fed from far nets of their tree
+     - clock tree, trial
+     - 42,467
+     - -16.1 (tree stage)
+     - -0.15
+     - +9.6 (SS)
+     - not routed
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 96
+     - ``ack_tracker``, 8ed58b4 on bank run 93 (capture leaves fed from far nets) by ``make``
+     - global route, stopped
+     - 42,467
+     - -96.7 (global route; tree stage -12.5)
+     - -8.56
+     - +11.9 (SS)
+     - 0
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 97
+     - ``ack_tracker``, as run 94 with a tree buffer beside each capture leaf
+     - clock tree, trial
+     - 42,467
+     - -25.6 (tree stage)
+     - -0.27
+     - +10.6 (SS)
+     - not routed
+     - not routed
+     - 173,831 (386.21 x 450.09)
+   * - 98
+     - ``ack_tracker``, 0404aec on bank run 93 (a tree buffer beside each capture leaf, input hold margin and slew buffers in the ECO stage) by ``make signoff``
+     - final, sign-off (SIGNOFF FAIL: clock slew and port-register skew at TT and FF; open: setup, hold at FF, slew, port-register skew at SS, IR)
+     - 42,467
+     - -55.1 (sign-off)
+     - -2.05
+     - met (SS), -12.8 (FF)
+     - 0
+     - 0
+     - 173,831 (386.21 x 450.09)
 
 Records:
 
@@ -1023,8 +1083,11 @@ Records:
   of the AXI reset pin, the spine's chain rebalanced after the tree's edits,
   the top built again, the trials of early clock leaves and the ECO stage's
   acceptance.
+- ``capture_leaves.rst``: runs 93 to 98, both levels built again from an
+  empty build folder, capture leaves moved later at the top's tree stage, and
+  the ECO stage's input hold margin and slew buffers.
 
 Pictures of the placed levels: ``ack_bank_place.png`` (run 6) and
 ``ack_tracker_place.png`` (run 9). Pictures of the routed levels:
 ``ack_bank_final.png`` (run 63, release 1.1, with the window memory mirrored
-in each bank) and ``ack_tracker_final.png`` (run 92, on bank run 82).
+in each bank) and ``ack_tracker_final.png`` (run 98, on bank run 93).

@@ -8,26 +8,35 @@ update crossbar, the notice port, the event outputs and the AXI4-Lite
 registers. It is built in ASAP7 at 1.06 GHz, from SystemVerilog RTL to GDS,
 with the team's own Yosys and OpenROAD flow.
 
-The bank is signed off and the top is not. The current layout is bank run 82
-and top run 92 (`runs/late_reset.rst`). Bank run 82 was built by `make`
-with the inputs of commit 5075886, which places a tie cell beside each
-constant input, and reads `SIGNOFF PASS ack_bank` on this tree, with setup
-+5.0 ps at SS, hold +8.0 ps at FF and a static drop of 0.358%. Top run 88 was
-built by `make` with the inputs of commit d82d4e1 on bank run 82, with the
-response valids gated by a `clk_axi` sample of `s_axi_aresetn` and the
-spine's clock chain rebalanced after the tree's edits. Run 92 is its routed
-database taken through the ECO, routing-rule repair and final stages of
-commit 31ad038, whose ECO stage keeps a result while hold stays met. The
-top's sign-off of run 92 reads `SIGNOFF OPEN`, every miss on the pending
-list: setup (-67.5 ps at SS, from decoder 1's head
-registers into a D1 leaf clocked 99 ps before the head leaf), hold at FF (-0.6 ps at one
-input into a skid register), four slew pins, port-register skew at SS (59.3
-ps at one decoder 1 skid register) and the sign-off's IR figure at the banks'
-single nodes. Routing, DRC, LVS, crossings, equivalence and gate-level
-simulation pass. Flat timing of both levels clocks the spine's flops 11.4 ps after the
-banks' at SS and 13.3 ps before them at FF (77 ps after in run 87), and reads
-hold -7.4 ps at SS on two inputs (-47.9 ps in run 87) and +3.0 ps at FF,
-with setup at the top's -67.5 ps.
+The bank is signed off and the top is not. The current layout is bank run 93
+and top run 98 (`runs/capture_leaves.rst`), both built by `make signoff` of
+this tree from an empty build folder: the bank with the inputs of commit
+8ed58b4 and the top with those of commit 0404aec. Bank run 93 gives bank run
+82's figures and reads `SIGNOFF PASS ack_bank`, with setup +5.0 ps at SS,
+hold +8.0 ps at FF and a static drop of 0.358%. The top's tree stage moves
+each leaf of flops that misses setup later by a tree buffer beside its leaf
+buffer, where the paths that its flops launch and hold into them allow it.
+The top's ECO stage gives the decoder inputs a delay cell wherever they lie
+within 20 ps of hold and buffers the slew nets that its slew step leaves, but
+in run 98 its result was refused, since setup at SS read -61.4 ps against
+-55.1 ps before it, and the routed database went on unchanged.
+
+The top's sign-off of run 98 in `make signoff` read `SIGNOFF FAIL`, on
+port-register skew at TT and FF and one clock slew pin at TT, which had no
+pending row. Those misses are now listed with the others: setup (-55.1 ps at SS, from decoder 0's head registers into a D1 leaf
+clocked 70 ps before the head leaf once routed), hold at FF (-12.8 ps on six
+scan and data inputs fed from decoder 1's skid registers), ten slew pins at
+SS (372.9 ps at worst, the input buffers of south pins under bank 0),
+port-register skew at every corner (53.8 ps at SS), one clock pin at 63.3 ps
+of slew at TT, and the sign-off's IR figure at the banks' single nodes.
+Routing, DRC, LVS, crossings, equivalence and gate-level simulation pass.
+Flat timing of both levels reads setup -55.1 ps at SS and hold -0.9 ps at SS
+and -12.8 ps at FF, with the spine's flops 20.8 ps after the banks' at SS and
+4.2 ps before them at FF. Top run 92 (`runs/late_reset.rst`) read -67.5 ps
+of setup, -0.6 ps of hold at FF, four slew pins, 59.3 ps of port-register
+skew at SS and -7.4 ps of flat hold at SS, and was made by running the
+ECO, routing-rule repair and final stages by hand on run 88's routed
+database.
 
 The layout holds the reset changes: every ready output closes from the first
 edge after the reset pin is sampled low, the AXI4-Lite clock's divider keeps
@@ -45,7 +54,7 @@ Release 1.1 (runs 63 and 64, tag `v1.1` on commit 4fef118) is recorded in
 `runs/release.rst`, and release 1.0 (runs 46 and 47, tag `v1.0`) in the same
 file.
 
-![Routed top level of run 92: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
+![Routed top level of run 98: eight banks in two mirrored columns around the spine](runs/ack_tracker_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -56,26 +65,26 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
 28 ps setup uncertainty and extracted parasitics, from the sign-off runs of
-the bank (run 82) and the top (run 92), and flat timing of both
-(`runs/late_reset.rst`). Runs are numbered as in
+the bank (run 93) and the top (run 98), and flat timing of both
+(`runs/capture_leaves.rst`). Runs are numbered as in
 [runs/](runs/README.rst). Paths through the memories rest on their
 typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps (1.06 GHz) | bank WNS +5.0 ps, top WNS -67.5 ps (TNS -1.26 ns); flat timing -67.5 ps | runs 82 and 92 |
-| AXI4-Lite clock | 1,886 ps, divided and synchronous | divided from the core clock; AXI registers at 347.8 to 454.8 ps (flat) | run 92 |
-| Hold | 8 ps uncertainty, SS and FF | bank +8.0 ps (FF); top met at SS, -0.6 ps at FF (one input); flat -7.4 ps at SS (two inputs) and +3.0 ps at FF | runs 82 and 92 |
-| Fixed latency | at most 14 cycles, equal for every bank | 14 cycles for all 8 banks and both decoders | bench `test=latency`, run 92 |
-| Decoder throughput | one update a cycle | 1,000 updates per 1,000 cycles | bench `test=workload`, run 92 |
-| Partition utilisation | 53% | 55.75% with taps placed, in the outline fixed at freeze, after the loss frontier | run 82 |
-| Partition aspect | 1.6:1 | 1.600 (171.072 x 106.920 um) | run 82 |
-| Channels between partitions | at most 12 um | 6.024 um | run 92 |
-| SLVT share | at most 35% of cells | bank 16.3%, top 12.9% of the final netlists (`make slvt-share`'s script) | runs 82 and 92 |
-| Cells | bank about 26,000, spine about 17,000 | bank 41,477, spine 42,467 standard cells after synthesis, 374,283 in all, with `RANGES` = 2 | runs 82 and 88 |
-| Clock insertion delay | at most 595 ps (714 ps behind the divider) | flat: flops 140.1 to 515.6 ps, memories 395.3 to 477.2 ps, AXI registers 347.8 to 454.8 ps | run 92 |
-| Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.358% (VDD) and 0.356% (VSS); top cells 1.451% (VDD) and 1.288% (VSS) from the sign-off IR run; flat analysis of both levels 1.973% (VDD) and 1.320% (VSS) with the memories at the specification's 4 and 2 mW (3.280% and 2.913% at the sign-off's memory power); sign-off reads 5.39% at the banks' single nodes | runs 82 and 92 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF OPEN: see the status below | runs 82 and 92 |
+| Core clock | 943 ps (1.06 GHz) | bank WNS +5.0 ps, top WNS -55.1 ps (TNS -2.05 ns); flat timing -55.1 ps | runs 93 and 98 |
+| AXI4-Lite clock | 1,886 ps, divided and synchronous | divided from the core clock; AXI registers at 365.8 to 475.2 ps (flat) | run 98 |
+| Hold | 8 ps uncertainty, SS and FF | bank +8.0 ps (FF); top met at SS, -12.8 ps at FF (six inputs fed from decoder 1's skid registers); flat -0.9 ps at SS (one input) and -12.8 ps at FF | runs 93 and 98 |
+| Fixed latency | at most 14 cycles, equal for every bank | 14 cycles for all 8 banks and both decoders | bench `test=latency`, run 98 |
+| Decoder throughput | one update a cycle | 1,000 updates per 1,000 cycles | bench `test=workload`, run 98 |
+| Partition utilisation | 53% | 55.75% with taps placed, in the outline fixed at freeze, after the loss frontier | run 93 |
+| Partition aspect | 1.6:1 | 1.600 (171.072 x 106.920 um) | run 93 |
+| Channels between partitions | at most 12 um | 6.024 um | run 98 |
+| SLVT share | at most 35% of cells | bank 16.3%, top 13.2% of the final netlists (`make slvt-share`'s script) | runs 93 and 98 |
+| Cells | bank about 26,000, spine about 17,000 | bank 41,477, spine 42,467 standard cells after synthesis, 374,283 in all, with `RANGES` = 2 | runs 93 and 98 |
+| Clock insertion delay | at most 595 ps (714 ps behind the divider) | flat: flops 150.9 to 524.9 ps, memories 402.0 to 483.9 ps, AXI registers 365.8 to 475.2 ps | run 98 |
+| Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.358% (VDD) and 0.356% (VSS); top cells 1.446% (VDD) and 1.286% (VSS) from the sign-off IR run; flat analysis of both levels 1.973% (VDD) and 1.320% (VSS) with the memories at the specification's 4 and 2 mW (3.280% and 2.913% at the sign-off's memory power); sign-off reads 5.39% at the banks' single nodes | runs 93 and 98 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF FAIL, every miss now pending: see above | runs 93 and 98 |
 
 ## Status
 
@@ -86,14 +95,13 @@ spine 44.064 um wide, the channels 6.024 um, and the die 386.208 x 450.090 um
 frontier, so that the bitmap's write data depends on its own read bit through
 one gate, as [doc/plan.rst](doc/plan.rst) sets out.
 
-The current layout was built by `make` in a build folder that held the
-earlier runs' stages: the bank with the inputs of 5075886 (run 82), and the
-top with the inputs of d82d4e1 (run 88) through routing, and the top's ECO,
-routing-rule repair and final stages with the scripts of 31ad038 (run 92),
-whose flow and RTL the later commits leave as they are. A `make` from this
-tree also runs the bank's ECO stage again, since its script changed. It is not a release, because the top does not pass its
-sign-off. Release 1.1 was built by `make signoff` of commit 9a8a1e7 from an
-empty build folder (`runs/release.rst`).
+The current layout was built by `make signoff` from an empty build folder:
+the bank with the inputs of 8ed58b4 (run 93, the inputs of run 82 with hooks
+that only the top's configuration uses) and the top with those of 0404aec
+(run 98). Later commits change only documents, records and the pending list.
+It is not a release, because the top does not pass its sign-off. Release
+1.1 was built by `make signoff` of commit 9a8a1e7 from an empty build folder
+(`runs/release.rst`).
 
 Closed in this state:
 
@@ -103,34 +111,37 @@ Closed in this state:
 - the bench (12 runs passing, with the reset cases read by the
   `core_reset` and `axi_reset` runs, coverage met, the mutant bars met at
   both levels, with the surviving mutants listed in `runs/bench.rst`);
-- the bank's sign-off (run 82, run again on this tree), every check;
-- at the top's sign-off (run 92): placement, grid, routing, DRC, LVS, the macro
-  views, equivalence, the RTL comparison, gate-level simulation, crossings
-  (the response valids' sample is listed under scheme `other`, which the
-  check prints as not verified), power, corners, mutants, constraints, hold
-  at SS and TT, port-register skew at TT and FF, and clock slew;
-- of the own checks: four-state and the bench from every start (on this
-  RTL), scan shift through all 16 chains, SLVT share, the top cells' static
-  drop (1.451% on VDD) and the flat static drop of both levels (1.973% on VDD
-  at the specification's memory power) on run 92, and the floorplan check
-  (run 88's placement, which run 92 keeps). The hand-off views were last
-  built on run 87, and the RTL comparison on bank run 82.
+- the bank's sign-off (run 93), every check;
+- at the top's sign-off (run 98): placement, grid, routing, DRC, LVS, the
+  macro views, equivalence, the RTL comparison, gate-level simulation,
+  crossings (the response valids' sample is listed under scheme `other`,
+  which the check prints as not verified), power, corners, mutants,
+  constraints, and hold at SS and TT;
+- of the own checks on runs 93 and 98: four-state, the bench from every start,
+  scan shift through all 16 chains, the RTL comparison (256 of 256 bits), the
+  SLVT share, the floorplan check, the hand-off views (`make handoff`) and
+  the top cells' static drop (1.446% on VDD, 1.286% on VSS) and the flat
+  static drop of both levels (1.973% on VDD, 1.320% on VSS at the
+  specification's memory power).
 
 Open, each listed in `signoff/pending` with its figure, its cause and the
 attempts made on it:
 
-- the top's setup at SS, -67.5 ps on 73 endpoints inside the decoders, from
-  their head registers into D1 leaves clocked up to 87 ps earlier (run 87:
+- the top's setup at SS, -55.1 ps on 149 endpoints inside the decoders,
+  from their head registers into D1 leaves that routing clocks 70 to 104 ps
+  earlier, where the tree stage's estimate put them within 40 ps (run 87:
   -10.2 ps);
-- the top's hold at FF, -0.6 ps at one input into a skid register;
-- four slew pins at SS (428.1 ps at worst), and port-register skew at SS
-  (59.3 ps at one decoder 1 skid register);
-- flat timing, with the top's setup and -7.4 ps of hold at SS on two
-  inputs;
+- the top's hold at FF, -12.8 ps on six inputs fed from decoder 1's skid
+  registers, which the ECO stage's refused result had met;
+- ten slew pins at SS (372.9 ps at worst, the input buffers of south pins
+  under bank 0), port-register skew at every corner (53.8 ps at SS) and one
+  clock pin at 63.3 ps of slew at TT;
+- flat timing, with the top's setup and FF hold and -0.9 ps of hold at SS
+  on one decoder input;
 - the bank's utilisation in its frozen outline (55.75% placed), because
   the loss frontier added 6,835 cells after freeze;
 - the top's IR figure at the banks' single nodes (5.39% on VDD and 5.43%
-  on VSS in run 92), a fault of the sign-off's solver, with `make ir-flat`
+  on VSS in run 98), a fault of the sign-off's solver, with `make ir-flat`
   standing in;
 - the review's finding H1: each port's reset synchroniser has a first stage
   of its own, so where `rst_n` falls within about 10 ps of a clock edge a
