@@ -177,7 +177,12 @@ The top's sign-off of run 98 reads::
     SIGNOFF FAIL ack_tracker (not signed off): 26 passed; failed: clocks; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
 
 The clocks item failed on misses that had no pending row, and rows were
-added for them. Against run 92:
+added for them. The same sign-off run again with ``--record``, which wrote
+``runs/signoff.csv``, reads::
+
+    SIGNOFF OPEN ack_tracker (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against run 92:
 
 .. list-table::
    :header-rows: 1

@@ -23,7 +23,8 @@ in run 98 its result was refused, since setup at SS read -61.4 ps against
 
 The top's sign-off of run 98 in `make signoff` read `SIGNOFF FAIL`, on
 port-register skew at TT and FF and one clock slew pin at TT, which had no
-pending row. Those misses are now listed with the others: setup (-55.1 ps at SS, from decoder 0's head registers into a D1 leaf
+pending row. Those misses are now listed, and the same sign-off run again
+with `--record` reads `SIGNOFF OPEN`, every miss on the pending list: setup (-55.1 ps at SS, from decoder 0's head registers into a D1 leaf
 clocked 70 ps before the head leaf once routed), hold at FF (-12.8 ps on six
 scan and data inputs fed from decoder 1's skid registers), ten slew pins at
 SS (372.9 ps at worst, the input buffers of south pins under bank 0),
@@ -84,7 +85,7 @@ typical-only views and are estimates.
 | Cells | bank about 26,000, spine about 17,000 | bank 41,477, spine 42,467 standard cells after synthesis, 374,283 in all, with `RANGES` = 2 | runs 93 and 98 |
 | Clock insertion delay | at most 595 ps (714 ps behind the divider) | flat: flops 150.9 to 524.9 ps, memories 402.0 to 483.9 ps, AXI registers 365.8 to 475.2 ps | run 98 |
 | Static IR drop | at most 3% (0.5% bank, 2.5% top) | bank 0.358% (VDD) and 0.356% (VSS); top cells 1.446% (VDD) and 1.286% (VSS) from the sign-off IR run; flat analysis of both levels 1.973% (VDD) and 1.320% (VSS) with the memories at the specification's 4 and 2 mW (3.280% and 2.913% at the sign-off's memory power); sign-off reads 5.39% at the banks' single nodes | runs 93 and 98 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF FAIL, every miss now pending: see above | runs 93 and 98 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF OPEN: see the status below | runs 93 and 98 |
 
 ## Status
 
